@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and again later by reading the plan alone. Each finding below gives the
+failing case, its severity, the fix now in the specification, and the test
+or run that covers it. The state says whether that test has been run on the
+design as it stands and what it showed.
+
+Severity: high (wrong data, a hang or a missed requirement), medium (a
+budget or corner case that fails under stated conditions), low (clarity).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 16 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - DR-1
+     - Four headers captured in one cycle with one table read a cycle: the
+       fourth is decided at the sixth core edge, over the limit of 5.
+     - high
+     - Both table ports read while headers wait; pending writes and
+       decisions are forwarded; the fourth decision lands at the fourth
+       edge.
+     - bench run ``test=four_headers``, FIGURE commit_cycles
+     - open
+   * - DR-2
+     - A late copy of a sent frame reopens a slot, so the next frame finds
+       both slots busy.
+     - high
+     - Slots bind only ``NEXT_FRAME`` or the one after; older headers are
+       dropped and counted; stated close rules.
+     - bench run ``test=late_copy`` (late copy, third frame while both
+       slots are busy, frame number wrap)
+     - open
+   * - DR-3
+     - C2 near its limit plus drain and table clear keeps a slot busy over
+       3,400 clk_div2 cycles.
+     - medium
+     - C2 target 2,300 cycles; table entries cleared during the drain.
+     - bench run ``test=erasures16``, FIGURE c2_cycles and slot_cycles
+     - open
+   * - DR-4
+     - The last part-filled word of a burst never leaves the read
+       interface.
+     - high
+     - Byte count in each FIFO word; flush after 3 idle clk_rd cycles;
+       sync search and C1 take words of 1 to 4 bytes.
+     - bench run ``test=bit_offsets``
+     - open
+   * - DR-5
+     - A reset of one domain leaves the far end of a crossing running.
+     - high
+     - Each reset reaches every domain it meets at a crossing, through a
+       synchroniser, and clears both ends; rd_valid is ignored until both
+       FIFO ends are out of reset; registers live in clk_core; the AHB
+       bridge answers ERROR while the core is in reset.
+     - bench runs ``test=resets_alone`` and ``test=resets_min``
+     - open
+   * - DR-6
+     - The pass-through is cleared by rst_core_n.
+     - medium
+     - Three stages with no reset and no clock gate.
+     - wp_out check in every bench run, through ``test=resets_alone``
+     - open
+   * - DR-7
+     - Divider flops without reset: X in simulation, undefined phase.
+     - high
+     - Dividers reset by their own synchroniser and released first; both
+       divided clocks rise on one core edge in four.
+     - assertion in ``rdr_clk_div``; gate-level runs from random and
+       all-ones starts
+     - open
+   * - DR-8
+     - The top's bands are taller than the die; no room for the quality
+       table.
+     - medium
+     - Quality table in bank row 0 between banks 1 and 2; bands sized from
+       the synthesis; die height from the stack.
+     - floorplan script prints band heights and utilization
+     - open
+   * - DR-9
+     - Test modes bypass the dividers and break the clock balance.
+     - medium
+     - Bypass input of each divider mux carries a delay matched to the
+       divider's clock-to-output; skew measured in every mode; lockup
+       latches between trees.
+     - skew report in func, shift and capture
+     - open
+   * - DR-10
+     - Hold at the partition boundary and at SRAM inputs was not budgeted.
+     - medium
+     - Boundary hold fixed on the top side within the 2 ns pin-to-pin
+       budget; SRAM hold cells counted in the top's size.
+     - hold slack on those paths at both corners, from flat timing
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 16 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - DR-11
+     - Two whole frames lost, or a tape reposition, or a first frame that
+       is not the reset value: no slot can bind, the next frame number never
+       moves, and staging fills.
+     - high
+     - ``NEXT_FRAME`` is not valid after reset or RESTART and is loaded
+       from the oldest waiting frame after ``GAP_TIMEOUT``; with no slot
+       bound and a head waiting, the gap timer skips to the oldest waiting
+       frame and counts the frames passed over.
+     - bench run ``test=gap``
+     - open
+   * - DR-12
+     - A late or in-flight copy writes into a slot that is being decoded or
+       drained, and its entry survives the table clear.
+     - high
+     - A closed slot drops every header of its frame; CLOSING waits until
+       no committed copy is being written; C2 starts only then.
+     - bench runs ``test=late_copy`` and ``test=erasures16``
+     - open
+   * - DR-13
+     - An offer waiting for a slot blocks older fragments behind it and
+       breaks the five-cycle rule; its arrival starts the close timer of
+       the frame it blocks.
+     - high
+     - The top sends the next frame number to the heads; a head offers
+       only fragments of the two open frames (and older ones, to be
+       dropped), oldest first, and reports waiting newer fragments
+       separately for the close timer; a full staging buffer with waiting
+       fragments closes the slot.
+     - bench runs ``test=workload`` and ``test=four_headers``, FIGURE
+       commit_cycles
+     - open
+   * - DR-14
+     - A reset of one domain asserts asynchronously into logic that is
+       still running in another domain, so pointers and handshakes can
+       change outside that domain's clock.
+     - high
+     - In each foreign domain the reset is synchronised on assertion and
+       release and applied as a synchronous clear; the crossing is blocked
+       there before the source end is cleared; the AHB handshake executes
+       only on a rising request, which a reset never causes.
+     - bench runs ``test=resets_alone`` and ``test=resets_min``
+     - open

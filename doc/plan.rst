@@ -1,0 +1,368 @@
+Levanger-RDR specification
+==========================
+
+Levanger-RDR is the read data recovery block of a helical-scan tape drive
+controller. Four read channels deliver fragments of blocks, out of order and
+often twice. The block finds sync, checks each header, corrects each payload
+with a C1 Reed-Solomon code, keeps the best copy of every block, corrects
+missing blocks of a frame with a C2 erasure code and streams whole frames to
+the buffer manager. It is built in IHP SG13G2 at 118 MHz as a top level,
+``rdr_top``, that holds four copies of one hardened partition, ``rdr_head``.
+
+This document is the specification that the RTL, the reference model
+(``model/``) and the testbench are written from. What is seen at the ports
+and registers is specified in the interface description (``doc/interface.rst``).
+
+Data formats
+------------
+
+Bytes on a read channel form a bit stream, most significant bit of each byte
+first. A fragment may start at any bit position of that stream.
+
+========  =======  ==========================================================
+Field     Bytes    Content
+========  =======  ==========================================================
+SYNC      4        ``1A CF FC 1D``, in this order
+HEADER    8        track[15:8], track[7:0], frame[15:8], frame[7:0],
+                   block[7:0], flags[7:0], crc[15:8], crc[7:0]
+C1 word   140      128 payload bytes, then 12 parity bytes
+========  =======  ==========================================================
+
+A fragment is 152 bytes, so it lasts 1.90 us at 80 MB/s, or 56 clk_div4
+cycles.
+
+The header CRC is CRC-16/CCITT with polynomial 0x1021, initial value 0xFFFF,
+no reflection and no final XOR, taken over the six bytes before it. Its check
+value for the ASCII string ``123456789`` is 0x29B1. A header is accepted when
+its CRC matches, ``block`` is 0 to 127, and ``(track - TRACK_BASE) mod 2^16``
+is at most ``TRACK_SPAN``. The flags byte is carried but not interpreted.
+
+Both Reed-Solomon codes work over GF(2^8) with the field polynomial
+x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and the primitive element alpha = 0x02.
+The generator of a code with 2t parity symbols is the product of
+(x - alpha^i) for i = 0 to 2t-1. Codewords are systematic, and the first
+byte sent is the coefficient of the highest power of x.
+
+C1 is RS(140,128) with t = 6. Byte i of the C1 word (i = 0 to 139) is the
+coefficient of x^(139-i). Payload byte i is C1 byte i.
+
+A frame holds 128 blocks of 128 bytes. Blocks 0 to 111 carry data and blocks
+112 to 127 carry C2 parity. C2 is RS(128,112): codeword k (k = 0 to 127) is
+byte k of every block, block b being the coefficient of x^(127-b). C2 is used
+for erasure decoding only. A block is an erasure when no copy of it arrived
+or its best copy failed C1. Up to 16 erasures are corrected; with more, the
+frame is sent unchanged and flagged uncorrectable.
+
+Blocks and words
+----------------
+
+A 32-bit word carries four consecutive bytes, the first in bits 7:0. A
+64-bit bank word carries eight, byte ``8w+k`` of a block in lane ``k``
+(bits ``8k+7:8k``). A block is 32 words in the staging buffer and 16 bank
+words in a bank.
+
+Clocks and phase
+----------------
+
+==========  ==============================  =========  ==================
+Clock       Source                          Period ns  Relation
+==========  ==============================  =========  ==================
+clk_core    port                            8.474      root
+clk_div2    divider flop at the top         16.948     2:1, synchronous
+clk_div4    divider flop at the top         33.896     4:1, synchronous
+clk_rd0-3   ports (clk_rd in the partition) 12.5       asynchronous
+hclk        port                            20.0       asynchronous
+scan_clk    port, test modes only           40.0       scan shift
+==========  ==============================  =========  ==================
+
+The dividers count the core phase ``phase[1:0]``, which is 0 in the core
+cycle that starts at a core edge where both divided clocks rise, and steps
+by one each core cycle. clk_div2 rises at the start of phases 0 and 2,
+clk_div4 at the start of phase 0. Core logic that exchanges data with the
+divided domains uses the phase, never a sampled divided clock:
+
+* A value launched by a clk_div2 flop is captured by clk_core at the end of
+  phase 0 or 2 (one core period after its launch).
+* A value launched by a clk_core flop toward a clk_div2 flop changes only at
+  the start of phase 0 or 2, and holds for two core cycles, so it is sampled
+  exactly once. Toward clk_div4 it changes only at the start of phase 0.
+
+Every such path is timed as a single core period, with no multicycle path.
+
+Partition rdr_head
+------------------
+
+Pipeline
+~~~~~~~~
+
+Data flows south to north through the partition.
+
+================  ========  ==============================================
+Unit              Clock     Function
+================  ========  ==============================================
+rdr_rd_if         clk_rd    registers the channel, packs 1 to 4 bytes, a
+                            byte count, an end-of-burst flag and the lowest
+                            quality into one FIFO word
+rdr_cdc_fifo      rd, div4  8-word asynchronous FIFO, Gray pointers
+rdr_sync_find     clk_div4  bit-level sync search, byte alignment, framing
+rdr_hdr_check     clk_div4  CRC-16, block range, track window
+rdr_c1_synd       clk_div4  12 syndromes
+rdr_c1_kes        clk_div4  inversionless Berlekamp-Massey
+rdr_c1_chien      clk_div4  Chien search and Forney, error list, fail flag
+rdr_stage         div4/div2 8 staging slots of 32 words, corrections
+rdr_frag_port     clk_div2  offers a slot, streams it to the top
+rdr_head_stat     clk_div4  event counters, configuration inputs
+================  ========  ==============================================
+
+A burst ends when ``rd_valid`` has been low for 3 clk_rd cycles. The read
+interface packs the valid bytes of a burst in groups of four from its start,
+so shorter gaps do not break a word. It flushes a part-filled last word when
+the burst ends and marks the last word of a burst with the end-of-burst
+flag. Each FIFO word carries the lowest quality byte of its bytes. A fragment
+that is still incomplete at the end of its burst is abandoned and counted as
+truncated, and the sync search starts afresh with each burst, so a sync word
+and its fragment must lie within one burst.
+
+The sync finder keeps the last 32 bits of the stream and compares them with
+the sync word at every bit position. After a match it outputs the next 148
+bytes re-aligned as 37 fragment words, word 0 and 1 being the header and
+words 2 to 36 the C1 word (C1 bytes 4(n-2) to 4(n-2)+3 in word n). It does
+not search for sync while a fragment is being framed.
+
+Internal fragment stream (clk_div4, from rdr_sync_find):
+
+================  =====  ===================================================
+Signal            Bits   Meaning
+================  =====  ===================================================
+fs_valid          1      a fragment word this cycle
+fs_index          6      0 to 36
+fs_data           32     four bytes, the first in bits 7:0
+fs_abort          1      the fragment ended early (end of burst); no word
+fs_qual           8      lowest quality over the FIFO words that hold any
+                         bit of the fragment, sync included
+================  =====  ===================================================
+
+C1 decoder
+~~~~~~~~~~
+
+The syndrome unit takes each fragment word as it arrives, four symbols in a
+clk_div4 cycle. ``C1_SYMS`` (first value 4, legal 3 to 8) is the number of
+positions the Chien search tests in one clk_div4 cycle. The key equation solver is inversionless
+Berlekamp-Massey in 12 steps and produces the error locator (degree at most
+6) and the error evaluator. The Chien search tests ``C1_SYMS`` positions a
+cycle and gives, for each root, the C1 byte index and the error value by
+Forney's formula. A codeword fails when the locator's degree is above 6 or
+the number of roots differs from that degree. Errors in the parity bytes are
+counted but not written.
+
+Each of the three C1 stages accepts a new codeword every 56 clk_div4 cycles
+or faster. The figure ``c1_interval`` is the largest number of clk_div4
+cycles that any stage stays busy with one codeword; it must be at most 56.
+
+Each codeword carries a tag (the staging slot number) through the three
+stages. Between the stages:
+
+* syndromes: ``synd_valid`` (one cycle), ``synd_tag[2:0]``, ``synd[95:0]``
+  (S_j in bits 8j+7:8j, S_j = r(alpha^j));
+* locator: ``kes_valid``, ``kes_tag``, ``kes_lambda[55:0]`` (coefficients
+  0 to 6), ``kes_omega[47:0]`` (coefficients 0 to 5), ``kes_degree[3:0]``;
+* errors: ``err_valid``, ``err_tag``, ``err_index[7:0]`` (C1 byte index),
+  ``err_value[7:0]``; then ``c1_done`` (one cycle) with ``c1_tag``,
+  ``c1_ok`` and ``c1_errors[3:0]``.
+
+Staging and rank
+~~~~~~~~~~~~~~~~
+
+Port A of the staging buffer (clk_div4) writes payload words as they arrive
+and applies each correction as a read-modify-write in a cycle that has no
+payload write. Port B (clk_div2) is read by the fragment port. Slot ``n``
+holds words ``32n`` to ``32n+31``. A new fragment takes the lowest free slot;
+when none is free it is dropped and counted. A fragment whose header fails
+is freed at once and counted.
+
+When C1 has finished and every correction is written, the slot is ready with
+its rank:
+
+``rank[7:0] = {c1_ok, c1_ok ? (6 - c1_errors) : 0 (3 bits), qual_min[7:4]}``
+
+A copy is better than another when its rank is higher as an unsigned number.
+
+Offers to the top
+~~~~~~~~~~~~~~~~~
+
+The top sends the next frame to send (``cfg_open_frame``, valid when
+``cfg_open_valid``). For a ready slot with frame ``f``, let
+``d = (f - cfg_open_frame) mod 2^16``. The slot is offered when
+``cfg_open_valid`` is set and ``d`` is 0, 1 or at least 0x8000 (an older
+frame, which the top drops). Otherwise it waits: ``st_wait`` is set and
+``st_wait_frame`` gives the frame of the oldest waiting slot (the smallest
+``d``; with ``cfg_open_valid`` clear, the waiting slot that became ready
+first). Offerable slots are offered oldest first by the order in which they
+became ready.
+
+Fragment port protocol (clk_div2 side of the partition):
+
+#. The partition raises ``frag_offer`` with ``frag_frame``, ``frag_block``
+   and ``frag_rank``, all from flops, and holds them.
+#. The top answers with ``frag_take`` or ``frag_drop`` for exactly one
+   clk_div2 cycle.
+#. On ``frag_drop`` the partition frees the slot and lowers the offer at the
+   next clk_div2 edge.
+#. On ``frag_take`` it lowers the offer and streams the 32 words of the slot
+   on ``frag_data`` with ``frag_valid``, one a clk_div2 cycle with no gap,
+   ``frag_last`` on word 31, then frees the slot.
+#. A new offer is made at the earliest two clk_div2 cycles after the last
+   word or the drop.
+
+Top rdr_top
+-----------
+
+Quality check and commit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rdr_intake`` captures each partition's offer at the end of phase 0 or 2.
+``rdr_qcheck`` decides every captured header. It arbitrates the waiting
+headers by head number, lowest first, rotating the first place every cycle,
+and reads the quality table on both ports, so two headers are looked up each
+core cycle. The table output is registered, and in the next cycle the
+compare of that registered read drives the commit decision and the bank
+write enables, with no register between. The decision is registered at the
+third core edge after capture for the first pair and at the fourth for the
+second. The figure ``commit_cycles`` (capture edge to decision edge) must be
+at most 5.
+
+Quality table entry, address ``{slot, block}`` (8 bits), 16 bits:
+
+=========  =====  ==============================================
+Field      Bits   Meaning
+=========  =====  ==============================================
+valid      12     a copy of the block is committed
+in_flight  11     its 16 bank words are not all written yet
+c1_ok      10     the committed copy passed C1
+head       9:8    the partition that delivered it
+rank       7:0    its rank
+=========  =====  ==============================================
+
+The decision for a header of frame ``f``, block ``b``, rank ``r``:
+
+#. ``d = (f - NEXT_FRAME) mod 2^16``. If the next frame is not valid, or
+   ``d`` is not 0 or 1, the header is dropped as late.
+#. If a slot is bound to ``f`` and has closed, it is dropped as late.
+#. If no slot is bound to ``f``, the lowest free slot is bound to it. (Only
+   frames ``NEXT_FRAME`` and ``NEXT_FRAME + 1`` are ever bound, so a slot is
+   always free.)
+#. If the entry is valid and ``r`` is not above its rank, the header is
+   dropped as worse. Otherwise it commits: the entry becomes
+   ``{1, 1, r[7], head, r}``, and a copy of the same block still being
+   written is cancelled, so none of its remaining bank writes take place.
+
+Pending table writes are forwarded to later lookups of the same entry, so
+two headers for one block decided in consecutive cycles see each other. When
+the 16 bank words of a committed copy are written, ``in_flight`` is cleared
+and, if ``c1_ok``, the block is marked good in the slot's map.
+
+Frame slots
+~~~~~~~~~~~
+
+Slot ``s`` (0 or 1) owns banks ``4s`` to ``4s+3``. Block ``b`` lies in bank
+``4s + (b mod 4)``, rows ``16(b div 4)`` to ``16(b div 4) + 15``; row ``w``
+of the block is bank word ``16(b div 4) + w``.
+
+A slot passes through FREE, OPEN, CLOSING, DECODE, DRAIN and back to FREE.
+An open slot closes when:
+
+* all 128 blocks are good;
+* ``CLOSE_TIMEOUT`` core cycles have passed since a header or waiting
+  fragment of a newer frame was first seen;
+* a head reports its staging buffer full while fragments of a newer frame
+  wait (``st_full`` with ``st_wait``);
+* software writes its close bit.
+
+A closed slot drops every further header of its frame. CLOSING ends when no
+committed copy is still being written. DECODE counts the erasures: with none
+it ends at once, with up to 16 it runs C2, with more it marks the frame
+uncorrectable. DRAIN waits until the slot's frame is ``NEXT_FRAME``, sends
+its 112 data blocks and clears the slot's 128 table entries in free table
+cycles. The slot is then FREE and ``NEXT_FRAME`` steps by one. The figure
+``slot_cycles`` is the number of clk_div2 cycles from close to free with
+``fr_ready`` high, at most 3,400.
+
+``NEXT_FRAME`` is not valid after reset or the restart command. While a
+head waits (``st_wait``) and no slot is bound, a gap timer counts core
+cycles; after ``GAP_TIMEOUT`` of them, ``NEXT_FRAME`` is loaded with the
+oldest waiting frame. If it was valid, the frames passed over are added to
+``FRAMES_SKIPPED`` and the skip interrupt is raised.
+
+C2 decoder
+~~~~~~~~~~
+
+C2 runs on one slot at a time. For each of the 16 column groups ``j``, it
+reads row ``j`` of blocks 0 to 127 in block order (one bank word a core
+cycle, erasures read as zero), so lane ``k`` gets C2 codeword ``8j+k`` at two
+symbols a clk_div2 cycle. The erasure locator and the Forney denominators
+are computed once a frame from the good map. The Forney step of group ``j``
+(4 GF multipliers a lane) overlaps the syndromes of group ``j+1``, and the
+corrected bytes of erased data blocks are written back as bank words in
+cycles when their bank is not read. The figure ``c2_cycles`` is the number
+of clk_div2 cycles from the start to the end of DECODE at 16 erasures, at
+most 2,600 (design target 2,300).
+
+Bank access
+~~~~~~~~~~~
+
+Each bank has its own ``rdr_bank_port``. A bank is written by the scatter
+(intake lanes, by round robin when several target one bank) or by C2
+write-back, and read by C2 or the drain. Assembly of one slot and C2 or
+drain of the other never use the same bank; C2 and drain of one slot never
+overlap. Read data is taken from the port's 64-bit output register in the
+second cycle after the request.
+
+Frame output
+~~~~~~~~~~~~
+
+``rdr_frame_out`` sends the 112 data blocks of a frame as 1,792 bank words,
+block 0 row 0 first, on ``fr_data`` with ``fr_valid``/``fr_ready``. An
+uncorrectable frame is sent with its erased blocks as zeros.
+
+Pass-through
+~~~~~~~~~~~~
+
+``wp_out`` is ``wp_in`` delayed by exactly three clk_core cycles, through
+flops at the west edge, on the centre line and at the east edge. They have
+no reset and no clock gate, so the pass-through runs during every reset.
+
+Resets
+------
+
+Each reset asserts asynchronously in its own domain and is released
+synchronously through ``rdr_reset_sync``. A reset also enters every other
+domain that it meets at a crossing, through a synchroniser whose assertion
+and release are both synchronous; there it blocks the crossing first and
+then clears that end, so the logic still running never sees a pointer,
+request or flag change outside its own clock.
+
+=============  =================================  =====================
+Reset          Domains                            Minimum length
+=============  =================================  =====================
+rst_core_n     clk_core, clk_div2, clk_div4       32 clk_core cycles
+rst_rdN_n      clk_rdN (partition N)              16 clk_rd cycles
+hresetn        hclk                               8 hclk cycles
+=============  =================================  =====================
+
+Every clock must run while a reset is asserted.
+
+Test modes
+----------
+
+================  =========  =======  =========================================
+Mode              test_mode  scan_en  Clocks
+================  =========  =======  =========================================
+func              0          0        as above
+shift             1          1        every clock root is scan_clk
+capture           1          0        every clock root is scan_clk
+================  =========  =======  =========================================
+
+In the test modes ``rdr_clk_mux`` selects scan_clk for clk_core, both
+divider outputs, hclk and each clk_rd, and every reset synchroniser passes
+its reset input straight through. Clock gates are ``rdr_clk_gate``
+(sg13g2_slgcp_1) with scan_en as test enable.
