@@ -287,11 +287,15 @@ cycles. The slot is then FREE and ``NEXT_FRAME`` steps by one. The figure
 ``slot_cycles`` is the number of clk_div2 cycles from close to free with
 ``fr_ready`` high, at most 3,400.
 
-``NEXT_FRAME`` is not valid after reset or the restart command. While a
-head waits (``st_wait``) and no slot is bound, a gap timer counts core
-cycles; after ``GAP_TIMEOUT`` of them, ``NEXT_FRAME`` is loaded with the
-oldest waiting frame. If it was valid, the frames passed over are added to
-``FRAMES_SKIPPED`` and the skip interrupt is raised.
+``NEXT_FRAME`` is not valid after reset or the restart command. A gap
+timer counts core cycles while no slot is bound to ``NEXT_FRAME`` (or it is
+not valid) and either a head waits (``st_wait``) or a slot is bound to
+another frame. After ``GAP_TIMEOUT`` cycles, ``NEXT_FRAME`` is loaded with
+the oldest frame among those waiting in the heads and those bound to slots,
+which is the nearest one ahead of ``NEXT_FRAME`` when it was valid. If it
+was valid, the frames passed over are added to ``FRAMES_SKIPPED`` and the
+skip interrupt is raised. The timer restarts whenever its condition
+lapses.
 
 C2 decoder
 ~~~~~~~~~~
