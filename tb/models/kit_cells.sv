@@ -61,3 +61,10 @@ module sg13g2_dllrq_1 (
     end
   end
 endmodule
+
+module sg13g2_dlygate4sd2_1 (
+  input  logic A,
+  output logic X
+);
+  assign X = A;
+endmodule
