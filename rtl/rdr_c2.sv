@@ -1,0 +1,451 @@
+// C2 erasure decoder
+module rdr_c2 (
+  input  logic         clk_core,
+  input  logic         clk_div2,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  // Only phase[0] is needed: it tells the edges that start phase 0 or 2
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]   phase,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         start,
+  input  logic [127:0] good_map,
+  output logic         busy,
+  output logic         done,
+  output logic [7:0]   erasures,
+  output logic         uncorrectable,
+  output logic [15:0]  cycles,
+  output logic         rd_en,
+  output logic [1:0]   rd_bank,
+  output logic [8:0]   rd_addr,
+  input  logic [63:0]  rd_data,
+  output logic         wr_en,
+  output logic [1:0]   wr_bank,
+  output logic [8:0]   wr_addr,
+  output logic [63:0]  wr_data
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    COUNT,
+    DECODE
+  } state_t;
+
+  state_t      state;
+
+  logic        count_valid;
+  logic [7:0]  count_erasures;
+
+  // Stream of bank reads
+  logic        stream_active;
+  logic        stream_odd;
+  logic [5:0]  stream_pair;
+  logic [4:0]  groups_read;
+  logic        read_even;
+  logic        read_odd;
+  logic [6:0]  read_block;
+  logic        read_good;
+  logic        read_next;
+
+  // Read slots in flight
+  logic        slot_valid  [3];
+  logic        slot_good   [3];
+  logic        slot_odd    [3];
+  logic        slot_first  [3];
+  logic        slot_last   [3];
+  logic [63:0] read_word;
+  logic [63:0] even_word;
+
+  // Commands to the clk_div2 side
+  logic [63:0] pair_even;
+  logic [63:0] pair_odd;
+  logic        pair_valid;
+  logic        pair_first;
+  logic        group_start;
+  logic        setup_start;
+  logic        setup_pending;
+  logic        group_filled;
+  logic [4:0]  groups_started;
+  logic [3:0]  forney_group;
+  logic        ready_seen;
+
+  // Results and write-back
+  logic        ready;
+  logic [31:0] coef;
+  logic [3:0]  coef_index;
+  logic        coef_first;
+  logic        coef_valid;
+  logic        result_valid;
+  logic [127:0] block_list;
+  logic [31:0] lane_value [8];
+  logic [63:0] result     [4];
+  logic        result_take;
+  logic [6:0]  results;
+  logic [1:0]  result_round;
+  logic [1:0]  write_round;
+  logic [3:0]  write_group;
+  logic [3:0]  pending;
+  logic [1:0]  write_point;
+  logic [7:0]  round_entry [4];
+  logic [6:0]  write_entry;
+  logic        write_next;
+  logic [3:0]  pending_data;
+
+  // Gated clocks
+  logic        clk_syndrome;
+  logic        clk_hold;
+  logic        clk_mac;
+  logic        clk_even;
+  logic        clk_pair;
+  logic        clk_result;
+  logic        even_enable;
+  logic        pair_enable;
+
+  // Count the erasures
+  rdr_c2_count u_count (
+    .clk     (clk_core),
+    .rst_n   (rst_n),
+    .start   (start && state == IDLE),
+    .good_map(good_map),
+    .valid   (count_valid),
+    .erasures(count_erasures)
+  );
+
+  // Choose the next read: even blocks from the edge that starts phase 0 or 2
+  assign read_even = stream_active && phase[0];
+  assign read_odd = stream_odd && !phase[0];
+  assign read_block = {stream_pair, read_odd};
+  assign read_good = good_map[read_block];
+  assign read_next = (read_even || read_odd) && read_good;
+
+  // Sequence the stream of each column group
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_active <= 1'b0;
+      stream_odd <= 1'b0;
+      stream_pair <= 6'd0;
+      groups_read <= 5'd0;
+      rd_en <= 1'b0;
+      rd_bank <= 2'd0;
+      rd_addr <= 9'd0;
+    end else begin
+      rd_en <= read_next;
+      rd_bank <= read_block[1:0];
+      rd_addr <= {read_block[6:2], groups_read[3:0]};
+      if (state == COUNT && count_valid) begin
+        stream_active <= (count_erasures != 8'd0) && (count_erasures <= 8'd16);
+        stream_pair <= 6'd0;
+        groups_read <= 5'd0;
+      end else if (state == DECODE) begin
+        if (read_even) begin
+          stream_active <= 1'b0;
+          stream_odd <= 1'b1;
+        end
+        if (read_odd) begin
+          stream_odd <= 1'b0;
+          stream_pair <= stream_pair + 6'd1;
+          if (stream_pair == 6'd63) begin
+            groups_read <= groups_read + 5'd1;
+          end else begin
+            stream_active <= 1'b1;
+          end
+        end
+        if (phase[0] && group_filled && ready_seen && groups_read != 5'd16) begin
+          stream_active <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Follow each read slot to its data, two cycles later
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        slot_valid[i] <= 1'b0;
+        slot_good[i] <= 1'b0;
+        slot_odd[i] <= 1'b0;
+        slot_first[i] <= 1'b0;
+        slot_last[i] <= 1'b0;
+      end
+    end else begin
+      slot_valid[0] <= read_even || read_odd;
+      slot_good[0] <= read_good;
+      slot_odd[0] <= read_odd;
+      slot_first[0] <= stream_pair == 6'd0;
+      slot_last[0] <= stream_pair == 6'd63;
+      for (int i = 1; i < 3; i++) begin
+        slot_valid[i] <= slot_valid[i-1];
+        slot_good[i] <= slot_good[i-1];
+        slot_odd[i] <= slot_odd[i-1];
+        slot_first[i] <= slot_first[i-1];
+        slot_last[i] <= slot_last[i-1];
+      end
+    end
+  end
+
+  // Read erased blocks as zero
+  assign read_word = slot_good[2] ? rd_data : 64'd0;
+
+  // Pair the even and odd words for the lanes
+  assign even_enable = slot_valid[2] && !slot_odd[2];
+  assign pair_enable = slot_valid[2] && slot_odd[2];
+
+  rdr_clk_gate u_gate_even (
+    .clk        (clk_core),
+    .enable     (even_enable),
+    .test_enable(scan_en),
+    .gated_clk  (clk_even)
+  );
+
+  rdr_clk_gate u_gate_pair (
+    .clk        (clk_core),
+    .enable     (pair_enable),
+    .test_enable(scan_en),
+    .gated_clk  (clk_pair)
+  );
+
+  always_ff @(posedge clk_even or negedge rst_n) begin
+    if (!rst_n) begin
+      even_word <= 64'd0;
+    end else begin
+      even_word <= read_word;
+    end
+  end
+
+  // Odd data arrives in phase 1 or 3, so the pair changes only as phase 0 or 2 starts
+  always_ff @(posedge clk_pair or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_even <= 64'd0;
+      pair_odd <= 64'd0;
+    end else begin
+      pair_even <= even_word;
+      pair_odd <= read_word;
+    end
+  end
+
+  // Issue the clk_div2 commands as phase 0 or 2 starts
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+      pair_first <= 1'b0;
+      group_start <= 1'b0;
+      setup_start <= 1'b0;
+      setup_pending <= 1'b0;
+      group_filled <= 1'b0;
+      groups_started <= 5'd0;
+      forney_group <= 4'd0;
+    end else begin
+      if (state == COUNT && count_valid) begin
+        setup_pending <= (count_erasures != 8'd0) && (count_erasures <= 8'd16);
+        group_filled <= 1'b0;
+        groups_started <= 5'd0;
+      end
+      if (phase[0]) begin
+        pair_valid <= pair_enable;
+        pair_first <= slot_first[2];
+        setup_start <= setup_pending;
+        group_start <= 1'b0;
+        if (setup_pending) begin
+          setup_pending <= 1'b0;
+        end
+        if (pair_enable && slot_last[2]) begin
+          group_filled <= 1'b1;
+        end
+        if (state == DECODE && group_filled && ready_seen) begin
+          group_start <= 1'b1;
+          group_filled <= 1'b0;
+          groups_started <= groups_started + 5'd1;
+          forney_group <= groups_started[3:0];
+        end
+      end
+    end
+  end
+
+  // Capture the locator state at the end of phase 0 or 2
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_seen <= 1'b0;
+    end else if (!phase[0]) begin
+      ready_seen <= ready;
+    end
+  end
+
+  // Gate the lane registers
+  rdr_clk_gate u_gate_syndrome (
+    .clk        (clk_div2),
+    .enable     (pair_valid),
+    .test_enable(scan_en),
+    .gated_clk  (clk_syndrome)
+  );
+
+  rdr_clk_gate u_gate_hold (
+    .clk        (clk_div2),
+    .enable     (group_start),
+    .test_enable(scan_en),
+    .gated_clk  (clk_hold)
+  );
+
+  rdr_clk_gate u_gate_mac (
+    .clk        (clk_div2),
+    .enable     (coef_valid),
+    .test_enable(scan_en),
+    .gated_clk  (clk_mac)
+  );
+
+  // Locator and Forney coefficients
+  rdr_c2_locator u_locator (
+    .clk         (clk_div2),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .setup_start (setup_start),
+    .group_start (group_start),
+    .good_map    (good_map),
+    .ready       (ready),
+    .coef        (coef),
+    .coef_index  (coef_index),
+    .coef_first  (coef_first),
+    .coef_valid  (coef_valid),
+    .result_valid(result_valid),
+    .block_list  (block_list)
+  );
+
+  // Byte lanes
+  for (genvar k = 0; k < 8; k++) begin : g_lane
+    rdr_c2_lane u_lane (
+      .clk_syndrome(clk_syndrome),
+      .clk_hold    (clk_hold),
+      .clk_mac     (clk_mac),
+      .rst_n       (rst_n),
+      .symbol_even (pair_even[8*k +: 8]),
+      .symbol_odd  (pair_odd[8*k +: 8]),
+      .pair_first  (pair_first),
+      .coef        (coef),
+      .coef_index  (coef_index),
+      .coef_first  (coef_first),
+      .value       (lane_value[k])
+    );
+  end
+
+  // Capture four corrected words at the end of phase 0 or 2
+  assign result_take = result_valid && !phase[0];
+
+  rdr_clk_gate u_gate_result (
+    .clk        (clk_core),
+    .enable     (result_take),
+    .test_enable(scan_en),
+    .gated_clk  (clk_result)
+  );
+
+  always_ff @(posedge clk_result or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        result[p] <= 64'd0;
+      end
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        for (int k = 0; k < 8; k++) begin
+          result[p][8*k +: 8] <= lane_value[k][8*p +: 8];
+        end
+      end
+    end
+  end
+
+  // Mark the points of this round that are erased data blocks
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      round_entry[p] = block_list[8*{result_round, 2'(p)} +: 8];
+      pending_data[p] = round_entry[p][7] && (round_entry[p][6:4] != 3'b111);
+    end
+    write_point = 2'd0;
+    for (int p = 3; p >= 0; p--) begin
+      if (pending[p]) begin
+        write_point = 2'(p);
+      end
+    end
+    write_entry = block_list[8*{write_round, write_point} +: 7];
+    write_next = (pending != 4'd0) && !(read_next && read_block[1:0] == write_entry[1:0]);
+  end
+
+  // Write each corrected word when its bank is not read
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      results <= 7'd0;
+      result_round <= 2'd0;
+      write_round <= 2'd0;
+      write_group <= 4'd0;
+      pending <= 4'd0;
+      wr_en <= 1'b0;
+      wr_bank <= 2'd0;
+      wr_addr <= 9'd0;
+      wr_data <= 64'd0;
+    end else begin
+      wr_en <= write_next;
+      if (write_next) begin
+        wr_bank <= write_entry[1:0];
+        wr_addr <= {write_entry[6:2], write_group};
+        wr_data <= result[write_point];
+        pending[write_point] <= 1'b0;
+      end
+      if (state == COUNT) begin
+        results <= 7'd0;
+        result_round <= 2'd0;
+      end else if (result_take) begin
+        results <= results + 7'd1;
+        result_round <= result_round + 2'd1;
+        write_round <= result_round;
+        write_group <= forney_group;
+        pending <= pending_data;
+      end
+    end
+  end
+
+  // Report the frame
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      busy <= 1'b0;
+      done <= 1'b0;
+      erasures <= 8'd0;
+      uncorrectable <= 1'b0;
+      cycles <= 16'd0;
+    end else begin
+      done <= 1'b0;
+      if (busy && phase[0]) begin
+        cycles <= cycles + 16'd1;
+      end
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= COUNT;
+            busy <= 1'b1;
+            cycles <= 16'd0;
+          end
+        end
+        COUNT: begin
+          if (count_valid) begin
+            erasures <= count_erasures;
+            uncorrectable <= count_erasures > 8'd16;
+            if (count_erasures == 8'd0 || count_erasures > 8'd16) begin
+              state <= IDLE;
+              busy <= 1'b0;
+              done <= 1'b1;
+            end else begin
+              state <= DECODE;
+            end
+          end
+        end
+        DECODE: begin
+          if (results == 7'd64 && pending == 4'd0 && !wr_en) begin
+            state <= IDLE;
+            busy <= 1'b0;
+            done <= 1'b1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
