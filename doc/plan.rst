@@ -157,7 +157,9 @@ counted but not written.
 
 Each of the three C1 stages accepts a new codeword every 56 clk_div4 cycles
 or faster. The figure ``c1_interval`` is the largest number of clk_div4
-cycles that any stage stays busy with one codeword; it must be at most 56.
+cycles that any stage spends on one codeword; it must be at most 56. For the
+syndrome unit these are the cycles that take a word of the codeword, since
+it cannot work faster than the channel delivers.
 
 Each codeword carries a tag (the staging slot number) through the three
 stages. Between the stages:
