@@ -1,0 +1,140 @@
+// Bank port
+module rdr_bank_port #(
+  parameter int BANK = 0
+) (
+  input  logic         clk_core,
+  input  logic         rst_n,
+  input  logic [3:0]   lane_valid,
+  input  logic [11:0]  lane_bank,
+  input  logic [35:0]  lane_row,
+  input  logic [255:0] lane_data,
+  input  logic [3:0]   lane_cancel,
+  output logic [3:0]   lane_grant,
+  input  logic         c2_wr_en,
+  input  logic [2:0]   c2_wr_bank,
+  input  logic [8:0]   c2_wr_addr,
+  input  logic [63:0]  c2_wr_data,
+  input  logic         c2_rd_en,
+  input  logic [2:0]   c2_rd_bank,
+  input  logic [8:0]   c2_rd_addr,
+  input  logic         out_rd_en,
+  input  logic [2:0]   out_rd_bank,
+  input  logic [8:0]   out_rd_addr,
+  output logic [63:0]  dout
+);
+
+  localparam logic [2:0] BANK_INDEX = 3'(BANK);
+
+  logic [3:0]  request;
+  logic [3:0]  rotated;
+  logic [3:0]  rotated_grant;
+  logic [1:0]  pointer;
+  logic [1:0]  grant_offset;
+  logic        lane_write;
+  logic        lane_cancelled;
+  logic [8:0]  lane_addr;
+  logic [63:0] lane_word;
+  logic        c2_write;
+  logic        c2_read;
+  logic        out_read;
+  logic        sram_enable;
+  logic        sram_write;
+  logic        sram_read;
+  logic [8:0]  sram_addr;
+  logic [63:0] sram_write_data;
+  logic [63:0] sram_read_data;
+
+  // Find the lanes that target this bank
+  always_comb begin
+    for (int h = 0; h < 4; h++) begin
+      request[h] = lane_valid[h] && (lane_bank[3*h +: 3] == BANK_INDEX);
+    end
+  end
+
+  // Grant one lane by round robin from the pointer
+  always_comb begin
+    rotated = (request >> pointer) | (request << (3'd4 - {1'b0, pointer}));
+    rotated_grant = rotated & ~(rotated - 4'd1);
+    lane_grant = (rotated_grant << pointer) | (rotated_grant >> (3'd4 - {1'b0, pointer}));
+  end
+
+  // Encode the granted position after the pointer
+  always_comb begin
+    grant_offset = 2'd0;
+    for (int k = 1; k < 4; k++) begin
+      if (rotated_grant[k]) begin
+        grant_offset = 2'(k);
+      end
+    end
+  end
+
+  // Move the pointer past the granted lane
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer <= 2'd0;
+    end else if (lane_write) begin
+      pointer <= pointer + grant_offset + 2'd1;
+    end
+  end
+
+  // Select the granted lane's word
+  always_comb begin
+    lane_write = |request;
+    lane_cancelled = 1'b0;
+    lane_addr = '0;
+    lane_word = '0;
+    for (int h = 0; h < 4; h++) begin
+      if (lane_grant[h]) begin
+        lane_cancelled = lane_cancel[h];
+        lane_addr = lane_row[9*h +: 9];
+        lane_word = lane_data[64*h +: 64];
+      end
+    end
+  end
+
+  // Decode the C2 and frame output requests
+  assign c2_write = c2_wr_en && (c2_wr_bank == BANK_INDEX);
+  assign c2_read = c2_rd_en && (c2_rd_bank == BANK_INDEX);
+  assign out_read = out_rd_en && (out_rd_bank == BANK_INDEX);
+
+  // Drive the memory; a cancel in this cycle removes the lane write
+  always_comb begin
+    sram_write = (lane_write && !lane_cancelled) || c2_write;
+    sram_read = c2_read || out_read;
+    sram_enable = sram_write || sram_read;
+    if (lane_write) begin
+      sram_addr = lane_addr;
+    end else if (c2_write) begin
+      sram_addr = c2_wr_addr;
+    end else if (c2_read) begin
+      sram_addr = c2_rd_addr;
+    end else begin
+      sram_addr = out_rd_addr;
+    end
+    if (lane_write) begin
+      sram_write_data = lane_word;
+    end else begin
+      sram_write_data = c2_wr_data;
+    end
+  end
+
+  rdr_sram_1p_512x64 u_bank (
+    .clk       (clk_core),
+    .enable    (sram_enable),
+    .write     (sram_write),
+    .read      (sram_read),
+    .addr      (sram_addr),
+    .write_data(sram_write_data),
+    .read_data (sram_read_data)
+  );
+
+  // Register the read data next to the pins
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      dout <= '0;
+    end else begin
+      dout <= sram_read_data;
+    end
+  end
+
+endmodule

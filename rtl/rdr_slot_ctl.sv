@@ -1,0 +1,553 @@
+// Frame slot control
+module rdr_slot_ctl (
+  input  logic         clk_core,
+  input  logic         rst_n,
+  input  logic [1:0]   phase,
+  output logic [15:0]  cfg_open_frame,
+  output logic         cfg_open_valid,
+  input  logic [3:0]   st_wait,
+  input  logic [63:0]  st_wait_frame,
+  input  logic [3:0]   st_full,
+  input  logic [15:0]  cfg_close_timeout,
+  input  logic [15:0]  cfg_gap_timeout,
+  input  logic         cmd_restart,
+  input  logic [1:0]   cmd_close,
+  input  logic         cmd_next_write,
+  input  logic [15:0]  cmd_next_value,
+  output logic [2:0]   slot0_state,
+  output logic [2:0]   slot1_state,
+  output logic [15:0]  next_frame,
+  output logic         next_valid,
+  output logic [15:0]  next_after,
+  output logic         ev_skip,
+  output logic [15:0]  skip_count,
+  output logic         c2_done,
+  output logic [15:0]  c2_cycles,
+  output logic         slot_free,
+  output logic [15:0]  slot_cycles,
+  output logic [1:0]   slot_is_free,
+  output logic [1:0]   slot_is_open,
+  output logic [1:0]   slot_is_after,
+  input  logic [1:0]   bind_valid,
+  input  logic [1:0]   bind_after,
+  input  logic         newer_header,
+  input  logic [1:0]   slot_busy,
+  output logic [1:0]   clear_request,
+  input  logic         clear_done,
+  input  logic         clear_slot,
+  input  logic [3:0]   copy_done,
+  input  logic [3:0]   copy_good,
+  input  logic [3:0]   copy_slot,
+  input  logic [27:0]  copy_block,
+  output logic         decode_start,
+  output logic [127:0] decode_good_map,
+  input  logic         decode_busy,
+  input  logic         decode_done,
+  input  logic [7:0]   decode_erasures,
+  input  logic         decode_uncorrectable,
+  input  logic [15:0]  decode_cycles,
+  input  logic         decode_rd_en,
+  input  logic [1:0]   decode_rd_bank,
+  input  logic [8:0]   decode_rd_addr,
+  output logic [63:0]  decode_rd_data,
+  input  logic         decode_wr_en,
+  input  logic [1:0]   decode_wr_bank,
+  input  logic [8:0]   decode_wr_addr,
+  input  logic [63:0]  decode_wr_data,
+  output logic         bank_c2_rd_en,
+  output logic [2:0]   bank_c2_rd_bank,
+  output logic [8:0]   bank_c2_rd_addr,
+  output logic         bank_c2_wr_en,
+  output logic [2:0]   bank_c2_wr_bank,
+  output logic [8:0]   bank_c2_wr_addr,
+  output logic [63:0]  bank_c2_wr_data,
+  input  logic [511:0] bank_dout,
+  output logic         send_start,
+  output logic         send_slot,
+  output logic [15:0]  send_frame,
+  output logic [7:0]   send_erasures,
+  output logic         send_uncorr,
+  output logic [127:0] send_good_map,
+  input  logic         send_done
+);
+
+  localparam logic [2:0] FREE = 3'd0;
+  localparam logic [2:0] OPEN = 3'd1;
+  localparam logic [2:0] CLOSING = 3'd2;
+  localparam logic [2:0] DECODE = 3'd3;
+  localparam logic [2:0] DRAIN = 3'd4;
+
+  // Slot registers
+  logic [2:0]   state [2];
+  logic [15:0]  frame [2];
+  logic [1:0]   after;
+  logic [127:0] good_map [2];
+  logic [1:0]   timer_running;
+  logic [15:0]  close_timer [2];
+  logic [15:0]  busy_cycles [2];
+  logic [7:0]   erasures [2];
+  logic [1:0]   uncorrectable;
+  logic [1:0]   sending;
+  logic [1:0]   sent;
+  logic [1:0]   cleared;
+  logic [7:0]   mark_column [4];
+  logic [15:0]  mark_row [2][4];
+  logic [127:0] mark [2];
+
+  // Slot conditions
+  logic [1:0]   holds_next;
+  logic [1:0]   holds_after;
+  logic [1:0]   all_good;
+  logic [1:0]   newer_seen;
+  logic [1:0]   full_close;
+  logic [1:0]   close;
+  logic [1:0]   decode_go;
+  logic [1:0]   send_go;
+  logic [1:0]   release_slot;
+  logic         any_bound;
+  logic         div2_edge;
+
+  // Decoder ownership
+  logic         c2_running;
+  logic         c2_slot;
+  logic [2:0]   read_bank_delay [2];
+
+  // Frame output ownership
+  logic         out_busy;
+
+  // Head status
+  logic [3:0]   wait_seen;
+  logic [15:0]  wait_frame [4];
+  logic [3:0]   full_seen;
+  logic [3:0]   wait_ahead;
+  logic [15:0]  distance [4];
+  logic [3:0]   newer_than_next;
+  logic [3:0]   newer_than_after;
+  logic [1:0]   pair_valid;
+  logic [15:0]  pair_distance [2];
+  logic [1:0]   pair_head [2];
+  logic         oldest_valid;
+  logic [15:0]  oldest_distance;
+  logic [1:0]   oldest_head;
+
+  // Next frame
+  logic         gap_active;
+  logic         gap_running;
+  logic [15:0]  gap_timer;
+  logic         gap_load;
+  logic         command_ok;
+  logic         step;
+  logic         load;
+  logic [15:0]  load_value;
+
+  // Mark the clk_div2 period
+  assign div2_edge = (phase == 2'd1) || (phase == 2'd3);
+
+  // Derive the slot conditions
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      slot_is_free[s] = (state[s] == FREE);
+      slot_is_open[s] = (state[s] == OPEN);
+      slot_is_after[s] = after[s];
+      holds_next[s] = (state[s] != FREE) && !after[s];
+      holds_after[s] = (state[s] != FREE) && after[s];
+      all_good[s] = &good_map[s];
+    end
+    any_bound = (state[0] != FREE) || (state[1] != FREE);
+  end
+
+  assign slot0_state = state[0];
+  assign slot1_state = state[1];
+
+  // Capture the head status at the end of phase 0 or 2
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_seen <= '0;
+      full_seen <= '0;
+      for (int h = 0; h < 4; h++) begin
+        wait_frame[h] <= '0;
+      end
+    end else begin
+      if ((phase == 2'd0) || (phase == 2'd2)) begin
+        wait_seen <= st_wait;
+        for (int h = 0; h < 4; h++) begin
+          wait_frame[h] <= st_wait_frame[16*h +: 16];
+        end
+      end
+      if (phase == 2'd0) begin
+        full_seen <= st_full;
+      end
+    end
+  end
+
+  // Measure each waiting frame from the next frame
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_ahead <= '0;
+      for (int h = 0; h < 4; h++) begin
+        distance[h] <= '0;
+      end
+    end else begin
+      wait_ahead <= wait_seen;
+      for (int h = 0; h < 4; h++) begin
+        distance[h] <= wait_frame[h] - next_frame;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < 4; h++) begin
+      newer_than_next[h] = wait_ahead[h] && (distance[h] != 16'd0) && !distance[h][15];
+      newer_than_after[h] = newer_than_next[h] && (distance[h] != 16'd1);
+    end
+  end
+
+  // Find the oldest waiting frame in two steps
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid <= '0;
+      oldest_valid <= 1'b0;
+      oldest_distance <= '0;
+      oldest_head <= '0;
+      for (int p = 0; p < 2; p++) begin
+        pair_distance[p] <= '0;
+        pair_head[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        pair_valid[p] <= wait_ahead[2*p] || wait_ahead[2*p+1];
+        if (wait_ahead[2*p+1] && (!wait_ahead[2*p] || (distance[2*p+1] < distance[2*p]))) begin
+          pair_distance[p] <= distance[2*p+1];
+          pair_head[p] <= 2'(2*p+1);
+        end else begin
+          pair_distance[p] <= distance[2*p];
+          pair_head[p] <= 2'(2*p);
+        end
+      end
+      oldest_valid <= |pair_valid;
+      if (pair_valid[1] && (!pair_valid[0] || (pair_distance[1] < pair_distance[0]))) begin
+        oldest_distance <= pair_distance[1];
+        oldest_head <= pair_head[1];
+      end else begin
+        oldest_distance <= pair_distance[0];
+        oldest_head <= pair_head[0];
+      end
+    end
+  end
+
+  // Decide the close rules per slot
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      if (after[s]) begin
+        newer_seen[s] = |newer_than_after;
+        full_close[s] = (|(full_seen & newer_than_after)) && !(holds_next[1-s] && (state[1-s] == OPEN));
+      end else begin
+        newer_seen[s] = newer_header || (|newer_than_next);
+        full_close[s] = |(full_seen & newer_than_next);
+      end
+      close[s] = (state[s] == OPEN) && (all_good[s] || (timer_running[s] && (close_timer[s] == 16'd0)) || full_close[s] || cmd_close[s]);
+    end
+  end
+
+  // Start the decoder on one slot at a time, the next frame first
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      decode_go[s] = (state[s] == DECODE) && !c2_running && !decode_busy;
+    end
+    if (decode_go[0] && decode_go[1]) begin
+      decode_go[after[0] ? 0 : 1] = 1'b0;
+    end
+  end
+
+  // Send a drained slot when its frame is the next frame
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      send_go[s] = (state[s] == DRAIN) && !after[s] && !sending[s] && !sent[s] && !out_busy;
+      release_slot[s] = (state[s] == DRAIN) && sent[s] && cleared[s];
+      clear_request[s] = (state[s] == DRAIN) && (sending[s] || sent[s]) && !cleared[s];
+    end
+  end
+
+  // Step the slots
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      after <= '0;
+      uncorrectable <= '0;
+      sending <= '0;
+      sent <= '0;
+      cleared <= '0;
+      timer_running <= '0;
+      for (int s = 0; s < 2; s++) begin
+        state[s] <= FREE;
+        frame[s] <= '0;
+        erasures[s] <= '0;
+        close_timer[s] <= '0;
+        busy_cycles[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        case (state[s])
+          FREE: begin
+            if (bind_valid[s]) begin
+              state[s] <= OPEN;
+              frame[s] <= bind_after[s] ? next_after : next_frame;
+              after[s] <= bind_after[s] && !step;
+              timer_running[s] <= 1'b0;
+              sending[s] <= 1'b0;
+              sent[s] <= 1'b0;
+              cleared[s] <= 1'b0;
+            end
+          end
+          OPEN: begin
+            if (close[s]) begin
+              state[s] <= CLOSING;
+              busy_cycles[s] <= '0;
+            end else if (!timer_running[s] && newer_seen[s]) begin
+              timer_running[s] <= 1'b1;
+              close_timer[s] <= cfg_close_timeout;
+            end else if (timer_running[s] && (close_timer[s] != 16'd0)) begin
+              close_timer[s] <= close_timer[s] - 16'd1;
+            end
+          end
+          CLOSING: begin
+            if (!slot_busy[s]) begin
+              state[s] <= DECODE;
+            end
+          end
+          DECODE: begin
+            if (decode_done && c2_running && (c2_slot == s[0])) begin
+              state[s] <= DRAIN;
+              erasures[s] <= decode_erasures;
+              uncorrectable[s] <= decode_uncorrectable;
+            end
+          end
+          DRAIN: begin
+            if (send_go[s]) begin
+              sending[s] <= 1'b1;
+            end
+            if (send_done && sending[s]) begin
+              sent[s] <= 1'b1;
+              sending[s] <= 1'b0;
+            end
+            if (clear_done && (clear_slot == s[0])) begin
+              cleared[s] <= 1'b1;
+            end
+            if (release_slot[s]) begin
+              state[s] <= FREE;
+            end
+          end
+          default: begin
+            state[s] <= FREE;
+          end
+        endcase
+
+        // Count clk_div2 cycles from close to free
+        if ((state[s] != FREE) && (state[s] != OPEN) && div2_edge && (busy_cycles[s] != 16'hFFFF)) begin
+          busy_cycles[s] <= busy_cycles[s] + 16'd1;
+        end
+
+        // Move the slot of the frame after to the next frame
+        if ((state[s] != FREE) && (step || load)) begin
+          after[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Predecode each finished copy's block into row and column selects
+  always_comb begin
+    for (int h = 0; h < 4; h++) begin
+      mark_column[h] = 8'b00000001 << copy_block[7*h +: 3];
+      for (int s = 0; s < 2; s++) begin
+        if (copy_done[h] && copy_good[h] && (copy_slot[h] == s[0])) begin
+          mark_row[s][h] = 16'b0000000000000001 << copy_block[7*h+3 +: 4];
+        end else begin
+          mark_row[s][h] = 16'b0000000000000000;
+        end
+      end
+    end
+  end
+
+  // Mark the blocks whose copy is fully written and passed C1
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int i = 0; i < 128; i++) begin
+        mark[s][i] = 1'b0;
+        for (int h = 0; h < 4; h++) begin
+          mark[s][i] = mark[s][i] | (mark_row[s][h][i/8] & mark_column[h][i%8]);
+        end
+      end
+    end
+  end
+
+  // Keep the good map of each slot, cleared when the slot is bound
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 2; s++) begin
+        good_map[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (bind_valid[s] && (state[s] == FREE)) begin
+          good_map[s] <= '0;
+        end else begin
+          good_map[s] <= good_map[s] | mark[s];
+        end
+      end
+    end
+  end
+
+  // Own the decoder
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      c2_running <= 1'b0;
+      c2_slot <= 1'b0;
+      decode_start <= 1'b0;
+      c2_done <= 1'b0;
+      c2_cycles <= '0;
+    end else begin
+      decode_start <= |decode_go;
+      if (|decode_go) begin
+        c2_running <= 1'b1;
+        c2_slot <= decode_go[1];
+      end else if (decode_done) begin
+        c2_running <= 1'b0;
+      end
+      c2_done <= decode_done;
+      if (decode_done) begin
+        c2_cycles <= decode_cycles;
+      end
+    end
+  end
+
+  assign decode_good_map = good_map[c2_slot];
+
+  // Map the decoder's banks to its slot
+  assign bank_c2_rd_en = decode_rd_en;
+  assign bank_c2_rd_bank = {c2_slot, decode_rd_bank};
+  assign bank_c2_rd_addr = decode_rd_addr;
+  assign bank_c2_wr_en = decode_wr_en;
+  assign bank_c2_wr_bank = {c2_slot, decode_wr_bank};
+  assign bank_c2_wr_addr = decode_wr_addr;
+  assign bank_c2_wr_data = decode_wr_data;
+
+  // Return the decoder's read data two cycles after the request
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      read_bank_delay[0] <= '0;
+      read_bank_delay[1] <= '0;
+    end else begin
+      read_bank_delay[0] <= bank_c2_rd_bank;
+      read_bank_delay[1] <= read_bank_delay[0];
+    end
+  end
+
+  assign decode_rd_data = bank_dout[64*read_bank_delay[1] +: 64];
+
+  // Own the frame output
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      out_busy <= 1'b0;
+      send_start <= 1'b0;
+      send_slot <= 1'b0;
+    end else begin
+      send_start <= |send_go;
+      if (|send_go) begin
+        out_busy <= 1'b1;
+        send_slot <= send_go[1];
+      end else if (send_done) begin
+        out_busy <= 1'b0;
+      end
+    end
+  end
+
+  assign send_frame = frame[send_slot];
+  assign send_erasures = erasures[send_slot];
+  assign send_uncorr = uncorrectable[send_slot];
+  assign send_good_map = good_map[send_slot];
+
+  // Report a freed slot
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_free <= 1'b0;
+      slot_cycles <= '0;
+    end else begin
+      slot_free <= |release_slot;
+      if (|release_slot) begin
+        slot_cycles <= busy_cycles[release_slot[1]];
+      end
+    end
+  end
+
+  // Run the gap timer while heads wait and no slot holds the next frame
+  assign gap_active = !(|holds_next) && ((|wait_ahead) || (|holds_after)) && !(|bind_valid);
+  assign command_ok = !any_bound && !(|bind_valid);
+  assign gap_load = gap_active && gap_running && (gap_timer == 16'd0) && ((|holds_after) || oldest_valid) && !(cmd_next_write && command_ok);
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_running <= 1'b0;
+      gap_timer <= '0;
+    end else begin
+      if (!gap_active || gap_load) begin
+        gap_running <= 1'b0;
+      end else if (!gap_running) begin
+        gap_running <= 1'b1;
+        gap_timer <= cfg_gap_timeout;
+      end else if (gap_timer != 16'd0) begin
+        gap_timer <= gap_timer - 16'd1;
+      end
+    end
+  end
+
+  // Choose the new next frame
+  assign step = |release_slot;
+  assign load = gap_load || (cmd_next_write && command_ok);
+
+  always_comb begin
+    if (step) begin
+      load_value = next_after;
+    end else if (cmd_next_write && command_ok) begin
+      load_value = cmd_next_value;
+    end else if (|holds_after) begin
+      load_value = next_after;
+    end else begin
+      load_value = wait_frame[oldest_head];
+    end
+  end
+
+  // Keep the next frame and the one after
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      next_frame <= '0;
+      next_after <= 16'd1;
+      next_valid <= 1'b0;
+      ev_skip <= 1'b0;
+      skip_count <= '0;
+    end else begin
+      ev_skip <= gap_load && next_valid;
+      if (step || load) begin
+        next_frame <= load_value;
+        next_after <= load_value + 16'd1;
+        next_valid <= 1'b1;
+      end else if (cmd_restart && command_ok) begin
+        next_valid <= 1'b0;
+      end
+      if (gap_load) begin
+        skip_count <= (|holds_after) ? 16'd1 : oldest_distance;
+      end
+    end
+  end
+
+  // Present the next frame to the heads as phase 0 starts
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_open_frame <= '0;
+      cfg_open_valid <= 1'b0;
+    end else if (phase == 2'd3) begin
+      cfg_open_frame <= next_frame;
+      cfg_open_valid <= next_valid;
+    end
+  end
+
+endmodule

@@ -1,0 +1,55 @@
+// Quality table memory
+module rdr_sram_2p_256x16 (
+  input  logic        clk,
+  input  logic        a_enable,
+  input  logic        a_write,
+  input  logic        a_read,
+  input  logic [7:0]  a_addr,
+  input  logic [15:0] a_write_data,
+  output logic [15:0] a_read_data,
+  input  logic        b_enable,
+  input  logic        b_write,
+  input  logic        b_read,
+  input  logic [7:0]  b_addr,
+  input  logic [15:0] b_write_data,
+  output logic [15:0] b_read_data
+);
+
+  RM_IHPSG13_2P_256x16_c2_bm_bist u_macro (
+    .A_CLK      (clk),
+    .A_MEN      (a_enable),
+    .A_WEN      (a_write),
+    .A_REN      (a_read),
+    .A_ADDR     (a_addr),
+    .A_DIN      (a_write_data),
+    .A_DLY      (1'b1),
+    .A_DOUT     (a_read_data),
+    .A_BM       ({16{1'b1}}),
+    .A_BIST_CLK (1'b0),
+    .A_BIST_EN  (1'b0),
+    .A_BIST_MEN (1'b0),
+    .A_BIST_WEN (1'b0),
+    .A_BIST_REN (1'b0),
+    .A_BIST_ADDR(8'h00),
+    .A_BIST_DIN (16'h0000),
+    .A_BIST_BM  (16'h0000),
+    .B_CLK      (clk),
+    .B_MEN      (b_enable),
+    .B_WEN      (b_write),
+    .B_REN      (b_read),
+    .B_ADDR     (b_addr),
+    .B_DIN      (b_write_data),
+    .B_DLY      (1'b1),
+    .B_DOUT     (b_read_data),
+    .B_BM       ({16{1'b1}}),
+    .B_BIST_CLK (1'b0),
+    .B_BIST_EN  (1'b0),
+    .B_BIST_MEN (1'b0),
+    .B_BIST_WEN (1'b0),
+    .B_BIST_REN (1'b0),
+    .B_BIST_ADDR(8'h00),
+    .B_BIST_DIN (16'h0000),
+    .B_BIST_BM  (16'h0000)
+  );
+
+endmodule
