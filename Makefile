@@ -25,6 +25,24 @@ bench:
 	$(SIGNOFF) run signoff/rdr_head.toml --only lock,design,bench
 	$(SIGNOFF) run signoff/rdr_top.toml --only lock,design,bench
 
+# Protocol models (Murphi), run outside CI
+RUMUR ?= rumur
+MODEL_CC ?= cc
+MODEL_DIR := build/murphi
+
+.PHONY: model
+
+model:
+	mkdir -p $(MODEL_DIR)
+	@for name in commit_protocol qcheck_pipeline; do \
+	  echo "model: $$name"; \
+	  $(RUMUR) --deadlock-detection stuck --output $(MODEL_DIR)/$$name.c model/murphi/$$name.m || exit 1; \
+	  $(MODEL_CC) -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread || exit 1; \
+	  timeout 300 $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1; \
+	  tail -n 4 $(MODEL_DIR)/$$name.log; \
+	  grep -q "No error found" $(MODEL_DIR)/$$name.log || exit 1; \
+	done
+
 -include flow/flow.mk
 
 ci: model-test bench
