@@ -27,7 +27,7 @@ for bench in tb/unit/*_tb.sv; do
     continue
   fi
   echo "unit: running $name"
-  if "$work/$name/V$name" >"$work/$name.log" 2>&1 && tail -n 1 "$work/$name.log" | grep -q "PASS"; then
+  if "$work/$name/V$name" >"$work/$name.log" 2>&1 && grep -q "PASS" "$work/$name.log" && ! grep -q "FAIL" "$work/$name.log"; then
     passed=$((passed + 1))
   else
     echo "unit: $name failed (see $work/$name.log)"
