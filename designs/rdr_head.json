@@ -86,18 +86,18 @@
     "seconds": 40,
     "instance": "dut.u_head0",
     "plusargs": [
-      "+test=workload",
-      "+test=four_headers",
-      "+test=late_copy",
-      "+test=erasures16",
-      "+test=bit_offsets",
-      "+test=c1_limits",
-      "+test=uncorrectable",
-      "+test=crc_range",
-      "+test=gap",
-      "+test=resets_alone",
-      "+test=resets_min +seed=3",
-      "+test=regs_backpressure +seed=2"
+      "+test=workload +period_is_div2",
+      "+test=four_headers +period_is_div2",
+      "+test=late_copy +period_is_div2",
+      "+test=erasures16 +period_is_div2",
+      "+test=bit_offsets +period_is_div2",
+      "+test=c1_limits +period_is_div2",
+      "+test=uncorrectable +period_is_div2",
+      "+test=crc_range +period_is_div2",
+      "+test=gap +period_is_div2",
+      "+test=resets_alone +period_is_div2",
+      "+test=resets_min +seed=3 +period_is_div2",
+      "+test=regs_backpressure +seed=2 +period_is_div2"
     ]
   },
   "spec": "doc/plan.rst",

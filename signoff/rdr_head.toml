@@ -11,6 +11,13 @@ gds = "build/rdr_head/results/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The top's memories, for the bench that tests the partition where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rdr_head.func.sdc"]

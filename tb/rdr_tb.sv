@@ -215,6 +215,11 @@ module rdr_tb;
   initial begin
     core_period = 8.474;
     void'($value$plusargs("period_ns=%f", core_period));
+
+    // Take the period as clk_div2's when the partition is the design judged
+    if ($test$plusargs("period_is_div2")) begin
+      core_period = core_period / 2.0;
+    end
     forever begin
       #(core_period / 2.0);
       clk_core = ~clk_core;
@@ -1335,6 +1340,11 @@ module rdr_tb;
     end
     core_period = 8.474;
     void'($value$plusargs("period_ns=%f", core_period));
+
+    // Take the period as clk_div2's when the partition is the design judged
+    if ($test$plusargs("period_is_div2")) begin
+      core_period = core_period / 2.0;
+    end
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
