@@ -43,6 +43,20 @@ model:
 	  grep -q "No error found" $(MODEL_DIR)/$$name.log || exit 1; \
 	done
 
+# Four-state reset check and scan flush
+# Both run from make signoff, after the flow has built every level.
+.PHONY: fourstate scan-flush
+
+# Check for unknown outputs, on the RTL and with the partition's netlist
+fourstate: build/rdr_head/results/1_synth.v
+	bash scripts/fourstate.sh rtl
+	FOURSTATE_WORK=build/fourstate/netlist bash scripts/fourstate.sh rtl build/rdr_head/results/1_synth.v
+
+# Shift through every chain of each level's newest database
+scan-flush:
+	bash scripts/scan_flush.sh rdr_head
+	bash scripts/scan_flush.sh rdr_top
+
 -include flow/flow.mk
 
 ci: model-test bench
