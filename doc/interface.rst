@@ -227,8 +227,8 @@ rd_valid               in   1      clk_rd    byte valid
 rd_qual                in   8      clk_rd    byte quality
 clk_div2               in   1      -         from the top's divider
 clk_div4               in   1      -         from the top's divider
-rst_n                  in   1      async     core family reset, released on an edge
-                                             where both divided clocks rise
+rst_n                  in   1      async     core family reset, released one core
+                                             period after both divided clocks rise
 scan_clk               in   1      -         tester clock
 test_mode              in   1      static    test modes
 scan_en                in   1      scan_clk  shift
@@ -262,4 +262,5 @@ st_c1_interval         out  8      clk_div4
 =====================  ===  =====  ========  ======================================
 
 Every output is driven by a flop. Inputs from the top change only at the
-start of core phase 0 or 2 (clk_div2 inputs) or phase 0 (clk_div4 inputs).
+start of core phase 1 or 3 (clk_div2 inputs) or phase 1 (clk_div4 inputs),
+one core period before the divided clock edge that samples them.

@@ -84,10 +84,14 @@ divided domains uses the phase, never a sampled divided clock:
 * A value launched by a clk_div2 flop is captured by clk_core at the end of
   phase 0 or 2 (one core period after its launch).
 * A value launched by a clk_core flop toward a clk_div2 flop changes only at
-  the start of phase 0 or 2, and holds for two core cycles, so it is sampled
-  exactly once. Toward clk_div4 it changes only at the start of phase 0.
+  the start of phase 1 or 3, and holds for two core cycles, so it is sampled
+  exactly once, one core period after it changed. Toward clk_div4 it changes
+  only at the start of phase 1 and holds for four core cycles.
 
 Every such path is timed as a single core period, with no multicycle path.
+Because no core value changes on a divided clock edge, a zero-delay
+simulation of a netlist, where the divided clocks rise a step after
+clk_core, samples every crossing as silicon does.
 
 Partition rdr_head
 ------------------
@@ -341,7 +345,11 @@ Resets
 ------
 
 Each reset asserts asynchronously in its own domain and is released
-synchronously through ``rdr_reset_sync``. A reset also enters every other
+synchronously through ``rdr_reset_sync``. The dividers are released first.
+The core family (clk_core, clk_div2, clk_div4 and every partition's
+``rst_n``) is released together at the start of a phase-1 core cycle, the
+core edge after one where both divided clocks rise, so no flop sees its
+reset removed on its own clock edge. A reset also enters every other
 domain that it meets at a crossing, through a synchroniser whose assertion
 and release are both synchronous; there it blocks the crossing first and
 then clears that end, so the logic still running never sees a pointer,

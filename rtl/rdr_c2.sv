@@ -4,7 +4,7 @@ module rdr_c2 (
   input  logic         clk_div2,
   input  logic         rst_n,
   input  logic         scan_en,
-  // Only phase[0] is needed: it tells the edges that start phase 0 or 2
+  // Only phase[0] is needed: it tells the edges that start phase 1 or 3
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]   phase,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -111,9 +111,9 @@ module rdr_c2 (
     .erasures(count_erasures)
   );
 
-  // Choose the next read: even blocks from the edge that starts phase 0 or 2
-  assign read_even = stream_active && phase[0];
-  assign read_odd = stream_odd && !phase[0];
+  // Choose the next read: even blocks from the edge that starts phase 1 or 3
+  assign read_even = stream_active && !phase[0];
+  assign read_odd = stream_odd && phase[0];
   assign read_block = {stream_pair, read_odd};
   assign read_good = good_map[read_block];
   assign read_next = (read_even || read_odd) && read_good;
@@ -150,7 +150,7 @@ module rdr_c2 (
             stream_active <= 1'b1;
           end
         end
-        if (phase[0] && group_filled && ready_seen && groups_read != 5'd16) begin
+        if (!phase[0] && group_filled && ready_seen && groups_read != 5'd16) begin
           stream_active <= 1'b1;
         end
       end
@@ -212,7 +212,7 @@ module rdr_c2 (
     end
   end
 
-  // Odd data arrives in phase 1 or 3, so the pair changes only as phase 0 or 2 starts
+  // Odd data arrives in phase 0 or 2, so the pair changes only as phase 1 or 3 starts
   always_ff @(posedge clk_pair or negedge rst_n) begin
     if (!rst_n) begin
       pair_even <= 64'd0;
@@ -223,7 +223,9 @@ module rdr_c2 (
     end
   end
 
-  // Issue the clk_div2 commands as phase 0 or 2 starts
+  // Issue the clk_div2 commands as phase 1 or 3 starts
+  // A value for clk_div2 never changes on a clk_div2 edge, so zero-delay
+  // simulation of a netlist samples it as silicon does.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
@@ -240,7 +242,7 @@ module rdr_c2 (
         group_filled <= 1'b0;
         groups_started <= 5'd0;
       end
-      if (phase[0]) begin
+      if (!phase[0]) begin
         pair_valid <= pair_enable;
         pair_first <= slot_first[2];
         setup_start <= setup_pending;
@@ -261,11 +263,11 @@ module rdr_c2 (
     end
   end
 
-  // Capture the locator state at the end of phase 0 or 2
+  // Capture the locator state at the end of phase 1 or 3
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       ready_seen <= 1'b0;
-    end else if (!phase[0]) begin
+    end else if (phase[0]) begin
       ready_seen <= ready;
     end
   end
@@ -326,8 +328,8 @@ module rdr_c2 (
     );
   end
 
-  // Capture four corrected words at the end of phase 0 or 2
-  assign result_take = result_valid && !phase[0];
+  // Capture four corrected words at the end of phase 1 or 3
+  assign result_take = result_valid && phase[0];
 
   rdr_clk_gate u_gate_result (
     .clk        (clk_core),
@@ -410,7 +412,7 @@ module rdr_c2 (
       cycles <= 16'd0;
     end else begin
       done <= 1'b0;
-      if (busy && phase[0]) begin
+      if (busy && !phase[0]) begin
         cycles <= cycles + 16'd1;
       end
       case (state)

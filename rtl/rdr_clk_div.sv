@@ -39,20 +39,24 @@ module rdr_clk_div (
   // The divider flops load the complement of the next phase, so clk_div2 is
   // high in phases 0 and 2 and clk_div4 in phases 0 and 1. They sit on the
   // clock port ahead of the core mux, which keeps one mux in every root.
-  // Blocking assignments make the divided clocks rise in the same simulation
-  // step as clk_core, so flops on them sample the core values from before the
-  // edge, as in silicon, and not the values that the edge has just launched.
-  // verilator lint_off BLKSEQ
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      div2_q = 1'b0;
-      div4_q = 1'b0;
+      div2_q <= 1'b0;
+      div4_q <= 1'b0;
     end else begin
-      div2_q = ~phase_next[0];
-      div4_q = ~phase_next[1];
+      div2_q <= ~phase_next[0];
+      div4_q <= ~phase_next[1];
     end
   end
-  // verilator lint_on BLKSEQ
+
+  // Check the divider edges against the phase
+  // verilator lint_off SYNCASYNCNET
+  assert property (
+    @(posedge clk_core) disable iff (!rst_n || test_mode)
+    ((div2_q && !$past(div2_q)) == (phase != $past(phase) && phase[0] == 1'b0))
+    && ((div4_q && !$past(div4_q)) == (phase != $past(phase) && phase == 2'd0))
+  );
+  // verilator lint_on SYNCASYNCNET
 
   // Delay the bypass clocks like a divider flop
   rdr_clk_delay u_div2_delay (

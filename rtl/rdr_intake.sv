@@ -43,7 +43,6 @@ module rdr_intake (
 
   state_t      state;
   logic        capture_edge;
-  logic        answer_edge;
   logic        answering;
   logic        answer_commit;
   logic        word_valid;
@@ -63,9 +62,11 @@ module rdr_intake (
   logic [3:0]  write_count;
   logic        copy_writing;
 
-  // Mark the capture and answer edges of the clk_div2 period
+  // Mark the core cycles that end one core period after a clk_div2 edge
+  // Captures and answers both load there. The answer then changes as phase 1
+  // or 3 starts, never on a clk_div2 edge, so zero-delay simulation of a
+  // netlist samples it as silicon does.
   assign capture_edge = (phase == 2'd0) || (phase == 2'd2);
-  assign answer_edge = (phase == 2'd1) || (phase == 2'd3);
 
   // Step the header and answer sequence
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -99,7 +100,7 @@ module rdr_intake (
           end
         end
         ANSWERING: begin
-          if (answer_edge && answering) begin
+          if (capture_edge && answering) begin
             state <= answer_commit ? STREAMING : IDLE;
           end
         end
@@ -123,7 +124,7 @@ module rdr_intake (
     if (!rst_n) begin
       frag_take <= 1'b0;
       frag_drop <= 1'b0;
-    end else if (answer_edge) begin
+    end else if (capture_edge) begin
       if (answering) begin
         frag_take <= 1'b0;
         frag_drop <= 1'b0;

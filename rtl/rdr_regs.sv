@@ -229,13 +229,15 @@ module rdr_regs (
     end
   end
 
-  // Load the head configuration at the start of phase 0
+  // Load the head configuration at the start of phase 1
+  // It never changes on a divided clock edge, so zero-delay simulation of a
+  // netlist samples it as silicon does.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_enable <= 1'b0;
       cfg_track_base <= 16'h0000;
       cfg_track_span <= 16'hFFFF;
-    end else if (phase == 2'd3) begin
+    end else if (phase == 2'd0) begin
       cfg_enable <= ctrl_enable;
       cfg_track_base <= track_base;
       cfg_track_span <= track_span;

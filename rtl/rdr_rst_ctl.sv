@@ -22,12 +22,13 @@ module rdr_rst_ctl (
     .rst_out_n(div_rst_n)
   );
 
-  // Release the core family on a phase-0 edge
+  // Release the core family as phase 1 starts
   // The first core edge after the divider reset ends starts phase 0, and
-  // every fourth edge after it does too. Five stages from the divider reset
-  // therefore land on the second phase-0 edge, where both divided clocks rise.
+  // every fourth edge after it does too. Six stages from the divider reset
+  // land on the edge after the second phase-0 edge, where no divided clock
+  // rises, so no flop sees its reset removed on its own clock edge.
   rdr_reset_sync #(
-    .STAGES      (5),
+    .STAGES      (6),
     .ASYNC_ASSERT(1'b1)
   ) u_core_sync (
     .clk      (clk_core),

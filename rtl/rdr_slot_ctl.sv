@@ -539,12 +539,14 @@ module rdr_slot_ctl (
     end
   end
 
-  // Present the next frame to the heads as phase 0 starts
+  // Present the next frame to the heads as phase 1 starts
+  // It never changes on a divided clock edge, so zero-delay simulation of a
+  // netlist samples it as silicon does.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       cfg_open_frame <= '0;
       cfg_open_valid <= 1'b0;
-    end else if (phase == 2'd3) begin
+    end else if (phase == 2'd0) begin
       cfg_open_frame <= next_frame;
       cfg_open_valid <= next_valid;
     end
