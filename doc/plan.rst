@@ -216,6 +216,8 @@ Fragment port protocol (clk_div2 side of the partition):
    next clk_div2 edge.
 #. On ``frag_take`` it lowers the offer and streams the 32 words of the slot
    on ``frag_data`` with ``frag_valid``, one a clk_div2 cycle with no gap,
+   word 0 launched at the earliest on the clk_div2 edge that samples
+   ``frag_take``,
    ``frag_last`` on word 31, then frees the slot.
 #. A new offer is made at the earliest two clk_div2 cycles after the last
    word or the drop.

@@ -223,6 +223,38 @@ def workload():
     return tape, config, outcome, summary
 
 
+def frame_rate():
+    tape = Tape(10)
+    config = block.Config(close_timeout=0x3000, gap_timeout=0x1000, next_frame=700)
+    numbers = [700, 701, 702]
+    per_channel = [[] for _ in range(block.HEADS)]
+    for frame in numbers:
+        order = list(range(block.BLOCKS))
+        tape.rng.shuffle(order)
+        for position, number in enumerate(order):
+            errors = tape.rng.randrange(1, 7) if tape.rng.random() < 0.25 else 0
+            per_channel[position % block.HEADS].append((tape.fragment(frame, number, errors), tape.quality()))
+
+    # send each channel's fragments in one burst with no gap
+    for channel, items in zip(tape.channels, per_channel):
+        channel.burst([(0, data, quality) for data, quality in items])
+    frame_cycles = block.BLOCKS // block.HEADS * fragment.FRAGMENT_BYTES
+    for channel in tape.channels:
+        expect(channel.next_cycle == len(numbers) * frame_cycles, "channel not back to back")
+
+    outcome = block.run([c.entries for c in tape.channels], config)
+    check_frames(tape, outcome, numbers, {})
+    check_syncs(outcome, [len(items) for items in per_channel])
+    summary = [
+        "Frame rate: frames 700 to 702, every block exactly once and out of order, a quarter of fragments",
+        "with 1 to 6 C1 errors. Each channel sends its fragments back to back in one burst at 80 MB/s,",
+        "the shortest spacing that the tape allows: a frame every %d clk_rd cycles (%.1f us, about %d clk_div2"
+        % (frame_cycles, frame_cycles * block.RD_NS / 1000, round(frame_cycles * block.RD_NS / block.DIV2_NS, -1)),
+        "cycles, against the specification's 3,400). No fragment may be lost, so no frame has an erasure.",
+    ]
+    return tape, config, outcome, summary
+
+
 def four_headers():
     tape = Tape(2)
     config = block.Config(close_timeout=0x3000, gap_timeout=0x1000, next_frame=50)
@@ -509,6 +541,7 @@ def gap():
 
 GENERATORS = {
     "workload": workload,
+    "frame_rate": frame_rate,
     "four_headers": four_headers,
     "late_copy": late_copy,
     "erasures16": erasures16,

@@ -26,6 +26,7 @@ module rdr_bank_port #(
   localparam logic [2:0] BANK_INDEX = 3'(BANK);
 
   logic [3:0]  request;
+  logic [3:0]  grant_now;
   logic [3:0]  rotated;
   logic [3:0]  rotated_grant;
   logic [1:0]  pointer;
@@ -45,9 +46,11 @@ module rdr_bank_port #(
   logic [63:0] sram_read_data;
 
   // Find the lanes that target this bank
+  // A lane learns of its grant a cycle later and still shows the same word
+  // then, so the lane granted last cycle is left out.
   always_comb begin
     for (int h = 0; h < 4; h++) begin
-      request[h] = lane_valid[h] && (lane_bank[3*h +: 3] == BANK_INDEX);
+      request[h] = lane_valid[h] && (lane_bank[3*h +: 3] == BANK_INDEX) && !lane_grant[h];
     end
   end
 
@@ -55,7 +58,17 @@ module rdr_bank_port #(
   always_comb begin
     rotated = (request >> pointer) | (request << (3'd4 - {1'b0, pointer}));
     rotated_grant = rotated & ~(rotated - 4'd1);
-    lane_grant = (rotated_grant << pointer) | (rotated_grant >> (3'd4 - {1'b0, pointer}));
+    grant_now = (rotated_grant << pointer) | (rotated_grant >> (3'd4 - {1'b0, pointer}));
+  end
+
+  // Tell the lanes of their grant a cycle later
+  // The grant does not travel back across the die in the cycle it is made.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_grant <= 4'd0;
+    end else begin
+      lane_grant <= grant_now;
+    end
   end
 
   // Encode the granted position after the pointer
@@ -84,7 +97,7 @@ module rdr_bank_port #(
     lane_addr = '0;
     lane_word = '0;
     for (int h = 0; h < 4; h++) begin
-      if (lane_grant[h]) begin
+      if (grant_now[h]) begin
         lane_cancelled = lane_cancel[h];
         lane_addr = lane_row[9*h +: 9];
         lane_word = lane_data[64*h +: 64];

@@ -4,7 +4,7 @@ module rdr_c2 (
   input  logic         clk_div2,
   input  logic         rst_n,
   input  logic         scan_en,
-  // Only phase[0] is needed: it tells the edges that start phase 1 or 3
+  // Only phase[0] is needed: it tells the odd core cycles of each clk_div2 period
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]   phase,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -263,11 +263,11 @@ module rdr_c2 (
     end
   end
 
-  // Capture the locator state at the end of phase 1 or 3
+  // Capture the locator state at the end of phase 0 or 2
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       ready_seen <= 1'b0;
-    end else if (phase[0]) begin
+    end else if (!phase[0]) begin
       ready_seen <= ready;
     end
   end
@@ -328,8 +328,8 @@ module rdr_c2 (
     );
   end
 
-  // Capture four corrected words at the end of phase 1 or 3
-  assign result_take = result_valid && phase[0];
+  // Capture four corrected words at the end of phase 0 or 2
+  assign result_take = result_valid && !phase[0];
 
   rdr_clk_gate u_gate_result (
     .clk        (clk_core),

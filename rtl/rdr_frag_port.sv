@@ -41,6 +41,8 @@ module rdr_frag_port (
   logic             free_now;
   logic             free_second;
 
+  logic [15:0]      open_frame_q;
+  logic             open_valid_q;
   logic [7:0][15:0] distance;
   logic [7:0]       near;
   logic [7:0]       freeing;
@@ -61,13 +63,26 @@ module rdr_frag_port (
   logic [2:0]       wait_nearest;
   logic [2:0]       wait_choice;
 
+  // Register the open frame at the partition's edge
+  // The frame distance subtractors follow, so the top's wire and the
+  // subtractors do not share one clk_div2 period.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_frame_q <= '0;
+      open_valid_q <= 1'b0;
+    end else begin
+      open_frame_q <= open_frame;
+      open_valid_q <= open_valid;
+    end
+  end
+
   // Offer a slot of the next frame, the one after, or an older frame
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      distance[s] = slot_frame[s] - open_frame;
+      distance[s] = slot_frame[s] - open_frame_q;
       near[s] = distance[s] == 16'd0 || distance[s] == 16'd1 || distance[s][15];
       freeing[s] = free_valid && free_slot == 3'(s);
-      offerable[s] = slot_ready[s] && !freeing[s] && open_valid && near[s];
+      offerable[s] = slot_ready[s] && !freeing[s] && open_valid_q && near[s];
     end
   end
 
@@ -179,10 +194,10 @@ module rdr_frag_port (
       wait_by_distance <= 1'b0;
     end else begin
       for (int s = 0; s < 8; s++) begin
-        wait_mask[s] <= slot_ready[s] && !freeing[s] && !(open_valid && near[s]) && !(state != IDLE && offer_slot == 3'(s));
+        wait_mask[s] <= slot_ready[s] && !freeing[s] && !(open_valid_q && near[s]) && !(state != IDLE && offer_slot == 3'(s));
       end
       wait_distance <= distance;
-      wait_by_distance <= open_valid;
+      wait_by_distance <= open_valid_q;
     end
   end
 

@@ -43,6 +43,7 @@ module rdr_intake (
 
   state_t      state;
   logic        capture_edge;
+  logic        streaming;
   logic        answering;
   logic        answer_commit;
   logic        word_valid;
@@ -136,13 +137,17 @@ module rdr_intake (
   end
 
   // Capture the fragment words at the end of phase 0 or 2
+  // Word 0 may come on the clk_div2 edge that samples frag_take, while the
+  // answer is still held, so that cycle counts as streaming too.
+  assign streaming = (state == STREAMING) || ((state == ANSWERING) && frag_take);
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
       word_last <= 1'b0;
       word_data <= '0;
     end else begin
-      word_valid <= capture_edge && frag_valid && (state == STREAMING);
+      word_valid <= capture_edge && frag_valid && streaming;
       word_last <= frag_last;
       word_data <= frag_data;
     end
@@ -174,7 +179,10 @@ module rdr_intake (
     end
   end
 
-  assign pop = |wr_grant;
+  // Take the grant of the word written last cycle
+  // The bank port gated that write with the cancel of its own cycle, so a
+  // copy cancelled since then neither pops nor counts it.
+  assign pop = |wr_grant && !copy_cancelled;
   assign written = pop && !cancel;
 
   // Flush the FIFO when the copy is cancelled

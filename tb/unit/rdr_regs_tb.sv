@@ -298,7 +298,7 @@ module rdr_regs_tb;
       end
       if (core_rst_n && !core_rst_before) begin
         core_releases++;
-        if (phase !== 2'd0 || !clk_div2 || !clk_div4) begin
+        if (phase !== 2'd1 || clk_div2 || !clk_div4) begin
           fail($sformatf("core family released in phase %0d", phase));
         end
         if (!div_rst_before) begin
@@ -311,11 +311,11 @@ module rdr_regs_tb;
     core_rst_before = core_rst_n;
   end
 
-  // Check that the head configuration changes only at the start of phase 0
+  // Check that the head configuration changes only at the start of phase 1
   logic [32:0] cfg_before = '0;
 
   always @(negedge clk_core_root) begin
-    if (phase_checks_on && core_rst_n && {cfg_enable, cfg_track_base, cfg_track_span} !== cfg_before && phase !== 2'd0) begin
+    if (phase_checks_on && core_rst_n && {cfg_enable, cfg_track_base, cfg_track_span} !== cfg_before && phase !== 2'd1) begin
       fail($sformatf("head configuration changed in phase %0d", phase));
     end
     cfg_before = {cfg_enable, cfg_track_base, cfg_track_span};

@@ -467,14 +467,14 @@ module rdr_topctl_tb;
     wait_previous = hdr_wait;
   end
 
-  // Check the answer to each head: one clk_div2 cycle, from the start of phase 0 or 2
+  // Check the answer to each head: two core cycles, from the start of phase 1 or 3
   logic [3:0] answer_previous = '0;
   int answer_length [4];
 
   always @(negedge clk_core) begin
     for (int h = 0; h < 4; h++) begin
       if (frag_take[h] || frag_drop[h]) begin
-        if (!answer_previous[h] && phase[0]) begin
+        if (!answer_previous[h] && !phase[0]) begin
           fail($sformatf("head %0d answer starts in phase %0d", h, phase));
         end
         answer_length[h] = answer_length[h] + 1;
@@ -493,6 +493,7 @@ module rdr_topctl_tb;
   int watch_block = 10;
   int watch_writes = 0;
   int cancels = 0;
+  int cancels_by_head [4] = '{0, 0, 0, 0};
 
   always @(negedge clk_core) begin
     if (rst_n) begin
@@ -503,6 +504,9 @@ module rdr_topctl_tb;
         end
       end
       cancels = cancels + $countones(cancel);
+      for (int h = 0; h < 4; h++) begin
+        cancels_by_head[h] = cancels_by_head[h] + int'(cancel[h]);
+      end
     end
   end
 
@@ -619,6 +623,7 @@ module rdr_topctl_tb;
     bit taken [4];
     int commits_before;
     int late_before;
+    int worse_before;
 
     for (int h = 0; h < 4; h++) begin
       frag_frame[h] = '0;
@@ -692,6 +697,76 @@ module rdr_topctl_tb;
       fail($sformatf("block 10 took %0d bank writes", watch_writes));
     end
     $display("%0t cancels %0d, bank writes to block 10: %0d", $time, cancels, watch_writes);
+
+    // Offer one block from two heads one clk_div2 cycle apart, worse first
+    // The second lookup reads the table before the first commit is written and
+    // compares after it, so only the forwarding of written entries finds it.
+    $display("%0t forward_written: worse copy, better one a clk_div2 cycle later", $time);
+    watch_block = 12;
+    watch_writes = 0;
+    cancels_by_head = '{0, 0, 0, 0};
+    commits_before = commits;
+    fork
+      offer(3, 100, 12, 8'h84, taken[3]);
+      begin
+        @(posedge clk_div2);
+        offer(2, 100, 12, 8'h9C, taken[2]);
+      end
+    join
+    winner[0][12] = 8'h9C;
+    repeat (40) @(posedge clk_core);
+    if (!taken[3] || !taken[2]) begin
+      fail($sformatf("forward_written: worse taken %0b, better taken %0b, expected both", taken[3], taken[2]));
+    end
+    if (commits - commits_before != 2) begin
+      fail($sformatf("forward_written: %0d commits, expected 2", commits - commits_before));
+    end
+    if (cancels_by_head[3] != 1 || cancels_by_head[2] != 0) begin
+      fail($sformatf("forward_written: cancels of heads 3 and 2 are %0d and %0d, expected 1 and 0",
+                     cancels_by_head[3], cancels_by_head[2]));
+    end
+    if (watch_writes >= 32 || watch_writes < 16) begin
+      fail($sformatf("forward_written: block 12 took %0d bank writes", watch_writes));
+    end
+    $display("%0t cancels of head 3: %0d, bank writes to block 12: %0d", $time, cancels_by_head[3], watch_writes);
+
+    // Offer the mirror case, better first
+    $display("%0t forward_written mirror: better copy, worse one a clk_div2 cycle later", $time);
+    watch_block = 13;
+    watch_writes = 0;
+    cancels_by_head = '{0, 0, 0, 0};
+    commits_before = commits;
+    worse_before = drops_worse;
+    fork
+      offer(3, 100, 13, 8'h9C, taken[3]);
+      begin
+        @(posedge clk_div2);
+        offer(2, 100, 13, 8'h84, taken[2]);
+      end
+    join
+    winner[0][13] = 8'h9C;
+    repeat (40) @(posedge clk_core);
+    if (!taken[3] || taken[2]) begin
+      fail($sformatf("forward_written mirror: better taken %0b, worse taken %0b", taken[3], taken[2]));
+    end
+    if (commits - commits_before != 1 || drops_worse - worse_before != 1) begin
+      fail($sformatf("forward_written mirror: %0d commits and %0d worse drops, expected 1 and 1",
+                     commits - commits_before, drops_worse - worse_before));
+    end
+    if (cancels_by_head.sum() != 0 || watch_writes != 16) begin
+      fail($sformatf("forward_written mirror: %0d cancels, %0d bank writes to block 13",
+                     cancels_by_head.sum(), watch_writes));
+    end
+
+    // Check that both table entries hold the better copy
+    // A copy of middle rank must be dropped as worse once every write has settled.
+    worse_before = drops_worse;
+    offer(0, 100, 12, 8'h90, taken[0]);
+    offer(1, 100, 13, 8'h90, taken[1]);
+    if (taken[0] || taken[1] || drops_worse - worse_before != 2) begin
+      fail($sformatf("forward_written: middle-rank copies taken %0b %0b, table does not hold the better copy",
+                     taken[0], taken[1]));
+    end
 
     // Fill frame 100 from all heads, with a worse duplicate, and a few blocks of 101
     $display("%0t filling frame 100", $time);

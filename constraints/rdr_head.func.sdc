@@ -1,0 +1,3 @@
+# Partition constraints, func mode
+set sdc_mode func
+source [file join [file dirname [info script]] rdr_head.sdc]

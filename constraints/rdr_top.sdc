@@ -1,0 +1,163 @@
+# Top constraints
+
+# Pick the mode
+# The mode files set sdc_mode to func, shift or capture. Read alone, this
+# file is the flow's: test_mode and scan_en stay free, so that placement and
+# the clock tree see the functional and the shift paths together.
+if {![info exists sdc_mode]} {
+  set sdc_mode flow
+}
+set functional [expr {$sdc_mode in {func flow}}]
+set testing [expr {$sdc_mode in {shift capture flow}}]
+
+# Core clock and divided clocks
+if {$functional} {
+  create_clock -name clk_core -period 8.474 [get_ports clk_core]
+
+  # Define the divided clocks at their root muxes, behind the divider flops.
+  # A generated clock on the divider flop's own output stops the tree builder,
+  # and the mux is the single root of each divided tree in every mode.
+  create_generated_clock -name clk_div2 -source [get_ports clk_core] -divide_by 2 [get_pins u_clk_div/u_div2_mux/u_cell/X]
+  create_generated_clock -name clk_div4 -source [get_ports clk_core] -divide_by 4 [get_pins u_clk_div/u_div4_mux/u_cell/X]
+
+  set_clock_uncertainty -setup 0.255 [get_clocks clk_core]
+  set_clock_uncertainty -setup 0.509 [get_clocks clk_div2]
+  set_clock_uncertainty -setup 1.017 [get_clocks clk_div4]
+  set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_div2 clk_div4}]
+}
+
+# Read channel clocks
+if {$functional} {
+  foreach channel {0 1 2 3} {
+    create_clock -name clk_rd$channel -period 12.5 [get_ports clk_rd$channel]
+    set_clock_uncertainty -setup 0.375 [get_clocks clk_rd$channel]
+    set_clock_uncertainty -hold 0.05 [get_clocks clk_rd$channel]
+  }
+}
+
+# AHB clock
+if {$functional} {
+  create_clock -name hclk -period 20.0 [get_ports hclk]
+  set_clock_uncertainty -setup 0.6 [get_clocks hclk]
+  set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+}
+
+# Tester clock
+if {$testing} {
+  create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+  set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
+  set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+}
+
+# The clock muxes pass either the functional clocks or scan_clk, never both,
+# so the flow's session, which leaves test_mode free, times no path between them.
+if {$sdc_mode eq "flow"} {
+  set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {clk_core clk_div2 clk_div4 clk_rd* hclk}]
+}
+
+# Set the mode pins
+# Each mode fixes test_mode and scan_en as the specification's test mode table gives them.
+switch $sdc_mode {
+  func {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  shift {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+  }
+  capture {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
+# Derate for on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drive and load the ports
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Count port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+# Read channels
+if {$functional} {
+  foreach channel {0 1 2 3} {
+    set outside [at_mean_arrival clk_rd$channel]
+    set channel_inputs [get_ports "rd${channel}_data* rd${channel}_valid rd${channel}_qual*"]
+    set_input_delay {*}$outside -max 5.6 $channel_inputs
+    set_input_delay {*}$outside -min 0.0 $channel_inputs
+  }
+}
+
+# Write path pass-through and frame port
+if {$functional} {
+  set outside [at_mean_arrival clk_core]
+  set_input_delay {*}$outside -max 4.2 [get_ports wp_in*]
+  set_input_delay {*}$outside -min 0.0 [get_ports wp_in*]
+  set_output_delay {*}$outside -max 4.2 [get_ports wp_out*]
+  set_output_delay {*}$outside -min 0.0 [get_ports wp_out*]
+
+  set frame_outputs [get_ports {fr_data* fr_valid fr_sof fr_eof fr_frame* fr_erasures* fr_uncorr}]
+  set_input_delay {*}$outside -max 4.2 [get_ports fr_ready]
+  set_input_delay {*}$outside -min 0.0 [get_ports fr_ready]
+  set_output_delay {*}$outside -max 3.4 $frame_outputs
+  set_output_delay {*}$outside -min 0.0 $frame_outputs
+}
+
+# AHB-Lite slave
+if {$functional} {
+  set outside [at_mean_arrival hclk]
+  set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+  set ahb_outputs [get_ports {hrdata* hreadyout hresp irq}]
+  set_input_delay {*}$outside -max 10.0 $ahb_inputs
+  set_input_delay {*}$outside -min 0.0 $ahb_inputs
+  set_output_delay {*}$outside -max 10.0 $ahb_outputs
+  set_output_delay {*}$outside -min 0.0 $ahb_outputs
+}
+
+# Test ports, and every port in the test modes, at 40% of scan_clk
+if {$sdc_mode eq "flow"} {
+  set tester_inputs [get_ports {test_mode scan_en scan_in*}]
+  set tester_outputs [get_ports scan_out*]
+} elseif {$testing} {
+  set tester_inputs [get_ports {rst_core_n hresetn rst_rd* rd0_* rd1_* rd2_* rd3_* hsel haddr* htrans* hwrite hsize* hwdata* hready wp_in* fr_ready test_mode scan_en scan_in*}]
+  set tester_outputs [all_outputs]
+}
+if {$testing} {
+  set outside [at_mean_arrival scan_clk]
+  set_input_delay {*}$outside -max 16.0 $tester_inputs
+  set_input_delay {*}$outside -min 0.0 $tester_inputs
+  set_output_delay {*}$outside -max 16.0 $tester_outputs
+  set_output_delay {*}$outside -min 0.0 $tester_outputs
+}
+
+# Asynchronous crossings
+if {$functional} {
+  # Bound the register handshake between hclk and clk_core to one core period.
+  # Request, address and write data are held until the acknowledge returns
+  # through two synchroniser stages, so they only need to settle within a period.
+  set_max_delay 8.474 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
+
+  # Bound the acknowledge, read data, error flag and interrupt back into hclk the same way.
+  set_max_delay 8.474 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+
+  # Bound the core family reset into each partition's read domain, where
+  # the partition synchronises it on clk_rd, to one clk_rd period.
+  foreach channel {0 1 2 3} {
+    set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rd$channel]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rd$channel]
+  }
+
+  # Bound the resets, which assert asynchronously and are released through
+  # reset synchronisers, to one period of the fastest clock that they reach.
+  set_max_delay 8.474 -ignore_clock_latency -from [get_ports {rst_core_n hresetn}]
+  set_false_path -hold -from [get_ports {rst_core_n hresetn}]
+}

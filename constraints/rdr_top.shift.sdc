@@ -1,0 +1,3 @@
+# Top constraints, shift mode
+set sdc_mode shift
+source [file join [file dirname [info script]] rdr_top.sdc]

@@ -1,0 +1,147 @@
+# Implementation flow, included from the project's Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+OPENROAD ?= openroad
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CELL_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+.PHONY: synth-rdr_head floorplan-rdr_head gplace-rdr_head place-rdr_head cts-rdr_head abstract-rdr_head
+.PHONY: synth-rdr_top floorplan-rdr_top gplace-rdr_top place-rdr_top cts-rdr_top
+.PHONY: ci-place FORCE
+
+# Run ORFS steps of a block in its own build folder
+# $(1) block, $(2) ORFS targets
+orfs = cd $(FLOW_HOME) && $(MAKE) --no-print-directory \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/build/$(1) \
+  RESULTS_DIR=$(CURDIR)/build/$(1)/results \
+  LOG_DIR=$(CURDIR)/build/$(1)/logs \
+  REPORTS_DIR=$(CURDIR)/build/$(1)/reports \
+  OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
+  NUM_CORES=$(NUM_CORES) $(2)
+
+# Rewrite a stage's input digest only when an input's content changed
+# The stage below it then runs again only in that case, whatever the
+# files' times say.
+define digest
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $@ changed"; fi
+endef
+
+# Time a stage and keep its log
+# $(1) block, $(2) stage name, $(3) ORFS targets
+define stage
+	@mkdir -p build/$(1)/logs
+	@echo "flow: $(1) $(2) started"
+	@start=$$(date +%s); \
+	($(call orfs,$(1),$(3))) > build/$(1)/logs/$(2).log 2>&1 || { tail -n 40 build/$(1)/logs/$(2).log; exit 1; }; \
+	echo "flow: $(1) $(2) done in $$(( $$(date +%s) - start )) s"
+endef
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+RTL := $(sort $(wildcard rtl/*.sv))
+
+# Stages of one block, each saving its database
+# $(1) block, $(2) further synthesis inputs
+define block_stages
+build/$(1)/synth.digest: $(RTL) flow/$(1)/config.mk constraints/$(1).sdc $(2) FORCE
+	$$(digest)
+
+build/$(1)/results/1_synth.odb: build/$(1)/synth.digest
+	$$(call stage,$(1),synth,do-yosys-canonicalize do-yosys do-1_synth)
+
+build/$(1)/results/1_synth.v: build/$(1)/results/1_synth.odb
+	cp build/$(1)/results/1_2_yosys.v $$@
+
+build/$(1)/floorplan.digest: build/$(1)/results/1_synth.odb flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/lib/floorplan.tcl flow/lib/tracks.tcl flow/lib/routing.tcl flow/lib/rows.tcl flow/$(1)/config.mk FORCE
+	$$(digest)
+
+build/$(1)/results/2_floorplan.odb: build/$(1)/floorplan.digest
+	$$(call stage,$(1),floorplan,do-floorplan)
+
+build/$(1)/gplace.digest: build/$(1)/results/2_floorplan.odb flow/$(1)/scan.tcl flow/lib/scan.tcl flow/$(1)/config.mk FORCE
+	$$(digest)
+
+build/$(1)/results/3_3_place_gp.odb: build/$(1)/gplace.digest
+	$$(call stage,$(1),gplace,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+build/$(1)/place.digest: build/$(1)/results/3_3_place_gp.odb flow/lib/place_repair.tcl flow/$(1)/config.mk FORCE
+	$$(digest)
+
+build/$(1)/results/3_place.odb: build/$(1)/place.digest
+	$$(call stage,$(1),place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+build/$(1)/cts.digest: build/$(1)/results/3_place.odb flow/$(1)/clock.tcl flow/lib/post_cts.tcl constraints/$(1).sdc flow/$(1)/config.mk FORCE
+	$$(digest)
+
+build/$(1)/results/4_cts.odb: build/$(1)/cts.digest
+	$$(call stage,$(1),cts,do-cts)
+
+synth-$(1): build/$(1)/results/1_synth.odb build/$(1)/results/1_synth.v
+floorplan-$(1): build/$(1)/results/2_floorplan.odb
+gplace-$(1): build/$(1)/results/3_3_place_gp.odb
+place-$(1): build/$(1)/results/3_place.odb
+cts-$(1): build/$(1)/results/4_cts.odb
+endef
+
+# Partition rdr_head
+HEAD := build/rdr_head
+HEAD_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+$(eval $(call block_stages,rdr_head,))
+
+# Write the partition's views, one corner a session
+# With several corners loaded, each view would get the slow corner's clock
+# arrival and clock-to-output. The slow session also writes the LEF.
+HEAD_VIEWS := $(HEAD)/views
+HEAD_LIBS_slow := $(CELL_VIEWS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_VIEWS)/lib/$(HEAD_SRAM)_slow_1p08V_125C.lib
+HEAD_LIBS_typ := $(CELL_VIEWS)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_VIEWS)/lib/$(HEAD_SRAM)_typ_1p20V_25C.lib
+HEAD_LIBS_fast := $(CELL_VIEWS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_VIEWS)/lib/$(HEAD_SRAM)_fast_1p32V_m55C.lib
+
+$(HEAD)/abstract.digest: $(HEAD)/results/4_cts.odb flow/lib/abstract.tcl constraints/rdr_head.sdc FORCE
+	$(digest)
+
+$(HEAD_VIEWS)/rdr_head_%.lib: $(HEAD)/abstract.digest
+	@mkdir -p $(HEAD_VIEWS)
+	@echo "flow: rdr_head $* view"
+	@FLOW_HOME=$(FLOW_HOME) RDR_BLOCK=rdr_head RDR_CORNER=$* RDR_ODB=$(HEAD)/results/4_cts.odb \
+	  RDR_SDC=constraints/rdr_head.sdc RDR_LIBS="$(HEAD_LIBS_$*)" RDR_VIEW=$@ \
+	  $(if $(filter slow,$*),RDR_LEF=$(HEAD_VIEWS)/rdr_head.lef) \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/lib/abstract.tcl > $(HEAD)/logs/view_$*.log 2>&1 \
+	  || { tail -n 30 $(HEAD)/logs/view_$*.log; exit 1; }
+
+$(HEAD_VIEWS)/rdr_head.lef: $(HEAD_VIEWS)/rdr_head_slow.lib
+
+abstract-rdr_head: $(HEAD_VIEWS)/rdr_head_slow.lib $(HEAD_VIEWS)/rdr_head_typ.lib $(HEAD_VIEWS)/rdr_head_fast.lib $(HEAD_VIEWS)/rdr_head.lef
+
+# Top rdr_top, on the partition's views
+$(eval $(call block_stages,rdr_top,$(HEAD_VIEWS)/rdr_head_slow.lib $(HEAD_VIEWS)/rdr_head_fast.lib $(HEAD_VIEWS)/rdr_head.lef))
+
+# Check the globally placed partition
+# Every mode's constraints must match objects, no endpoint may be left
+# unconstrained by all the sign-off modes, the staging buffer must be
+# legal and every supply pin joined.
+$(HEAD)/checks.digest: $(HEAD)/results/3_3_place_gp.odb flow/lib/check_place.tcl constraints/rdr_head.*sdc FORCE
+	$(digest)
+
+$(HEAD)/checks.pass: $(HEAD)/checks.digest
+	@rm -f $@
+	@for mode in flow func shift capture; do \
+	  sdc=constraints/rdr_head.sdc; \
+	  if [ $$mode != flow ]; then sdc=constraints/rdr_head.$$mode.sdc; fi; \
+	  echo "flow: checking rdr_head placement in $$mode mode"; \
+	  FLOW_HOME=$(FLOW_HOME) RDR_MODE=$$mode RDR_SDC=$$sdc RDR_ODB=$(HEAD)/results/3_3_place_gp.odb \
+	  RDR_LIBS=$(SRAM_VIEWS)/lib/$(HEAD_SRAM)_slow_1p08V_125C.lib RDR_ENDPOINTS=$(HEAD)/reports/unconstrained_$$mode.txt \
+	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/lib/check_place.tcl > $(HEAD)/logs/check_$$mode.log 2>&1 \
+	    || { grep -v PSM-0039 $(HEAD)/logs/check_$$mode.log | tail -n 30; exit 1; }; \
+	  grep "^check:" $(HEAD)/logs/check_$$mode.log; \
+	done
+	@comm -12 $(HEAD)/reports/unconstrained_func.txt $(HEAD)/reports/unconstrained_shift.txt \
+	  | comm -12 - $(HEAD)/reports/unconstrained_capture.txt > $(HEAD)/reports/unconstrained.txt
+	@if [ -s $(HEAD)/reports/unconstrained.txt ]; then \
+	  echo "flow: endpoints that no mode constrains:"; head -n 20 $(HEAD)/reports/unconstrained.txt; exit 1; fi
+	@echo "flow: rdr_head placement checks passed"
+	@touch $@
+
+ci-place: $(HEAD)/checks.pass

@@ -1,0 +1,10 @@
+# Global routing layers
+
+# Limit the signal layers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Reserve capacity on the crowded lower layers
+# Metal2 carries most pin access, so it keeps the largest reserve.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15

@@ -1,0 +1,11 @@
+# Top clock trees
+
+# Estimate clock wires on Metal4
+# The trunks from the north pins to the dividers at the centre and on to
+# the partitions' north pins run on the upper signal layers.
+set_wire_rc -clock -layer Metal4
+
+# List the sinks of each tree
+foreach clock [all_clocks] {
+  puts "clock: [get_name $clock] reaches [llength [all_registers -clock $clock -edge_triggered]] registers"
+}

@@ -1,0 +1,157 @@
+# Top floorplan
+
+source $::env(RDR_FLOW_LIB)/floorplan.tcl
+set block [ord::get_db_block]
+
+# Remove the synthesis buffers before measuring
+remove_buffers
+
+# Swap in scan registers
+# Done before the power grid exists, where scan_replace is stable.
+scan_replace
+
+# Find the macros
+# Partitions and memories are told apart by master, and each is ordered by
+# the index in its instance name (head 0 to 3, bank 0 to 7).
+set heads {}
+set banks {}
+set table ""
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "rdr_head"} {
+    lappend heads $inst
+  } elseif {[string match RM_IHPSG13_1P_512x64* $master]} {
+    lappend banks $inst
+  } elseif {[string match RM_IHPSG13_2P_256x16* $master]} {
+    set table $inst
+  }
+}
+proc rdr_index {inst} {
+  regexp {(\d+)} [$inst getName] -> index
+  return $index
+}
+set heads [lsort -command {apply {{a b} {expr {[rdr_index $a] - [rdr_index $b]}}}} $heads]
+set banks [lsort -command {apply {{a b} {expr {[rdr_index $a] - [rdr_index $b]}}}} $banks]
+puts "floorplan: heads [lmap inst $heads {$inst getName}]"
+puts "floorplan: banks [lmap inst $banks {$inst getName}]"
+puts "floorplan: quality table [$table getName]"
+
+set head_master [[lindex $heads 0] getMaster]
+set head_width [rdr_um [$head_master getWidth]]
+set head_height [rdr_um [$head_master getHeight]]
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [rdr_um [$bank_master getWidth]]
+set bank_height [rdr_um [$bank_master getHeight]]
+set table_width [rdr_um [[$table getMaster] getWidth]]
+set table_height [rdr_um [[$table getMaster] getHeight]]
+
+# Stack the bands from south to north
+# The intake band holds the four capture lanes and the boundary hold
+# delays. The bank channel holds the quality check, the bank ports, C2
+# and the frame output. The north band holds the AHB bridge, the registers
+# and the write path's middle stage.
+set margin_x 9.6
+set margin_y 7.56
+set site_width 0.48
+set row_height 3.78
+set intake_band 80.0
+set north_band 80.0
+
+# Size the bank channel for 50% utilization outside the partitions
+# The channel starts at 200 um and grows until cells and memories fill half
+# of the core outside the partitions, with the die 2.2 times as wide as tall.
+lassign [rdr_design_area] cell_area macro_area
+set head_area [expr {4 * $head_width * $head_height}]
+set bank_channel 200.0
+while {1} {
+  set stack [expr {$head_height + $intake_band + 2 * $bank_height + $bank_channel + $north_band}]
+  set die_height [rdr_snap_up [expr {$stack + 2 * $margin_y}] [expr {2 * $row_height}]]
+  set die_width [rdr_snap_up [expr {2.2 * $die_height}] [expr {2 * $site_width}]]
+  set core_width [expr {$die_width - 2 * $margin_x}]
+  set core_height [expr {$die_height - 2 * $margin_y}]
+  set outside [expr {$core_width * $core_height - $head_area}]
+  set utilization [expr {($cell_area + $macro_area - $head_area) / $outside}]
+  if {$utilization <= 0.50} {
+    break
+  }
+  set bank_channel [expr {$bank_channel + 2 * $row_height}]
+}
+
+set row_partitions $margin_y
+set row_intake [expr {$row_partitions + $head_height}]
+set row_bank0 [expr {$row_intake + $intake_band}]
+set row_channel [expr {$row_bank0 + $bank_height}]
+set row_bank1 [expr {$row_channel + $bank_channel}]
+set row_north [expr {$row_bank1 + $bank_height}]
+set core_top [expr {$row_north + $north_band}]
+
+puts [format "floorplan: partition row %.2f um, intake band %.2f um, bank row 0 %.2f um" $head_height $intake_band $bank_height]
+puts [format "floorplan: bank channel %.2f um, bank row 1 %.2f um, north band %.2f um" $bank_channel $bank_height $north_band]
+puts [format "floorplan: die %.2f x %.2f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "floorplan: utilization outside the partitions %.1f%%" [expr {100.0 * $utilization}]]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $::env(MAKE_TRACKS)
+
+# Place the partition row
+# The four heads sit west to east along the south edge with equal channels
+# of at most 50 um, centred on the die.
+set head_channel [expr {min(50.0, ($core_width - 4 * $head_width) / 5)}]
+set row_width [expr {4 * $head_width + 3 * $head_channel}]
+set x [expr {($die_width - $row_width) / 2}]
+set head_x {}
+foreach inst $heads {
+  set x [expr {round($x / $site_width) * $site_width}]
+  rdr_place_macro $inst $x $row_partitions R0
+  lappend head_x $x
+  set x [expr {$x + $head_width + $head_channel}]
+}
+puts [format "floorplan: partition channels %.2f um" $head_channel]
+
+# Place the bank rows
+# Row 0 is mirrored so that its pins face north into the bank channel, with
+# the quality table at the centre between banks 1 and 2. Row 1 faces south
+# into the same channel.
+set gap [expr {($core_width - 4 * $bank_width - $table_width) / 6}]
+set x [expr {$margin_x + $gap}]
+foreach index {0 1} {
+  rdr_place_macro [lindex $banks $index] $x $row_bank0 MX
+  set x [expr {$x + $bank_width + $gap}]
+}
+rdr_place_macro $table $x [expr {$row_bank0 + $bank_height - $table_height}] MX
+set x [expr {$x + $table_width + $gap}]
+foreach index {2 3} {
+  rdr_place_macro [lindex $banks $index] $x $row_bank0 MX
+  set x [expr {$x + $bank_width + $gap}]
+}
+
+set gap [expr {($core_width - 4 * $bank_width) / 5}]
+set x [expr {$margin_x + $gap}]
+foreach index {4 5 6 7} {
+  rdr_place_macro [lindex $banks $index] $x $row_bank1 R0
+  set x [expr {$x + $bank_width + $gap}]
+}
+puts [format "floorplan: bank row gaps %.2f um" $gap]
+
+rdr_report_utilization "floorplan, all"
+
+# Place the read channel pins on the south edge under each partition
+foreach inst $heads x $head_x channel {0 1 2 3} {
+  rdr_pin_span "clk_rd$channel rst_rd${channel}_n rd${channel}_*" bottom [expr {$x + 0.88 * $head_width}] [expr {$x + 0.99 * $head_width}]
+}
+
+# Place the frame port and the write path input on the west edge, and the
+# write path output on the east edge
+rdr_pin_span {fr_*} left [expr {$row_channel}] [expr {$row_bank1}]
+rdr_pin_span {wp_in*} left [expr {$row_bank1}] [expr {$core_top}]
+rdr_pin_span {wp_out*} right [expr {$row_bank1}] [expr {$core_top}]
+
+# Place the clock, AHB and test pins on the north edge
+# clk_core enters at the centre of the north edge, over the dividers.
+set middle [expr {$die_width / 2}]
+rdr_pin_span {clk_core rst_core_n} top [expr {$middle - 6}] [expr {$middle + 6}]
+rdr_pin_span {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp irq} top [expr {$middle + 10}] [expr {$middle + 300}]
+rdr_pin_span {scan_clk test_mode scan_en scan_in* scan_out*} top [expr {$middle - 80}] [expr {$middle - 10}]
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 0.84

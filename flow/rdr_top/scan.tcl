@@ -1,0 +1,14 @@
+# Top scan chains
+
+source $::env(RDR_FLOW_LIB)/floorplan.tcl
+source $::env(RDR_FLOW_LIB)/scan.tcl
+
+# Stitch the top's four chains by location
+# The top's chains are 8 to 11 of the block. The divided trees come first
+# and the AHB tree last, so that a chain changes tree only between clocks
+# whose paths are already timed or bounded. The divider flops stay out,
+# since their clock stops in the test modes.
+rdr_stitch_chains 4 8 {clk_div2 clk_div4 clk_core hclk} 40.0 {u_clk_div/div*_q*}
+
+# Join the new cells to the supplies
+global_connect
