@@ -5,7 +5,7 @@
 /* verilator lint_off SYNCASYNCNET */
 
 module rdr_head #(
-  parameter int C1_SYMS = 4
+  parameter int C1_SYMS = 3
 ) (
   input  logic        clk_rd,
   input  logic        rst_rd_n,

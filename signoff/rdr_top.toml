@@ -40,3 +40,9 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# Frames back to back at the channels' full rate (design review DR-3)
+[[extra_bench]]
+top = "rdr_tb"
+files = ["tb/rdr_tb.sv"]
+plusargs = ["+test=workload +case=frame_rate"]
