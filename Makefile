@@ -3,8 +3,9 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
 
-.PHONY: all ci test model-test cases unit bench early signoff clean
+.PHONY: all ci test model-test cases unit bench mutants early check-floorplan signoff clean
 
 all: ci
 
@@ -22,8 +23,23 @@ unit:
 
 # Bench through the sign-off command, both levels
 bench:
-	$(SIGNOFF) run signoff/rdr_head.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/rdr_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/rdr_head.toml --only lock,design,bench --out build/signoff/bench_head
+	$(SIGNOFF) run signoff/rdr_top.toml --only lock,design,bench --out build/signoff/bench_top
+
+# Mutants and coverage, on the top's bench, which tests every unit
+mutants:
+	$(SIGNOFF) run signoff/rdr_top.toml --only mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/mutants_top
+
+# Constraints and taps before routing, both levels
+early: ci-place build/rdr_top/results/1_synth.v
+	$(SIGNOFF) run signoff/rdr_head.toml --early build/rdr_head/results/3_3_place_gp.odb --out build/signoff/early_head
+	$(SIGNOFF) run signoff/rdr_top.toml --early build/rdr_top/results/1_synth.v --out build/signoff/early_top
+
+# Hold the placed partition and the flow's settings to the floorplan and scan targets
+check-floorplan: ci-place
+	RDR_ODB=build/rdr_head/results/3_3_place_gp.odb \
+	RDR_MAX_LAYER=$$(sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/rdr_head/config.mk) \
+	openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Protocol models (Murphi), run outside CI
 RUMUR ?= rumur
@@ -59,7 +75,7 @@ scan-flush:
 
 -include flow/flow.mk
 
-ci: model-test bench
+ci: model-test unit bench mutants early check-floorplan
 
 test: ci
 

@@ -382,3 +382,94 @@ In the test modes ``rdr_clk_mux`` selects scan_clk for clk_core, both
 divider outputs, hclk and each clk_rd, and every reset synchroniser passes
 its reset input straight through. Clock gates are ``rdr_clk_gate``
 (sg13g2_slgcp_1) with scan_en as test enable.
+
+The minimum lengths follow from the crossings that each reset must clear.
+A reset seen in a foreign domain through a synchroniser with synchronous
+assertion needs two edges of that domain's clock to be seen, and the
+handshake behind it needs a few more cycles to settle:
+
+* rst_rdN_n must be seen by clk_div4 twice (67.8 ns, about 6 clk_rd
+  cycles), after which the FIFO's reset handshake finishes by itself; 16
+  clk_rd cycles (200 ns) cover it.
+* rst_core_n must be seen by each clk_rd (25 ns) and by hclk, whose bridge
+  then answers a pending access with ERROR and drops its request (up to 4
+  hclk cycles, 80 ns), before the core leaves reset. The core's own release
+  takes 8 core edges after the pin rises. 32 clk_core cycles (271 ns) cover
+  it.
+* hresetn clears the bridge's request at once; the registers drop their
+  acknowledge within 6 core cycles, before the bridge samples it again. 8
+  hclk cycles (160 ns) cover it.
+
+Protocol models
+---------------
+
+The commit protocol and the quality check pipeline are model-checked in
+Murphi (``make model``, outside CI). Their scope, size, run times and the
+rules they settled are described in ``model/murphi/README.rst``. The
+pipeline model showed that forwarding must also cover a table write made at
+the edge between a lookup's read and its compare; the quality check keeps a
+committed record available for forwarding in that cycle, and the unit bench
+of the top's control units tests the case in both orders.
+
+Floorplan
+---------
+
+The partition is sized from its synthesised area so that cells and the
+staging buffer fill 54% of a core 1.3 times as tall as wide. At C1_SYMS 4
+the first synthesis gave a die of 799.68 x 1043.28 um. The staging buffer
+(702.83 x 136.97 um) sits mirrored against the south edge on the west
+side, its pins facing north into the logic. The read channel pins are on
+the south edge east of it; clk_div2, clk_div4 and rst_n sit in the middle
+of the north edge, with the fragment header west of them, the fragment
+data east of them, configuration further west and the status counters
+further east.
+
+The top is 2.2 times as wide as it is tall. Its height is the sum of the
+bands, from south to north:
+
+=====================  ============  =======================================
+Band                   Height um     Content
+=====================  ============  =======================================
+partition row          1043.28       u_head0 to u_head3, 50 um channels
+intake                 80            capture lanes above each partition
+bank row 0             191.34        banks 0, 1, quality table, banks 2, 3
+bank channel           260.48        quality check, bank ports, C2, frame
+                                     output at the west end
+bank row 1             191.34        banks 4 to 7
+north                  80            AHB bridge and registers at the centre,
+                                     pass-through stages west, centre, east
+=====================  ============  =======================================
+
+The bank channel is widened from 200 um until the area outside the
+partitions is 50% used at floorplan, which gave a die of 4108.80 x
+1867.32 um. The floorplan scripts print every band and the utilization.
+
+Power grid
+----------
+
+In the partition, Metal1 rails feed TopMetal1 stripes (2.2 um wide, 50.4 um
+pitch) through stacked vias, and TopMetal1 carries its supply pins. Metal5
+carries only the staging buffer's grid, stripes every 12 um across its
+Metal4 VDD!, VDDARRAY! and VSS! pins, because a Metal5 strap parallel to
+the rails would block the stacked vias of the other supply beneath it.
+
+At the top, Metal1 rails feed the same TopMetal1 stripes, and horizontal
+TopMetal2 straps (4.8 um wide, 10 um apart in pairs, 60 um pitch) tie them
+together, reach down to the partitions' TopMetal1 pins and carry the
+block's supply pins. Because no TopMetal2 line is wider than 5 um, the wide
+line spacing rule of TopMetal2 does not apply. The memories are reached by
+Metal5 stripes as in the partition. The static drop limit of 3% is shared
+as 1.5% in each level.
+
+Clock tree
+----------
+
+clk_core enters at the centre of the north edge and reaches the dividers
+at the die centre, from which the three trees are built. Each divider sits
+ahead of its clock multiplexer, and the core root passes one multiplexer as
+well, so every root sees one multiplexer in every mode. In the test modes
+the divided roots take scan_clk through a delay cell (sg13g2_dlygate4sd2_1,
+about 0.32 ns at the slow corner) matched to the divider flop's
+clock-to-output (about 0.35 ns), so the trees stay balanced there too.
+The partition's own tree is kept under 1.5 ns from its pins so that its
+sinks can meet the top's within 0.8 ns.
