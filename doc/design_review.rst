@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work started,
 and again later by reading the plan alone. Each finding below gives the
 failing case, its severity, the fix now in the specification, and the test
 or run that covers it. The state says whether that test has been run on the
-design as it stands and what it showed.
+design as it stands and what it showed; bench states are from
+``signoff run --only design,bench`` at both levels at commit ecb4e09.
 
 Severity: high (wrong data, a hang or a missed requirement), medium (a
 budget or corner case that fails under stated conditions), low (clarity).
@@ -31,7 +32,7 @@ First review
        decisions are forwarded; the fourth decision lands at the fourth
        edge.
      - bench run ``test=four_headers``, FIGURE commit_cycles
-     - open
+     - passed: commit_cycles at most 4
    * - DR-2
      - A late copy of a sent frame reopens a slot, so the next frame finds
        both slots busy.
@@ -40,14 +41,14 @@ First review
        dropped and counted; stated close rules.
      - bench run ``test=late_copy`` (late copy, third frame while both
        slots are busy, frame number wrap)
-     - open
+     - passed
    * - DR-3
      - C2 near its limit plus drain and table clear keeps a slot busy over
        3,400 clk_div2 cycles.
      - medium
      - C2 target 2,300 cycles; table entries cleared during the drain.
      - bench run ``test=erasures16``, FIGURE c2_cycles and slot_cycles
-     - open
+     - passed: c2_cycles 1,595, slot_cycles 2,496; frame_rate case passes
    * - DR-4
      - The last part-filled word of a burst never leaves the read
        interface.
@@ -55,7 +56,7 @@ First review
      - Byte count in each FIFO word; flush after 3 idle clk_rd cycles;
        sync search and C1 take words of 1 to 4 bytes.
      - bench run ``test=bit_offsets``
-     - open
+     - passed
    * - DR-5
      - A reset of one domain leaves the far end of a crossing running.
      - high
@@ -64,13 +65,13 @@ First review
        FIFO ends are out of reset; registers live in clk_core; the AHB
        bridge answers ERROR while the core is in reset.
      - bench runs ``test=resets_alone`` and ``test=resets_min``
-     - open
+     - passed
    * - DR-6
      - The pass-through is cleared by rst_core_n.
      - medium
      - Three stages with no reset and no clock gate.
      - wp_out check in every bench run, through ``test=resets_alone``
-     - open
+     - passed
    * - DR-7
      - Divider flops without reset: X in simulation, undefined phase.
      - high
@@ -78,7 +79,7 @@ First review
        divided clocks rise on one core edge in four.
      - assertion in ``rdr_clk_div``; gate-level runs from random and
        all-ones starts
-     - open
+     - assertion passes in every bench run; gate-level runs not run yet
    * - DR-8
      - The top's bands are taller than the die; no room for the quality
        table.
@@ -86,7 +87,7 @@ First review
      - Quality table in bank row 0 between banks 1 and 2; bands sized from
        the synthesis; die height from the stack.
      - floorplan script prints band heights and utilization
-     - open
+     - passed: die 4108.80 x 1867.32 um, 49.6% at floorplan
    * - DR-9
      - Test modes bypass the dividers and break the clock balance.
      - medium
@@ -94,14 +95,14 @@ First review
        divider's clock-to-output; skew measured in every mode; lockup
        latches between trees.
      - skew report in func, shift and capture
-     - open
+     - open: the top's clock tree is not built yet
    * - DR-10
      - Hold at the partition boundary and at SRAM inputs was not budgeted.
      - medium
      - Boundary hold fixed on the top side within the 2 ns pin-to-pin
        budget; SRAM hold cells counted in the top's size.
      - hold slack on those paths at both corners, from flat timing
-     - open
+     - open: flat timing not run yet
 
 Second review
 -------------
@@ -126,7 +127,7 @@ Second review
        bound and a head waiting, the gap timer skips to the oldest waiting
        frame and counts the frames passed over.
      - bench run ``test=gap``
-     - open
+     - passed
    * - DR-12
      - A late or in-flight copy writes into a slot that is being decoded or
        drained, and its entry survives the table clear.
@@ -134,7 +135,7 @@ Second review
      - A closed slot drops every header of its frame; CLOSING waits until
        no committed copy is being written; C2 starts only then.
      - bench runs ``test=late_copy`` and ``test=erasures16``
-     - open
+     - passed; Murphi commit model passes
    * - DR-13
      - An offer waiting for a slot blocks older fragments behind it and
        breaks the five-cycle rule; its arrival starts the close timer of
@@ -147,7 +148,7 @@ Second review
        fragments closes the slot.
      - bench runs ``test=workload`` and ``test=four_headers``, FIGURE
        commit_cycles
-     - open
+     - passed
    * - DR-14
      - A reset of one domain asserts asynchronously into logic that is
        still running in another domain, so pointers and handshakes can
@@ -158,4 +159,48 @@ Second review
        there before the source end is cleared; the AHB handshake executes
        only on a rising request, which a reset never causes.
      - bench runs ``test=resets_alone`` and ``test=resets_min``
-     - open
+     - passed; unit benches of the FIFO and the AHB handshake pass
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 16 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - DR-15
+     - Forwarding read literally as "queued writes": a better copy whose
+       lookup reads the table at the edge where a worse copy's commit is
+       written sees neither, so it commits without cancelling the worse
+       copy, which keeps writing over it. Found by the Murphi pipeline
+       model.
+     - high
+     - A committed record stays available for forwarding in the cycle
+       after it is written.
+     - unit bench of the top's control units, forward_written and its
+       mirror case; Murphi model qcheck_pipeline
+     - passed
+   * - DR-16
+     - Zero-delay simulation of a netlist raises the divided clocks a step
+       after clk_core, so core values launched on a divided edge were
+       sampled new; the mutant baseline failed erasures16.
+     - high
+     - Every core-to-divided-clock value changes at the start of phase 1
+       or 3; the core family leaves reset at the start of phase 1.
+     - mutant baseline run; bench runs erasures16 and c1_limits
+     - passed
+   * - DR-17
+     - The intake dropped word 0 when a head sent it on the clk_div2 edge
+       that samples frag_take, leaving the copy unfinished and its slot in
+       CLOSING for good.
+     - high
+     - The intake accepts words while its answer is still held; the
+       specification states the earliest word 0.
+     - unit bench of the top's control units
+     - passed
