@@ -86,7 +86,7 @@ ignored.
 
 ``hreadyout`` is low while hresetn is low and for the two hclk cycles after
 it rises, so a transfer started in the first cycle after the reset waits
-and then completes normally.
+and then completes normally. ``hrdata`` is 0 while hresetn is low.
 
 Registers
 ~~~~~~~~~

@@ -332,8 +332,12 @@ def late_copy():
     return tape, config, outcome, summary
 
 
-def timer_closed(seed, first, missing, failing, extra, close_timeout):
-    """A frame with erasures closed by the timer, then a complete frame."""
+def timer_closed(seed, first, missing, failing, extra, close_timeout, second_erased=None):
+    """A frame with erasures closed by the timer, then a complete frame.
+
+    With second_erased (missing, failing), the next frame has erasures too and is
+    closed by the timer in frame slot 1, and a complete frame follows it.
+    """
     tape = Tape(seed)
     config = block.Config(close_timeout=close_timeout, gap_timeout=0x1000, next_frame=first)
     order = [b for b in range(block.BLOCKS) if b not in missing]
@@ -358,9 +362,22 @@ def timer_closed(seed, first, missing, failing, extra, close_timeout):
         copy = used.get(b, 0)
         placed.append(items[b][copy])
         used[b] = copy + 1
+    complete = first + 1
+
+    # add a second frame with erasures
+    if second_erased is not None:
+        second_missing, second_failing = second_erased
+        second = [b for b in range(block.BLOCKS) if b not in second_missing]
+        tape.rng.shuffle(second)
+        for b in second:
+            if b in second_failing:
+                placed.append((tape.failing(first + 1, b, tape.rng.randrange(7, 10)), tape.quality()))
+            else:
+                placed.append((tape.fragment(first + 1, b, tape.rng.randrange(0, 3)), tape.quality()))
+        complete = first + 2
     second = list(range(block.BLOCKS))
     tape.rng.shuffle(second)
-    placed += [(tape.fragment(first + 1, b, tape.rng.randrange(0, 3)), tape.quality()) for b in second]
+    placed += [(tape.fragment(complete, b, tape.rng.randrange(0, 3)), tape.quality()) for b in second]
     tape.slotted(placed)
     outcome = block.run([c.entries for c in tape.channels], config)
     return tape, config, outcome
@@ -385,16 +402,22 @@ def erasures16():
 def uncorrectable():
     missing = [2, 9, 31, 47, 63, 80, 99, 105, 112, 116, 121, 126]
     failing = [1, 20, 58, 71, 108, 114, 118, 124]
-    tape, config, outcome = timer_closed(7, 500, missing, failing, [], 0x0C00)
-    check_frames(tape, outcome, [500, 501], {500: 20})
-    frame = outcome.top.frames[0]
-    expect(frame.uncorrectable, "frame 500 not flagged")
-    for b in range(block.DATA_BLOCKS):
-        expected = [0] * 128 if b in missing + failing else tape.frame(500)[b]
-        expect(frame.blocks[b] == expected, "frame 500 block %d" % b)
+    second_missing = [0, 13, 27, 44, 61, 78, 95, 111, 113, 122]
+    second_failing = [6, 38, 70, 102, 115, 119, 127]
+    tape, config, outcome = timer_closed(7, 500, missing, failing, [], 0x0C00,
+                                         (second_missing, second_failing))
+    check_frames(tape, outcome, [500, 501, 502], {500: 20, 501: 17})
+    erased = {500: missing + failing, 501: second_missing + second_failing}
+    for index, number in enumerate((500, 501)):
+        frame = outcome.top.frames[index]
+        expect(frame.uncorrectable, "frame %d not flagged" % number)
+        for b in range(block.DATA_BLOCKS):
+            expected = [0] * 128 if b in erased[number] else tape.frame(number)[b]
+            expect(frame.blocks[b] == expected, "frame %d block %d" % (number, b))
     summary = [
-        "Frame 500 with 20 erasures (12 blocks missing, 8 failing C1), closed by CLOSE_TIMEOUT: it is sent",
-        "flagged uncorrectable with its erased data blocks as zeros. Frame 501 is complete.",
+        "Frame 500 with 20 erasures (12 blocks missing, 8 failing C1) and frame 501 with 17 (10 missing,",
+        "7 failing), each closed by CLOSE_TIMEOUT: they are sent flagged uncorrectable with their erased",
+        "data blocks as zeros, from frame slots 0 and 1. Frame 502 is complete.",
     ]
     return tape, config, outcome, summary
 

@@ -98,15 +98,31 @@ module rdr_c2 (
   logic        clk_even;
   logic        clk_pair;
   logic        clk_result;
+  logic [127:0] good_map_held;
+  logic        start_held;
   logic        even_enable;
   logic        pair_enable;
+
+  // Hold the good map and the start next to the decoder
+  // The map comes from the far slot control through a slot select; holding
+  // it here costs one cycle of the decode and keeps that select and its
+  // wire out of the decoder's own paths.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      good_map_held <= '0;
+      start_held <= 1'b0;
+    end else begin
+      good_map_held <= good_map;
+      start_held <= start;
+    end
+  end
 
   // Count the erasures
   rdr_c2_count u_count (
     .clk     (clk_core),
     .rst_n   (rst_n),
-    .start   (start && state == IDLE),
-    .good_map(good_map),
+    .start   (start_held && state == IDLE),
+    .good_map(good_map_held),
     .valid   (count_valid),
     .erasures(count_erasures)
   );
@@ -115,7 +131,7 @@ module rdr_c2 (
   assign read_even = stream_active && !phase[0];
   assign read_odd = stream_odd && phase[0];
   assign read_block = {stream_pair, read_odd};
-  assign read_good = good_map[read_block];
+  assign read_good = good_map_held[read_block];
   assign read_next = (read_even || read_odd) && read_good;
 
   // Sequence the stream of each column group
@@ -301,7 +317,7 @@ module rdr_c2 (
     .scan_en     (scan_en),
     .setup_start (setup_start),
     .group_start (group_start),
-    .good_map    (good_map),
+    .good_map    (good_map_held),
     .ready       (ready),
     .coef        (coef),
     .coef_index  (coef_index),
@@ -417,7 +433,7 @@ module rdr_c2 (
       end
       case (state)
         IDLE: begin
-          if (start) begin
+          if (start_held) begin
             state <= COUNT;
             busy <= 1'b1;
             cycles <= 16'd0;

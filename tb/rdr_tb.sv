@@ -78,6 +78,12 @@ module rdr_tb;
   // A single slave: the bus ready is the slave's own
   assign hready = hreadyout;
 
+  // Drive and check each port on the clock that the design uses for it
+  // In the test modes every clock root inside the design is scan_clk.
+  wire bus_clk = test_mode ? scan_clk : hclk;
+  wire pass_clk = test_mode ? scan_clk : clk_core;
+  wire [3:0] channel_clk = test_mode ? {4{scan_clk}} : clk_rd;
+
   rdr_top dut (
     .clk_core(clk_core),
     .hclk(hclk),
@@ -257,7 +263,7 @@ module rdr_tb;
       rd_data[c] = '0;
       rd_qual[c] = '0;
       forever begin
-        @(negedge clk_rd[c]);
+        @(negedge channel_clk[c]);
         rd_valid[c] = 1'b0;
         if (rd_active[c]) begin
           if (rd_idle[c] > 0) begin
@@ -312,7 +318,7 @@ module rdr_tb;
   endfunction
 
   // Check the pass-through in every core cycle
-  always @(negedge clk_core) begin
+  always @(negedge pass_clk) begin
     if (wp_cycles >= 4 && wp_out !== wp_history[2]) begin
       fail($sformatf("wp_out %h is not wp_in of three cycles earlier %h", wp_out, wp_history[2]));
     end
@@ -324,10 +330,14 @@ module rdr_tb;
   end
 
   // Check the AHB port while hresetn is low
-  always @(negedge hclk) begin
-    if (!hresetn) begin
+  // Skip the event at time 0, which comes before the reset has acted.
+  always @(negedge bus_clk) begin
+    if (!hresetn && $realtime > 0.0) begin
       if (hreadyout) begin
         fail("hreadyout high while hresetn is low");
+      end
+      if (hrdata !== 32'd0) begin
+        fail($sformatf("hrdata %h while hresetn is low, expected 0", hrdata));
       end
       if (irq) begin
         fail("irq high while hresetn is low");
@@ -496,7 +506,7 @@ module rdr_tb;
     aborted = 1'b0;
     read_data = '0;
     waits = 0;
-    @(negedge hclk);
+    @(negedge bus_clk);
     hsel = 1'b1;
     htrans = 2'b10;
     haddr = address;
@@ -505,7 +515,7 @@ module rdr_tb;
 
     // Hold the address until the slave is ready
     while (!hreadyout) begin
-      @(negedge hclk);
+      @(negedge bus_clk);
       waits++;
       if (!hresetn) begin
         aborted = 1'b1;
@@ -518,7 +528,7 @@ module rdr_tb;
       end
     end
     if (!aborted) begin
-      @(negedge hclk);
+      @(negedge bus_clk);
       hsel = 1'b0;
       htrans = 2'b00;
       hwdata = write ? data : 32'd0;
@@ -533,7 +543,7 @@ module rdr_tb;
         end
         last_resp = hresp;
         last_ready = hreadyout;
-        @(negedge hclk);
+        @(negedge bus_clk);
         waits++;
         if (waits > 2000) begin
           fail($sformatf("AHB data phase at %h never finished", address));
@@ -669,6 +679,9 @@ module rdr_tb;
     c1_interval = 0;
     for (int h = 0; h < 4; h++) begin
       ahb_read(REG_HEAD_BASE + 12'(32 * h) + HEAD_C1_INTERVAL, data);
+      if (int'(data[7:0]) > 56) begin
+        fail($sformatf("HEAD%0d C1_INTERVAL %0d is above the limit of 56 clk_div4 cycles", h, data[7:0]));
+      end
       if (int'(data[7:0]) > c1_interval) begin
         c1_interval = int'(data[7:0]);
       end
@@ -1314,6 +1327,51 @@ module rdr_tb;
     run_case(1'b0);
   endtask
 
+  // Run a fragment through every head in capture mode, with every clock from scan_clk
+  // The dividers are bypassed, so this exercises their bypass paths.
+  task automatic capture_test();
+    logic [31:0] data;
+    logic [31:0] status;
+    $display("%0.1f ns: capture mode: test_mode 1, scan_en 0, clocks from scan_clk", $realtime);
+    stop_channels();
+    @(negedge scan_clk);
+    rst_core_n = 1'b0;
+    hresetn = 1'b0;
+    for (int c = 0; c < 4; c++) rst_rd_n[c] = 1'b0;
+    port_idle_expected = 1'b1;
+    test_mode = 1'b1;
+    wp_cycles = 0;
+    repeat (8) @(posedge scan_clk);
+
+    // Release every reset between scan_clk edges; the synchronisers pass them straight through
+    @(negedge scan_clk);
+    rst_core_n = 1'b1;
+    hresetn = 1'b1;
+    for (int c = 0; c < 4; c++) rst_rd_n[c] = 1'b1;
+    repeat (8) @(posedge scan_clk);
+
+    // Enable the heads and leave NEXT_FRAME not valid, so staged fragments wait
+    ahb_write(REG_CTRL, 32'h0000_0001);
+    start_channels(0, 400);
+    while (!channels_done()) begin
+      @(posedge scan_clk);
+    end
+    repeat (400) @(posedge scan_clk);
+
+    // Every head found sync and holds a waiting fragment
+    for (int h = 0; h < 4; h++) begin
+      ahb_read(REG_HEAD_BASE + 12'(32 * h) + HEAD_SYNC_FOUND, data);
+      if (data[15:0] == 16'd0) begin
+        fail($sformatf("capture mode: HEAD%0d SYNC_FOUND is 0 after a burst", h));
+      end
+    end
+    ahb_read(REG_STATUS, status);
+    if (status[19:16] != 4'hF) begin
+      fail($sformatf("capture mode: STATUS %h, expected every head waiting (bits 19:16 set)", status));
+    end
+    $display("%0.1f ns: capture mode done (STATUS %h, HEAD3 SYNC_FOUND %0d)", $realtime, status, data[15:0]);
+  endtask
+
   // Stop a run that hangs
   task automatic start_watchdog(input real limit_ns);
     fork
@@ -1378,6 +1436,7 @@ module rdr_tb;
         backpressure_percent = 30;
         run_case(1'b0);
         interrupt_test();
+        capture_test();
       end
       default: run_case(1'b1);
     endcase
