@@ -153,6 +153,18 @@ if {$functional} {
   set_input_delay {*}$outside -min 0.0 $channel_inputs
 }
 
+# Scan ports in the functional mode
+# With scan_en held low, scan_in reaches no register, and scan_out shows the
+# last register of each chain, which sits on the fragment port's clk_div2
+# tree. Both get the clk_div2 boundary budgets, as the top reads them.
+if {$sdc_mode eq "func"} {
+  set outside [at_mean_arrival clk_div2]
+  set_input_delay {*}$outside -max $div2_input_max [get_ports scan_in*]
+  set_input_delay {*}$outside -min $boundary_min [get_ports scan_in*]
+  set_output_delay {*}$outside -max $div2_output_max [get_ports scan_out*]
+  set_output_delay {*}$outside -min $boundary_min [get_ports scan_out*]
+}
+
 # Test ports, and every port in the test modes, at 40% of scan_clk
 if {$sdc_mode eq "flow"} {
   set tester_inputs [get_ports {test_mode scan_en scan_in*}]
@@ -178,11 +190,6 @@ if {$functional} {
   set_false_path -hold -from [get_clocks clk_rd] -to [get_clocks clk_div4]
   set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_div4] -to [get_clocks clk_rd]
   set_false_path -hold -from [get_clocks clk_div4] -to [get_clocks clk_rd]
-
-  # Bound the enable's crossing into clk_rd from the top's launch. Its
-  # input delay already holds the time before the pin, so the bound is that
-  # delay and one clk_rd period.
-  set_max_delay [expr {$div4_input_max + 12.5}] -ignore_clock_latency -from [get_ports cfg_enable] -to [get_clocks clk_rd]
 
   # Bound the core family reset to the time left inside for any input. It
   # asserts asynchronously, and the top releases it on an edge where both

@@ -160,4 +160,9 @@ if {$functional} {
   # reset synchronisers, to one period of the fastest clock that they reach.
   set_max_delay 8.474 -ignore_clock_latency -from [get_ports {rst_core_n hresetn}]
   set_false_path -hold -from [get_ports {rst_core_n hresetn}]
+
+  # Bound each read channel reset, which the partition releases through its
+  # own reset synchroniser on clk_rd, to one clk_rd period.
+  set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_rd0_n rst_rd1_n rst_rd2_n rst_rd3_n}]
+  set_false_path -hold -from [get_ports {rst_rd0_n rst_rd1_n rst_rd2_n rst_rd3_n}]
 }

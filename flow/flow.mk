@@ -8,12 +8,13 @@ CELL_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 .PHONY: synth-rdr_head floorplan-rdr_head gplace-rdr_head place-rdr_head cts-rdr_head abstract-rdr_head
 .PHONY: synth-rdr_top floorplan-rdr_top gplace-rdr_top place-rdr_top cts-rdr_top
+.PHONY: grt-rdr_head route-rdr_head final-rdr_head grt-rdr_top route-rdr_top final-rdr_top
 .PHONY: ci-place FORCE
 
 # Run ORFS steps of a block in its own build folder
-# $(1) block, $(2) ORFS targets
+# $(1) block, $(2) ORFS targets, $(3) setup file if not config.mk
 orfs = cd $(FLOW_HOME) && $(MAKE) --no-print-directory \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/$(or $(3),config.mk) \
   WORK_HOME=$(CURDIR)/build/$(1) \
   RESULTS_DIR=$(CURDIR)/build/$(1)/results \
   LOG_DIR=$(CURDIR)/build/$(1)/logs \
@@ -31,12 +32,12 @@ define digest
 endef
 
 # Time a stage and keep its log
-# $(1) block, $(2) stage name, $(3) ORFS targets
+# $(1) block, $(2) stage name, $(3) ORFS targets, $(4) setup file if not config.mk
 define stage
 	@mkdir -p build/$(1)/logs
 	@echo "flow: $(1) $(2) started"
 	@start=$$(date +%s); \
-	($(call orfs,$(1),$(3))) > build/$(1)/logs/$(2).log 2>&1 || { tail -n 40 build/$(1)/logs/$(2).log; exit 1; }; \
+	($(call orfs,$(1),$(3),$(4))) > build/$(1)/logs/$(2).log 2>&1 || { tail -n 40 build/$(1)/logs/$(2).log; exit 1; }; \
 	echo "flow: $(1) $(2) done in $$(( $$(date +%s) - start )) s"
 endef
 
@@ -79,11 +80,29 @@ build/$(1)/cts.digest: build/$(1)/results/3_place.odb flow/$(1)/clock.tcl flow/l
 build/$(1)/results/4_cts.odb: build/$(1)/cts.digest
 	$$(call stage,$(1),cts,do-cts)
 
+build/$(1)/grt.digest: build/$(1)/results/4_cts.odb flow/lib/pre_route.tcl flow/lib/routing.tcl flow/$(1)/config.mk flow/$(1)/route.mk FORCE
+	$$(digest)
+
+build/$(1)/results/5_1_grt.odb: build/$(1)/grt.digest
+	$$(call stage,$(1),grt,do-5_1_grt,route.mk)
+
+build/$(1)/route.digest: build/$(1)/results/5_1_grt.odb flow/$(1)/config.mk flow/$(1)/route.mk FORCE
+	$$(digest)
+
+build/$(1)/results/5_route.odb: build/$(1)/route.digest
+	$$(call stage,$(1),route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route.mk)
+
+build/$(1)/results/6_final.odb: build/$(1)/results/5_route.odb
+	$$(call stage,$(1),final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,route.mk)
+
 synth-$(1): build/$(1)/results/1_synth.odb build/$(1)/results/1_synth.v
 floorplan-$(1): build/$(1)/results/2_floorplan.odb
 gplace-$(1): build/$(1)/results/3_3_place_gp.odb
 place-$(1): build/$(1)/results/3_place.odb
 cts-$(1): build/$(1)/results/4_cts.odb
+grt-$(1): build/$(1)/results/5_1_grt.odb
+route-$(1): build/$(1)/results/5_route.odb
+final-$(1): build/$(1)/results/6_final.odb
 endef
 
 # Partition rdr_head

@@ -1,0 +1,7 @@
+run,block,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+head-c1s3-place,rdr_head,place,6932882,0.958,0.000,,,,460890,23596
+head-c1s3-cts,rdr_head,cts,6932882,0.830,0.000,0.006,,,493950,24502
+head-c1s3-grt,rdr_head,grt,6932882,0.613,0.000,0.048,0,,494705,24613
+top-c1s3-place,rdr_top,place,6932882,-2.139,-116.735,,,,5604011,60311
+head-c1s3-route,rdr_head,final,6932882,0.920,0.000,0.046,0,0,494722,24616
+top-c1s3-cts,rdr_top,cts (stopped in repair),6932882,-5.414,-494.4,,,,,
