@@ -57,18 +57,24 @@ if {$sdc_mode eq "flow"} {
 
 # Set the mode pins
 # Each mode fixes test_mode and scan_en as the specification's test mode table gives them.
+# The clock that a mode's muxes do not select is held low by the tester, so
+# it starts no path: scan_clk in func, the functional clocks in the test
+# modes (the divider flops on the clk_core pin are then idle).
 switch $sdc_mode {
   func {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_clk]
   }
   shift {
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 0 [get_ports {clk_core clk_rd0 clk_rd1 clk_rd2 clk_rd3 hclk}]
   }
   capture {
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports {clk_core clk_rd0 clk_rd1 clk_rd2 clk_rd3 hclk}]
   }
 }
 
@@ -119,6 +125,18 @@ if {$functional} {
   set_input_delay {*}$outside -min 0.0 $ahb_inputs
   set_output_delay {*}$outside -max 10.0 $ahb_outputs
   set_output_delay {*}$outside -min 0.0 $ahb_outputs
+}
+
+# Scan ports in the functional mode
+# With scan_en held low, scan_in reaches only unselected scan inputs and
+# scan_out shows the last register of each chain; both are budgeted as
+# core-clock ports so that every port keeps a bound.
+if {$sdc_mode eq "func"} {
+  set outside [at_mean_arrival clk_core]
+  set_input_delay {*}$outside -max 4.2 [get_ports scan_in*]
+  set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+  set_output_delay {*}$outside -max 4.2 [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 }
 
 # Test ports, and every port in the test modes, at 40% of scan_clk
