@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci test model-test cases unit bench mutants early check-floorplan signoff clean
+.PHONY: all ci test model-test cases unit bench mutants early check-floorplan signoff signoff-head signoff-top clean
 
 all: ci
 
@@ -76,6 +76,16 @@ scan-flush:
 -include flow/flow.mk
 
 ci: model-test unit bench mutants early check-floorplan
+
+# Every level to GDS, then the sign-off command and the project's own checks
+# The partition's views come from its routed database before the top is built.
+signoff-head: final-rdr_head
+	$(SIGNOFF) run signoff/rdr_head.toml -j $(SIGNOFF_CORES)
+
+signoff-top: final-rdr_top
+	$(SIGNOFF) run signoff/rdr_top.toml -j $(SIGNOFF_CORES)
+
+signoff: signoff-head signoff-top fourstate scan-flush check-floorplan
 
 test: ci
 
