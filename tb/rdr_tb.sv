@@ -36,8 +36,8 @@ module rdr_tb;
   logic clk_rd1 = 1'b0;
   logic clk_rd2 = 1'b0;
   logic clk_rd3 = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic hresetn = 1'b1;
   logic rst_rd_n [4];
   wire [3:0] clk_rd = {clk_rd3, clk_rd2, clk_rd1, clk_rd0};
 
@@ -1387,6 +1387,16 @@ module rdr_tb;
   // Main sequence
   initial begin
     real limit_ns;
+
+    // Start every reset high, then assert it
+    // A netlist's flops start from random values, and an asynchronous reset
+    // acts on them only at a falling edge that they see.
+    for (int c = 0; c < 4; c++) begin
+      rst_rd_n[c] = 1'b1;
+    end
+    #0.5;
+    rst_core_n = 1'b0;
+    hresetn = 1'b0;
     for (int c = 0; c < 4; c++) begin
       rst_rd_n[c] = 1'b0;
       rd_active[c] = 1'b0;

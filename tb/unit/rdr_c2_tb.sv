@@ -329,7 +329,8 @@ module rdr_c2_tb;
         end
       end
     end
-    if ((count == 0 || count > 16) && (reads != 0 || writes != 0 || waited > 10)) begin
+    // The erasure count takes eight blocks a core cycle, so done comes within 24 clk_div2 cycles
+    if ((count == 0 || count > 16) && (reads != 0 || writes != 0 || waited > 24)) begin
       $display("ERROR: %s: %0d reads, %0d writes, done after %0d cycles", name, reads, writes, waited);
       errors++;
     end
