@@ -74,3 +74,8 @@ output_pct = [0.0, 40.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock tree, inserted by the flow's scan stitching"
