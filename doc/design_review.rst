@@ -79,7 +79,10 @@ First review
        divided clocks rise on one core edge in four.
      - assertion in ``rdr_clk_div``; gate-level runs from random and
        all-ones starts
-     - assertion passes in every bench run; gate-level runs not run yet
+     - open: assertion passes in every RTL bench run; the partition's gate-level
+       runs failed it at the first clock edge from random starts, before any
+       reset had acted; the bench now starts every reset with a falling edge,
+       not yet rerun at gate level
    * - DR-8
      - The top's bands are taller than the die; no room for the quality
        table.

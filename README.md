@@ -9,7 +9,7 @@ eight 512x64 banks, corrects missing blocks with RS(128,112) C2 erasure
 decoding and streams frames on a 64-bit valid/ready port. Registers are on
 AHB-Lite, and a 144-bit write path passes through in three clk_core stages.
 
-![rdr_top placed](runs/rdr_top_placed.png)
+![rdr_top placed (commit 6932882)](runs/rdr_top_placed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is `doc/design_review.rst`.
@@ -17,22 +17,32 @@ The specification is `doc/plan.rst`, the ports and registers are in
 ## Status
 
 Nothing is signed off. The full RTL passes its bench at both levels
-through `signoff run --only lock,design,bench`. Both levels are placed;
-neither is routed, so no level has a GDS, and the sign-off checks after the
-bench (gate-level simulation, equivalence, crossings, timing with
-extracted parasitics, layout, DRC and LVS) have not run.
+through `signoff run --only lock,design,bench`, and `signoff run --early`
+passes its checks at both levels.
+
+The partition `rdr_head` is routed to GDS with every functional register
+path met (clk_div2 +0.920 ns at slow after extraction). Its first full
+`signoff run` passes DRC, LVS, IR drop, the grid, routing, antennas, clocks,
+coverage and the netlist-to-RTL comparison; slack on its scan ports,
+crossing entries, scan port buffers, gate-level runs and mutants fail
+(`runs/signoff-head-first.rst`, `signoff/pending`).
+
+The top `rdr_top` is placed only, at -2.387 ns on clk_core at slow (goal
+no worse than -0.42 ns); its clock tree, routing and GDS are not done, so
+none of its sign-off checks after the bench has run
+(`runs/placed-top-second.rst`).
 
 Closed:
 - RTL of every unit, the reference model with its own tests, the Murphi
   models of the commit protocol, the bench with every design-review case.
 - Constraints by mode at both levels; floorplan, grid and placement of both
-  levels from scripts.
+  levels and routing of the partition, from scripts.
 
 Open:
-- Mutants: 19 of 30 caught at the last full run (bar 26), listed in
-  `signoff/pending`.
-- Clock trees of the top, routing, GDS, the partition's routed views, and
-  every sign-off check that needs them.
+- The top's timing at placement, its clock trunks (the divided trees came
+  out 5 ns after clk_core in a trial), routing and sign-off.
+- Mutants: 23 of 30 caught at the top (bar 26), 24 of 30 on the
+  partition's run; the survivors and their reasons are in `signoff/pending`.
 - The project's own flat timing, crossing-pair, skew, utilization and
   TopMetal2 spacing scripts (only the floorplan target check, the four-state
   check and the scan flush exist).
@@ -42,24 +52,27 @@ Open:
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| c1_interval (clk_div4 cycles a codeword) | at most 56 | 55 | bench, both levels | ecb4e09 |
-| commit_cycles (core cycles) | at most 5 | 4 | bench, both levels | ecb4e09 |
-| c2_cycles at 16 erasures (clk_div2 cycles) | at most 2,600 | 1,595 | bench, rdr_top | ecb4e09 |
-| slot_cycles (clk_div2 cycles) | at most 3,400 | 2,496 | bench, rdr_top | ecb4e09 |
-| rdr_head logic cells | plan 14,000, ceiling 28,000 | 20,200 at C1_SYMS 4 | first synthesis | 780c913 |
+| c1_interval (clk_div4 cycles a codeword) | at most 56 | 55 | bench, both levels | ccb0520 |
+| commit_cycles (core cycles) | at most 5 | 4 | bench, both levels | ccb0520 |
+| c2_cycles at 16 erasures (clk_div2 cycles) | at most 2,600 | 1,601 | bench, rdr_top | ccb0520 |
+| slot_cycles (clk_div2 cycles) | at most 3,400 | 2,502 | bench, rdr_top | ccb0520 |
+| rdr_head logic cells | plan 14,000, ceiling 28,000 | 22,269 after synthesis | head-c1s3-place | 6932882 |
 | rdr_top own logic cells | plan 17,000, ceiling 34,000 | about 46,000 | first synthesis | 780c913 |
 | C1_SYMS | 3 to 8, nearest 14,000 cells | 3 | - | ecb4e09 |
-| Placed setup, rdr_head, slow | within 5% of each period | see `runs/runs.csv` | placement | - |
-| Placed setup, rdr_top clk_core, slow | no worse than -0.42 ns | see `runs/runs.csv` | placement | - |
-| Partition utilization | 54% | 53.9% at floorplan | placement | 780c913 |
-| Top utilization outside partitions | 50% | 49.6% at floorplan | placement | 780c913 |
-| Clock period, all setup and hold, slow and fast, extracted | 118 MHz | not measured | - | - |
-| Insertion delay, skew, IR drop, DRC, LVS | requirements | not measured | - | - |
+| rdr_head setup, slow, routed | 0 or better | +0.920 ns (clk_div2) | head-c1s3-route | 6932882 |
+| rdr_head hold, fast, routed | 0 or better | +0.046 ns | head-c1s3-route | 6932882 |
+| rdr_head DRC, LVS, IR drop | no error, 1.5% | pass, pass, pass | signoff-head-first | ccb0520 |
+| rdr_top setup, slow, placed | no worse than -0.42 ns | -2.387 ns (clk_core) | top-c1s3-place2 | ccb0520 |
+| Partition utilization | 54% | 53.9% at floorplan, 61% after the tree | head-c1s3-cts | 6932882 |
+| Top utilization outside partitions | 50% | 49.6% at floorplan | top placement | 780c913 |
+| Clock period, all setup and hold at both levels, extracted | 118 MHz | top not measured | - | - |
+| Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | requirements | not measured | - | - |
 
-The C2 decoder alone is about 17,600 cells against the plan's 6,500 to
-8,000, and the slot control about 4,300 against 1,300; the partition's sync
-finder and fragment port are each about twice their estimates. No logic
-was added or removed for the count.
+Figures with the partition's views in them rest on its abstract from the
+clock tree stage and are estimates. The C2 decoder alone is about 17,600
+cells against the plan's 6,500 to 8,000, and the slot control about 4,300
+against 1,300; the partition's sync finder and fragment port are each about
+twice their estimates. No logic was added or removed for the count.
 
 ## Tools
 
