@@ -41,7 +41,7 @@ Closed:
 Open:
 - The top's timing at placement, its clock trunks (the divided trees came
   out 5 ns after clk_core in a trial), routing and sign-off.
-- Mutants: 23 of 30 caught at the top (bar 26), 24 of 30 on the
+- Mutants: 24 of 30 caught at the top (bar 26), 24 of 30 on the
   partition's run; the survivors and their reasons are in `signoff/pending`.
 - The project's own flat timing, crossing-pair, skew, utilization and
   TopMetal2 spacing scripts (only the floorplan target check, the four-state
@@ -59,6 +59,8 @@ Open:
 | rdr_head logic cells | plan 14,000, ceiling 28,000 | 22,269 after synthesis | head-c1s3-place | 6932882 |
 | rdr_top own logic cells | plan 17,000, ceiling 34,000 | about 46,000 | first synthesis | 780c913 |
 | C1_SYMS | 3 to 8, nearest 14,000 cells | 3 | - | ecb4e09 |
+| Coverage, lines and branches | 90% | 98.8%, 97.6% | mutants and coverage, rdr_top | ccb0520 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 24 of 30, 14 of 20 | mutants and coverage, rdr_top | ccb0520 |
 | rdr_head setup, slow, routed | 0 or better | +0.920 ns (clk_div2) | head-c1s3-route | 6932882 |
 | rdr_head hold, fast, routed | 0 or better | +0.046 ns | head-c1s3-route | 6932882 |
 | rdr_head DRC, LVS, IR drop | no error, 1.5% | pass, pass, pass | signoff-head-first | ccb0520 |
