@@ -31,7 +31,7 @@ mutants:
 	$(SIGNOFF) run signoff/rdr_top.toml --only mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/mutants_top
 
 # Constraints and taps before routing, both levels
-early: ci-place build/rdr_top/results/1_synth.v
+early: ci-place build/rdr_top/results/1_synth.v abstract-rdr_head
 	$(SIGNOFF) run signoff/rdr_head.toml --early build/rdr_head/results/3_3_place_gp.odb --out build/signoff/early_head
 	$(SIGNOFF) run signoff/rdr_top.toml --early build/rdr_top/results/1_synth.v --out build/signoff/early_top
 
