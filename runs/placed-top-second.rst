@@ -25,7 +25,7 @@ Diagnosis
 
 The remaining worst path starts at a lane's copy record in
 ``u_intake0`` and ends at bank 7's SRAM pins: the cancel compare, which the
-requirements fix in one core cycle from the registered table read to the
+specification fixes in one core cycle from the registered table read to the
 bank write enables. The path is long because of wire across the die
 (intake lanes above the partitions, banks in two rows) and because the
 placement repair left weak cells on it: a nand3_1 with 2.0 ns of output

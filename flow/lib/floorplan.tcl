@@ -1,4 +1,4 @@
-# Floorplan helpers
+# Floorplan procedures
 
 # Convert between microns and database units
 proc rdr_dbu {microns} {

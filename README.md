@@ -68,7 +68,7 @@ Open:
 | Partition utilization | 54% | 53.9% at floorplan, 61% after the tree | head-c1s3-cts | 6932882 |
 | Top utilization outside partitions | 50% | 49.6% at floorplan | top placement | 780c913 |
 | Clock period, all setup and hold at both levels, extracted | 118 MHz | top not measured | - | - |
-| Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | requirements | not measured | - | - |
+| Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | not measured | - | - |
 
 Figures with the partition's views in them rest on its abstract from the
 clock tree stage and are estimates. The C2 decoder alone is about 17,600
