@@ -57,6 +57,14 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Place by wirelength alone
+# The timing-driven and routability-driven modes spread the top's units
+# over the die (C2 over both ends of the partition row, lanes north of the
+# bank rows), and their global route overflowed by 25,150 tracks against
+# 2,929 for the same floorplan placed by wirelength. Placement repair
+# closes the timing afterwards.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
 export PRE_RESIZE_TCL = $(BLOCK_DIR)/place_slew.tcl
 export POST_RESIZE_TCL = $(BLOCK_DIR)/place_repair.tcl
@@ -71,6 +79,13 @@ export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export CTS_BUF_DISTANCE = 600
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Build the trees without a non-default rule
+# With the tree builder's default rule on the root nets, the global router
+# charged each of them about 300 tracks a tile, which showed as a wall of
+# overflow across bank row 0 and the partitions.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
 export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 
 # Reports

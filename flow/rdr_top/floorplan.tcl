@@ -161,6 +161,30 @@ foreach index {4 5 6 7} {
 }
 puts [format "floorplan: bank row gaps %.2f um" $gap]
 
+# Keep cells out of the partition channels
+# No horizontal track is free over a partition, so a cell in a channel that
+# joins logic on the far side of a partition is wired around it through
+# the intake band. The south ends stay open for the read channel input
+# buffers, and the north ends for the clock dividers at the die centre.
+set channel_bottom [expr {$row_partitions + 40.0}]
+set channel_top [expr {$die_height / 2 - 40.0}]
+foreach x [lrange $head_x 1 end] {
+  set west [expr {$x - $head_channel}]
+  create_blockage -region [list $west $channel_bottom $x $channel_top]
+}
+puts [format "floorplan: partition channels closed to cells from %.2f to %.2f um" $channel_bottom $channel_top]
+
+# Thin out the open core beside the partition row
+# Cells placed there reach the bank channel only through the ends of bank
+# row 0, and a unit split between the west and east sides is wired across
+# the die. The partial blockages bind global placement only.
+set beside_density 20
+set west_end [expr {[lindex $head_x 0] - 5.0}]
+set east_start [expr {[lindex $head_x end] + $head_width + 5.0}]
+create_blockage -region [list $margin_x $row_partitions $west_end $row_intake] -max_density $beside_density
+create_blockage -region [list $east_start $row_partitions [expr {$margin_x + $core_width}] $row_intake] -max_density $beside_density
+puts [format "floorplan: open core beside the partitions %.2f um wide each side, density %s%%" [expr {$west_end - $margin_x}] $beside_density]
+
 rdr_report_utilization "floorplan, all"
 
 # Place the read channel pins on the south edge under each partition
