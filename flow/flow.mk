@@ -182,7 +182,7 @@ PLACE_SCRIPTS_rdr_top := flow/rdr_top/place_slew.tcl flow/rdr_top/place_repair.t
 # Its clock tree step balances the trees before the repair.
 CTS_SCRIPTS_rdr_top := flow/rdr_top/post_cts.tcl
 # Its global routing puts antenna diodes at the partitions' edges.
-ROUTE_SCRIPTS_rdr_top := flow/rdr_top/pre_route.tcl flow/lib/partition_antennas.tcl
+ROUTE_SCRIPTS_rdr_top := flow/rdr_top/pre_route.tcl flow/rdr_top/routing.tcl flow/lib/partition_antennas.tcl
 $(eval $(call block_stages,rdr_top,$(HEAD_VIEWS)/rdr_head_slow.lib $(HEAD_VIEWS)/rdr_head_fast.lib $(HEAD_VIEWS)/rdr_head.lef))
 
 # Check the globally placed partition

@@ -9,3 +9,18 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_route.tcl
 
 # Fill without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Stream the partition's repaired layout into the top's GDS
+export ADDITIONAL_GDS += $(PROJECT_DIR)/build/rdr_head/eco/results/6_final.gds
+
+# Route with the top's own layer reserve
+export FASTROUTE_TCL = $(BLOCK_DIR)/routing.tcl
+
+# Carry a global route with overflow on to detailed routing
+# The first full pass of the top takes every level to a layout, so that
+# every check runs once; the overflow left is recorded with the run.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# Stop detailed routing after 30 iterations
+# The violations left after them are the run's figure and go to an ECO.
+export DETAILED_ROUTE_END_ITERATION = 30
