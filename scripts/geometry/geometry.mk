@@ -10,8 +10,8 @@ GEOMETRY_LOGS ?= build/geometry
 
 # Databases and layouts of each level
 GEOMETRY_FLOORPLAN_rdr_head ?= build/rdr_head/results/2_floorplan.odb
-GEOMETRY_FINAL_rdr_head ?= build/rdr_head/results/6_final.odb
-GEOMETRY_LAYOUT_rdr_head ?= build/rdr_head/results/6_final.gds
+GEOMETRY_FINAL_rdr_head ?= build/rdr_head/eco/results/6_final.odb
+GEOMETRY_LAYOUT_rdr_head ?= build/rdr_head/eco/results/6_final.gds
 GEOMETRY_LIMITS_rdr_head ?= signoff/rdr_head.limits.toml
 
 GEOMETRY_FLOORPLAN_rdr_top ?= build/rdr_top/results/2_floorplan.odb
