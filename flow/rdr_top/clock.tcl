@@ -315,12 +315,15 @@ foreach inst [concat $::clock_cells $divider_flops $delay_cells $isolation_buffe
 }
 
 # Build the top trees below the roots
+# Without a non-default rule: with the tree builder's rule on the root
+# nets, the global router charged each of them about 300 tracks a tile,
+# which showed as a wall of overflow across bank row 0 and the partitions.
 if {![info exists ::clock_tree_options]} {
   set ::clock_tree_options {-balance_levels}
 }
 set ::env(CTS_ARGS) [list -clk_nets [join [lmap net $tree_nets {$net getName}]] \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets {*}$::clock_tree_options]
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -apply_ndr none {*}$::clock_tree_options]
 
 # Balance the built trees
 # The tree builder balances each net on its own. After it, each branch of
