@@ -447,7 +447,7 @@ Band                   Height um     Content
 partition row          1043.28       u_head0 to u_head3, 50 um channels
 intake                 80            capture lanes above each partition
 bank row 0             191.34        banks 0, 1, quality table, banks 2, 3
-bank channel           260.48        quality check, bank ports, C2, frame
+bank channel           275.60        quality check, bank ports, C2, frame
                                      output at the west end
 bank row 1             191.34        banks 4 to 7
 north                  80            AHB bridge and registers at the centre,
@@ -455,8 +455,9 @@ north                  80            AHB bridge and registers at the centre,
 =====================  ============  =======================================
 
 The bank channel is widened from 200 um until the area outside the
-partitions is 50% used at floorplan, which gave a die of 4108.80 x
-1867.32 um. The floorplan scripts print every band and the utilization.
+partitions is 50% used at floorplan, which gave a die of 4141.44 x
+1882.44 um (49.4%) at commit 9a4aae8. The floorplan scripts print every band
+and the utilization.
 
 A plain channel is a gap between two macro outlines (partitions or
 memories), or between a macro and the core edge, that holds routing,
@@ -469,6 +470,16 @@ apart by what the gap holds: a gap in which cells other than buffers,
 inverters, fill, decap, taps and antenna diodes cover more than a tenth of
 the rows is a logic area, every other gap is a plain channel, and every
 plain channel must be at most 50 um across.
+
+Two placement guides keep the top's units in their bands. The partition
+channels are closed to cells from 40 um above the south edge (which keeps
+room for the read channel input buffers) to 40 um below the die centre
+(where the clock dividers sit). The open core beside the partition row is
+held to 20% density during global placement only, so that it still holds
+some logic but no unit spreads into both ends of the row, where its nets
+would cross the partitions. No horizontal track is free over a partition
+below TopMetal1. The top is placed by wirelength, and placement repair
+closes its timing.
 
 Power grid
 ----------
