@@ -36,8 +36,11 @@ after 30 extra iterations   not run       46,287
 
 Without the rule the vertical overflow over bank row 0 falls to a few
 hundred tracks, and what is left is mostly horizontal (Metal3 27,000 and
-Metal5 11,387 of the 46,287). The tree is now built with ``-apply_ndr
-none``. Nothing in the design's limits asks for wider clock wires.
+Metal5 11,387 of the 46,287). The top's clock script now builds the tree
+with ``-apply_ndr none`` (at first the option went into the setup file,
+which the clock script overrides, and the router then disabled the rule
+net by net, GRT-0273, between rounds of 30 iterations). Nothing in the
+design's limits asks for wider clock wires.
 
 Where the horizontal overflow comes from
 ----------------------------------------
@@ -119,6 +122,49 @@ of the difference on Metal3. The top's cells cover about a quarter of
 its core, so its pin access needs less reserve than the partition's;
 the flow keeps the partition's figures until a detailed route shows what
 the top needs.
+
+Flow run
+--------
+
+The flow then ran from synthesis with the new floorplan guides, placement
+by wirelength and the tree without the rule (12 threads):
+
+=====================  ==================================================
+Stage                  Result
+=====================  ==================================================
+placement repair       WNS -0.197 ns, endpoint TNS -0.4 ns at the slow
+                       corner (u_intake3/copy_block[5]), 686 s
+clock tree             setup +0.051 ns after its repair, hold repaired
+                       with 115 buffers (601 in the first run), 235 s
+global route           5,901 tracks after 30 extra iterations
+=====================  ==================================================
+
+Final congestion report of the global route (run top-c2-grt1, 3d93697)::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          402664        169396           42.07%             1 /  2 / 532
+  Metal3          690088        346464           50.21%             3 /  1 / 3305
+  Metal4          743235        195047           26.24%             1 /  3 / 356
+  Metal5         1012699        370932           36.63%             5 /  1 / 1346
+  TopMetal1         159089         17663           11.10%             1 /  2 / 362
+  Total          3007775       1099502           36.56%            11 /  9 / 5901
+
+What is left lies in the intake band near the centre, beside the quality
+table and at the read channel pins on the south edge, where the input
+buffers sit in the partition channels; no tile is over 100 tracks. The
+stage then stopped in the legalization after its repair::
+
+  [INFO DPL-0034] Detailed placement failed on the following 2 instances:
+  [INFO DPL-0035]  wire20545
+  [INFO DPL-0035]  wire20547
+  [ERROR DPL-0036] Detailed placement failed.
+
+The repair had buffered two nets where their routes cross a partition,
+farther from a free row than the legalizer's default reach (500 sites and
+100 rows). The top's global routing hook now gives the legalizer a reach of
+1,000 by 600 um for the rest of the stage. The overflow left is carried
+on to detailed routing, which this first full pass of the top needs so
+that every check runs once.
 
 Not done
 --------

@@ -11,3 +11,6 @@ top-c1s3-place4,rdr_top,place,e383466,-0.414,-3.639,-0.543,,,5677897,
 top-c1s3-cts5,rdr_top,cts (flow report),146015c,0.029,,0.050,,,,
 top-c1s3-grt5,rdr_top,grt (stopped),146015c,,,,74489,,,
 top-trial-grt,rdr_top,grt (trial floorplan, stopped in iteration 6),8bb062d plus trial floorplan,-0.025,,0.050,56004,,,
+top-c2-place,rdr_top,place,9a4aae8,-0.197,-0.400,,,,,
+top-c2-cts,rdr_top,cts (flow report),3d93697,0.051,0.000,0.050,,,,
+top-c2-grt1,rdr_top,grt (stopped in legalization after repair),3d93697,,,,5901,,,
