@@ -24,3 +24,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Stop detailed routing after 30 iterations
 # The violations left after them are the run's figure and go to an ECO.
 export DETAILED_ROUTE_END_ITERATION = 30
+
+# Leave the repairs of the global routing stage to a later stage
+# With overflow left, the incremental global route after the repair ran
+# for more than 20 minutes in the second run and was stopped.
+export SKIP_INCREMENTAL_REPAIR = 1
