@@ -21,13 +21,19 @@ SIGNOFF PASS, every check in every mode and corner
 (`runs/signoff-head-pass.rst`, figures in `runs/signoff.csv`). The top
 `rdr_top` is not signed off.
 
-The top is placed within the goal at the slow corner (clk_core +0.044 ns
-at b37b381, +0.014 ns in the flow's own report at 146015c) and has a
-clock tree (setup +0.029 ns and hold repaired in the flow's session). Its
-first global route did not converge: about 74,000 tracks of overflow,
-mostly vertical over bank row 0, because units were placed on both sides
-of the memory rows (`runs/grt-top-first.rst`). So the top has no routed
-layout, no GDS and no sign-off run after the bench.
+The top's first global route had stopped at about 74,000 tracks of
+overflow. Most of it came from a non-default rule that the clock tree
+builder put on 49 root clock nets, which the global router charged about
+300 tracks a tile, and the rest from a placement that spread C2 over both
+ends of the partition row (`runs/grt-top-second.rst`). The tree is now
+built without the rule, the partition channels are closed to cells, the
+open core beside the partition row is held to 20% during global placement,
+and the top is placed by wirelength. Its global route then left 5,901
+tracks of overflow after 30 extra iterations (run top-c2-grt1, 3d93697).
+Placement repair left -0.197 ns at the slow corner and the clock tree
+stage +0.051 ns with hold repaired (flow reports, top-c2-place and
+top-c2-cts). The overflow is carried on to detailed routing for this
+first full pass.
 
 RTL freeze: the RTL is frozen at commit 146015c. A later RTL change needs
 a reason from a report, a review finding or a failing test, named in its
@@ -46,18 +52,14 @@ Closed:
   centre, trunks, partition feeds, bypass delays, balance after the tree).
 
 Open:
-- The top's routing: the floorplan keeps the specification's band stack,
-  but the placer spreads units across the memory rows, and global routing
-  overflows mostly vertically over bank row 0 (`runs/grt-top-first.rst`).
-  Floorplan trials (`runs/grt-top-experiments.rst`) show the global
-  placement alone overflowing far less than the flow's route after repair
-  and the clock tree (404 against 24,849 tracks over row 0 on one trial
-  floorplan), so the cells added after global placement build most of the
-  wall; which stage does it is not yet measured. Until the top is
-  routed, none of its checks after the bench has run: GDS, DRC, LVS,
-  slack, clocks, the flat timing and crossing-pair table, the skew figures,
-  the TopMetal2 spacing on its layout, the scan flush of its chains and
-  its gate-level runs.
+- The top's routing: global routing leaves 5,901 tracks of overflow
+  (intake band near the centre, beside the quality table, and at the read
+  channel input buffers on the south edge), and the repairs of the global
+  routing stage are skipped. Until the top has a routed layout, none of
+  its checks after the bench has run: GDS, DRC, LVS, slack, clocks, the
+  flat timing and crossing-pair table, the skew figures, the TopMetal2
+  spacing on its layout, the scan flush of its chains and its gate-level
+  runs.
 - Top mutants: 25 of 30 caught (bar 26); the five survivors are judged
   not observable, with the reason for each in `signoff/pending`.
 - Top size: about 46,000 own logic cells against the ceiling of 34,000
@@ -90,11 +92,11 @@ Open:
 | rdr_head setup, every mode and corner, sign-off | 0 or better | +0.367 ns (func, slow) | signoff-head-pass | 201417d |
 | rdr_head hold, every mode and corner, sign-off | 0 or better | +0.023 ns (shift and capture, fast) | signoff-head-pass | 201417d |
 | rdr_head DRC, LVS, IR drop | no error, 1.5% | 0, pass, 0.058% | signoff-head-pass | 201417d |
-| rdr_top setup, slow, placed | no worse than -0.42 ns | +0.044 ns (clk_core) | top-c1s3-place3 | b37b381 |
+| rdr_top setup, slow, placed | no worse than -0.42 ns | -0.197 ns (+0.044 ns at b37b381 with the timing-driven placer) | top-c2-place | 9a4aae8 |
 | Partition utilization | 54% | 54.4% at floorplan, 61.2% routed | geometry check; signoff-head-pass | 201417d |
-| Top utilization outside partitions | 50% | 49.6% at floorplan | top placement | 780c913 |
-| rdr_top setup after the clock tree, flow's report | 0 or better | +0.029 ns (clk_core) | top run at 146015c, cts | 146015c |
-| rdr_top global route overflow | 0 | about 74,000 tracks (stopped) | grt-top-first | 146015c |
+| Top utilization outside partitions | 50% | 49.4% at floorplan | top-c2-place | 9a4aae8 |
+| rdr_top setup after the clock tree, flow's report | 0 or better | +0.051 ns | top-c2-cts | 3d93697 |
+| rdr_top global route overflow | 0 | 5,901 tracks (about 74,000 in the first run) | top-c2-grt1 | 3d93697 |
 | Clock period, all setup and hold at both levels, extracted | 118 MHz | rdr_head met; top not routed | signoff-head-pass | 201417d |
 | Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | not measured: the top is not routed | - | - |
 
