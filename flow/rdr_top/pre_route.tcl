@@ -19,3 +19,12 @@ rename detailed_placement rdr_detailed_placement
 proc detailed_placement {args} {
   rdr_detailed_placement -max_displacement {1000 600} {*}$args
 }
+
+# Let the incremental global routes of this stage end with overflow too
+rename global_route rdr_global_route
+proc global_route {args} {
+  if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+    lappend args -allow_congestion
+  }
+  rdr_global_route {*}$args
+}

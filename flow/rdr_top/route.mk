@@ -18,12 +18,14 @@ export FASTROUTE_TCL = $(BLOCK_DIR)/routing.tcl
 
 # Carry a global route with overflow on to detailed routing
 # The first full pass of the top takes every level to a layout, so that
-# every check runs once; the overflow left is recorded with the run.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# every check runs once; the overflow left is recorded with the run. The
+# overflow changed little after the 15th extra iteration (5,901 tracks
+# after 30 in runs top-c2-grt1 and top-c2-grt3).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# Stop detailed routing after 30 iterations
+# Stop detailed routing after 15 iterations
 # The violations left after them are the run's figure and go to an ECO.
-export DETAILED_ROUTE_END_ITERATION = 30
+export DETAILED_ROUTE_END_ITERATION = 15
 
 # Leave the repairs of the global routing stage to a later stage
 # With overflow left, the incremental global route after the repair ran
