@@ -166,6 +166,21 @@ farther from a free row than the legalizer's default reach (500 sites and
 on to detailed routing, which this first full pass of the top needs so
 that every check runs once.
 
+Two more runs did not reach detailed routing. In top-c2-grt2 the
+legalizer reached the buffers (largest move 515.2 um), but the incremental
+global route after the repair ran for more than 20 minutes over the
+remaining overflow and was stopped by hand. In top-c2-grt3 the repairs
+were skipped, and the incremental route that the flow runs around its
+power recovery stopped at the overflow::
+
+  global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+Both had the same 5,901 tracks after 30 iterations. The top's hook now
+lets the incremental routes end with overflow as well, and the stage runs
+15 extra iterations instead of 30. The repairs that the global routing
+stage skips are left to a later ECO stage on the routed layout.
+
 Not done
 --------
 
