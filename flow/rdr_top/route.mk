@@ -31,3 +31,9 @@ export DETAILED_ROUTE_END_ITERATION = 15
 # With overflow left, the incremental global route after the repair ran
 # for more than 20 minutes in the second run and was stopped.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Leave the antenna repair to a later stage
+# With overflow left, the incremental route after the first diodes of the
+# repair ran for more than 14 minutes in run top-c2-grt4 and was stopped.
+# The partitions' edges already carry their diodes from the hook.
+export SKIP_ANTENNA_REPAIR = 1
