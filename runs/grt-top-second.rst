@@ -181,6 +181,14 @@ lets the incremental routes end with overflow as well, and the stage runs
 15 extra iterations instead of 30. The repairs that the global routing
 stage skips are left to a later ECO stage on the routed layout.
 
+With 15 extra iterations the route left 3,354 tracks (run top-c2-grt4;
+demand 1,042,676 against 1,099,502 after 30). The flow's antenna repair
+then found 266 violations and put in 330 diodes, and its incremental
+route over the overflow ran for more than 14 minutes before it was
+stopped. The antenna repair is now skipped at the top as well; the
+partitions' edges carry the hook's 1,140 diodes, and what is left is the
+sign-off run's antenna figure.
+
 Not done
 --------
 

@@ -16,3 +16,4 @@ top-c2-cts,rdr_top,cts (flow report),3d93697,0.051,0.000,0.050,,,,
 top-c2-grt1,rdr_top,grt (stopped in legalization after repair),3d93697,,,,5901,,,
 top-c2-grt2,rdr_top,grt (stopped by hand in the incremental route after repair),c19ee49,,,,5901,,,
 top-c2-grt3,rdr_top,grt (GRT-0116 in the incremental route),b4ac4bb,,,,5901,,,
+top-c2-grt4,rdr_top,grt (stopped by hand in the antenna repair),80a3992,,,,3354,,,
