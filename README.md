@@ -29,7 +29,8 @@ ends of the partition row (`runs/grt-top-second.rst`). The tree is now
 built without the rule, the partition channels are closed to cells, the
 open core beside the partition row is held to 20% during global placement,
 and the top is placed by wirelength. Its global route then left 5,901
-tracks of overflow after 30 extra iterations (run top-c2-grt1, 3d93697).
+tracks of overflow after 30 extra iterations (run top-c2-grt1, 3d93697)
+and 3,354 after 15 (top-c2-grt4).
 Placement repair left -0.197 ns at the slow corner and the clock tree
 stage +0.051 ns with hold repaired (flow reports, top-c2-place and
 top-c2-cts). The overflow is carried on to detailed routing for this
@@ -52,10 +53,11 @@ Closed:
   centre, trunks, partition feeds, bypass delays, balance after the tree).
 
 Open:
-- The top's routing: global routing leaves 5,901 tracks of overflow
+- The top's routing: global routing leaves 3,354 tracks of overflow
   (intake band near the centre, beside the quality table, and at the read
-  channel input buffers on the south edge), and the repairs of the global
-  routing stage are skipped. Until the top has a routed layout, none of
+  channel input buffers on the south edge), and the repairs and the
+  antenna repair of the global routing stage are skipped, to be done by an
+  ECO stage on the routed layout. Until the top has a routed layout, none of
   its checks after the bench has run: GDS, DRC, LVS, slack, clocks, the
   flat timing and crossing-pair table, the skew figures, the TopMetal2
   spacing on its layout, the scan flush of its chains and its gate-level
@@ -96,7 +98,7 @@ Open:
 | Partition utilization | 54% | 54.4% at floorplan, 61.2% routed | geometry check; signoff-head-pass | 201417d |
 | Top utilization outside partitions | 50% | 49.4% at floorplan | top-c2-place | 9a4aae8 |
 | rdr_top setup after the clock tree, flow's report | 0 or better | +0.051 ns | top-c2-cts | 3d93697 |
-| rdr_top global route overflow | 0 | 5,901 tracks (about 74,000 in the first run) | top-c2-grt1 | 3d93697 |
+| rdr_top global route overflow | 0 | 3,354 tracks (about 74,000 in the first run) | top-c2-grt4 | 80a3992 |
 | Clock period, all setup and hold at both levels, extracted | 118 MHz | rdr_head met; top not routed | signoff-head-pass | 201417d |
 | Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | not measured: the top is not routed | - | - |
 
