@@ -189,10 +189,46 @@ stopped. The antenna repair is now skipped at the top as well; the
 partitions' edges carry the hook's 1,140 diodes, and what is left is the
 sign-off run's antenna figure.
 
+Detailed routing
+----------------
+
+With the repairs and the antenna repair skipped, global routing took
+457 s and detailed routing started (run top-c2-route1, 14 threads, at
+most 15 iterations). Violations after each iteration, from the router's
+DRT-0199 lines:
+
+=========  ==========  ========
+Iteration  Violations  Minutes
+=========  ==========  ========
+0          69,831      6.9
+1          25,532      5.3
+2          20,900      5.0
+3          5,251       7.2
+4          4,386       5.1
+5          4,157       3.4
+6          4,033       2.0
+7          3,915       1.1
+8          3,843       5.3
+9          3,743       27.8
+=========  ==========  ========
+
+The count levelled off near 3,700 from the fifth iteration, and the
+tenth iteration was stopped by hand so that the session could end between
+runs; the router writes no database before its last iteration, so the top
+still has no routed layout, GDS or sign-off run. Which violations remain
+and where was not read. The ninth iteration used about 2.7 of the 14
+threads, so a few crowded regions set its pace; they are likely the
+overflowed tiles of the global route (intake band near the centre, the
+quality table, the read channel input buffers in the partition channels).
+
 Not done
 --------
 
-Moving C2's byte lanes beside the partition row needs a fence that the
-timing-driven placer accepts, or a placement script for the lanes; both
-were left. Each lane talks to the rest of C2 through about 50 wires, so
+Reading the remaining violations of the detailed route, removing the
+overflow at the read channel input buffers (the read channel pins sit
+under the partitions' east ends, and their buffers crowd the south end of
+each partition channel), and the repairs that the global routing stage now
+skips were not done. Moving C2's byte lanes beside the partition row needs
+a fence that the timing-driven placer accepts, or a placement script for
+the lanes; both were left. Each lane talks to the rest of C2 through about 50 wires, so
 the idea stays the most direct use of the open core beside the row.

@@ -17,3 +17,4 @@ top-c2-grt1,rdr_top,grt (stopped in legalization after repair),3d93697,,,,5901,,
 top-c2-grt2,rdr_top,grt (stopped by hand in the incremental route after repair),c19ee49,,,,5901,,,
 top-c2-grt3,rdr_top,grt (GRT-0116 in the incremental route),b4ac4bb,,,,5901,,,
 top-c2-grt4,rdr_top,grt (stopped by hand in the antenna repair),80a3992,,,,3354,,,
+top-c2-route1,rdr_top,route (stopped by hand in iteration 10 of 15 for the session's end),6c1fdeb,,,,3354,3743,,
