@@ -80,12 +80,6 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export CTS_BUF_DISTANCE = 600
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Build the trees without a non-default rule
-# With the tree builder's default rule on the root nets, the global router
-# charged each of them about 300 tracks a tile, which showed as a wall of
-# overflow across bank row 0 and the partitions.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
 export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 
 # Reports

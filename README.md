@@ -33,8 +33,11 @@ tracks of overflow after 30 extra iterations (run top-c2-grt1, 3d93697)
 and 3,354 after 15 (top-c2-grt4).
 Placement repair left -0.197 ns at the slow corner and the clock tree
 stage +0.051 ns with hold repaired (flow reports, top-c2-place and
-top-c2-cts). The overflow is carried on to detailed routing for this
-first full pass.
+top-c2-cts). The overflow was carried on to detailed routing for this
+first full pass: the router was at 3,743 violations after 9 of its 15
+iterations, levelling off, when it was stopped for the session's end
+(run top-c2-route1, 6c1fdeb). It writes no database before its last
+iteration, so the top still has no routed layout, GDS or sign-off run.
 
 RTL freeze: the RTL is frozen at commit 146015c. A later RTL change needs
 a reason from a report, a review finding or a failing test, named in its
@@ -57,7 +60,9 @@ Open:
   (intake band near the centre, beside the quality table, and at the read
   channel input buffers on the south edge), and the repairs and the
   antenna repair of the global routing stage are skipped, to be done by an
-  ECO stage on the routed layout. Until the top has a routed layout, none of
+  ECO stage on the routed layout. Detailed routing levelled off near 3,700
+  violations and was stopped before its last iteration
+  (`runs/grt-top-second.rst`); the remaining violations were not read. Until the top has a routed layout, none of
   its checks after the bench has run: GDS, DRC, LVS, slack, clocks, the
   flat timing and crossing-pair table, the skew figures, the TopMetal2
   spacing on its layout, the scan flush of its chains and its gate-level
@@ -99,6 +104,7 @@ Open:
 | Top utilization outside partitions | 50% | 49.4% at floorplan | top-c2-place | 9a4aae8 |
 | rdr_top setup after the clock tree, flow's report | 0 or better | +0.051 ns | top-c2-cts | 3d93697 |
 | rdr_top global route overflow | 0 | 3,354 tracks (about 74,000 in the first run) | top-c2-grt4 | 80a3992 |
+| rdr_top detailed route violations | 0 | 3,743 after 9 of 15 iterations (stopped) | top-c2-route1 | 6c1fdeb |
 | Clock period, all setup and hold at both levels, extracted | 118 MHz | rdr_head met; top not routed | signoff-head-pass | 201417d |
 | Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | not measured: the top is not routed | - | - |
 
