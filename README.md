@@ -9,7 +9,7 @@ eight 512x64 banks, corrects missing blocks with RS(128,112) C2 erasure
 decoding and streams frames on a 64-bit valid/ready port. Registers are on
 AHB-Lite, and a 144-bit write path passes through in three clk_core stages.
 
-![rdr_top placed (commit e383466, run top-c1s3-place4)](runs/rdr_top_placed.png)
+![rdr_top placed with its clock tree, from the global routing database of run top-c2-route1 (commit 6c1fdeb); the partitions are drawn as outlines](runs/rdr_top_placed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is `doc/design_review.rst`.
