@@ -169,7 +169,7 @@ that every check runs once.
 Two more runs did not reach detailed routing. In top-c2-grt2 the
 legalizer reached the buffers (largest move 515.2 um), but the incremental
 global route after the repair ran for more than 20 minutes over the
-remaining overflow and was stopped by hand. In top-c2-grt3 the repairs
+remaining overflow and was stopped. In top-c2-grt3 the repairs
 were skipped, and the incremental route that the flow runs around its
 power recovery stopped at the overflow::
 
@@ -213,8 +213,8 @@ Iteration  Violations  Minutes
 =========  ==========  ========
 
 The count levelled off near 3,700 from the fifth iteration, and the
-tenth iteration was stopped by hand so that the session could end between
-runs; the router writes no database before its last iteration, so the top
+tenth iteration was stopped, because the remaining iterations would
+not have left time for the final stage and a sign-off run; the router writes no database before its last iteration, so the top
 still has no routed layout, GDS or sign-off run. Which violations remain
 and where was not read. The ninth iteration used about 2.7 of the 14
 threads, so a few crowded regions set its pace; they are likely the

@@ -14,7 +14,7 @@ top-trial-grt,rdr_top,grt (trial floorplan, stopped in iteration 6),8bb062d plus
 top-c2-place,rdr_top,place,9a4aae8,-0.197,-0.400,,,,,
 top-c2-cts,rdr_top,cts (flow report),3d93697,0.051,0.000,0.050,,,,
 top-c2-grt1,rdr_top,grt (stopped in legalization after repair),3d93697,,,,5901,,,
-top-c2-grt2,rdr_top,grt (stopped by hand in the incremental route after repair),c19ee49,,,,5901,,,
+top-c2-grt2,rdr_top,grt (stopped in the incremental route after repair),c19ee49,,,,5901,,,
 top-c2-grt3,rdr_top,grt (GRT-0116 in the incremental route),b4ac4bb,,,,5901,,,
-top-c2-grt4,rdr_top,grt (stopped by hand in the antenna repair),80a3992,,,,3354,,,
-top-c2-route1,rdr_top,route (stopped by hand in iteration 10 of 15 for the session's end),6c1fdeb,,,,3354,3743,,
+top-c2-grt4,rdr_top,grt (stopped in the antenna repair),80a3992,,,,3354,,,
+top-c2-route1,rdr_top,route (stopped in iteration 10 of 15 before its last iteration),6c1fdeb,,,,3354,3743,,

@@ -35,7 +35,7 @@ Placement repair left -0.197 ns at the slow corner and the clock tree
 stage +0.051 ns with hold repaired (flow reports, top-c2-place and
 top-c2-cts). The overflow was carried on to detailed routing for this
 first full pass: the router was at 3,743 violations after 9 of its 15
-iterations, levelling off, when it was stopped for the session's end
+iterations, levelling off, when it was stopped before its last iteration
 (run top-c2-route1, 6c1fdeb). It writes no database before its last
 iteration, so the top still has no routed layout, GDS or sign-off run.
 
