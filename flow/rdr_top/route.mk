@@ -23,9 +23,12 @@ export FASTROUTE_TCL = $(BLOCK_DIR)/routing.tcl
 # after 30 in runs top-c2-grt1 and top-c2-grt3).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# Stop detailed routing after 15 iterations
-# The violations left after them are the run's figure and go to an ECO.
-export DETAILED_ROUTE_END_ITERATION = 15
+# Stop detailed routing after 10 iterations
+# In run top-c2-route1 the violations fell from 4,157 to 3,743 over
+# iterations 5 to 9 (10%), and iteration 9 alone took 28 minutes on about
+# three threads, held up by the overflowed tiles. The violations left after
+# the last iteration are the run's figure.
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # Leave the repairs of the global routing stage to a later stage
 # With overflow left, the incremental global route after the repair ran
