@@ -262,5 +262,7 @@ st_c1_interval         out  8      clk_div4
 =====================  ===  =====  ========  ======================================
 
 Every output is driven by a flop. Inputs from the top change only at the
-start of core phase 1 or 3 (clk_div2 inputs) or phase 1 (clk_div4 inputs),
-one core period before the divided clock edge that samples them.
+start of core phase 1 or 3 (clk_div2 inputs), one core period before the
+clk_div2 edge that samples them, or at the start of phase 1 (clk_div4
+inputs), three core periods before the clk_div4 edge at the start of
+phase 0 that samples them.
