@@ -64,6 +64,14 @@ set table_height [rdr_um [[$table getMaster] getHeight]]
 # and the write path's middle stage.
 set margin_x 9.6
 set margin_y 7.56
+
+# Leave a wider routing margin under the partition row
+# The read channel nets run under the partitions, between the top's pins
+# on the south edge, the input buffers in the channels and the partitions'
+# own pins on their south edges. No track over a partition is free, and
+# in run top-c2-grt4 a 7.56 um margin overflowed by 100 to 270 tracks a
+# 200 um tile there.
+set margin_south 15.12
 set site_width 0.48
 set row_height 3.78
 set intake_band 80.0
@@ -77,10 +85,10 @@ set head_area [expr {4 * $head_width * $head_height}]
 set bank_channel 200.0
 while {1} {
   set stack [expr {$head_height + $intake_band + 2 * $bank_height + $bank_channel + $north_band}]
-  set die_height [rdr_snap_up [expr {$stack + 2 * $margin_y}] [expr {2 * $row_height}]]
+  set die_height [rdr_snap_up [expr {$stack + $margin_south + $margin_y}] [expr {2 * $row_height}]]
   set die_width [rdr_snap_up [expr {2.2 * $die_height}] [expr {2 * $site_width}]]
   set core_width [expr {$die_width - 2 * $margin_x}]
-  set core_height [expr {$die_height - 2 * $margin_y}]
+  set core_height [expr {$die_height - $margin_south - $margin_y}]
   set outside [expr {$core_width * $core_height - $head_area}]
   set utilization [expr {($cell_area + $macro_area - $head_area) / $outside}]
   if {$utilization <= 0.50} {
@@ -89,7 +97,7 @@ while {1} {
   set bank_channel [expr {$bank_channel + 2 * $row_height}]
 }
 
-set row_partitions $margin_y
+set row_partitions $margin_south
 set row_intake [expr {$row_partitions + $head_height}]
 set row_bank0 [expr {$row_intake + $intake_band}]
 set row_channel [expr {$row_bank0 + $bank_height}]
@@ -104,7 +112,7 @@ puts [format "floorplan: utilization outside the partitions %.1f%%" [expr {100.0
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+  -core_area [list $margin_x $margin_south [expr {$margin_x + $core_width}] [expr {$margin_south + $core_height}]]
 source $::env(MAKE_TRACKS)
 
 # Place the partition row
@@ -140,18 +148,25 @@ proc rdr_place_memory {inst x y orientation} {
 # Row 0 is mirrored so that its pins face north into the bank channel, with
 # the quality table at the centre between banks 1 and 2. Row 1 faces south
 # into the same channel.
-set gap [expr {($core_width - 4 * $bank_width - $table_width) / 6}]
-set x [expr {$margin_x + $gap}]
-foreach index {0 1} {
-  rdr_place_memory [lindex $banks $index] $x $row_bank0 MX
-  set x [expr {$x + $bank_width + $gap}]
-}
+# In row 0 the two gaps beside the quality table are the widest: the
+# wires between the intake band and the bank channel gather at the centre,
+# where the quality table and the dividers are, and run top-c2-grt4
+# overflowed most there. The outer gaps are 60 um and the gaps between
+# banks 0 and 1 and between banks 2 and 3 are 80 um.
+set outer_gap 60.0
+set bank_gap 80.0
+set table_gap [expr {($core_width - 4 * $bank_width - $table_width - 2 * $outer_gap - 2 * $bank_gap) / 2}]
+set x [expr {$margin_x + $outer_gap}]
+rdr_place_memory [lindex $banks 0] $x $row_bank0 MX
+set x [expr {$x + $bank_width + $bank_gap}]
+rdr_place_memory [lindex $banks 1] $x $row_bank0 MX
+set x [expr {$x + $bank_width + $table_gap}]
 rdr_place_memory $table $x [expr {$row_bank0 + $bank_height - $table_height}] MX
-set x [expr {$x + $table_width + $gap}]
-foreach index {2 3} {
-  rdr_place_memory [lindex $banks $index] $x $row_bank0 MX
-  set x [expr {$x + $bank_width + $gap}]
-}
+set x [expr {$x + $table_width + $table_gap}]
+rdr_place_memory [lindex $banks 2] $x $row_bank0 MX
+set x [expr {$x + $bank_width + $bank_gap}]
+rdr_place_memory [lindex $banks 3] $x $row_bank0 MX
+puts [format "floorplan: bank row 0 gaps %.2f um outside, %.2f um between banks, %.2f um beside the quality table" $outer_gap $bank_gap $table_gap]
 
 set gap [expr {($core_width - 4 * $bank_width) / 5}]
 set x [expr {$margin_x + $gap}]
@@ -187,9 +202,14 @@ puts [format "floorplan: open core beside the partitions %.2f um wide each side,
 
 rdr_report_utilization "floorplan, all"
 
-# Place the read channel pins on the south edge under each partition
+# Place the read channel pins on the south edge under the channel east of
+# each partition
+# The input buffers sit at the channel's open south end, right above the
+# pins, and only their outputs run west under the partition to its pins.
+# The last partition's pins go under the open core east of it.
 foreach inst $heads x $head_x channel {0 1 2 3} {
-  rdr_pin_span "clk_rd$channel rst_rd${channel}_n rd${channel}_*" bottom [expr {$x + 0.88 * $head_width}] [expr {$x + 0.99 * $head_width}]
+  set east [expr {$x + $head_width}]
+  rdr_pin_span "clk_rd$channel rst_rd${channel}_n rd${channel}_*" bottom [expr {$east + 5.0}] [expr {$east + $head_channel - 5.0}]
 }
 
 # Place the frame port and the write path input on the west edge, and the
