@@ -162,6 +162,7 @@ set x [expr {$x + $bank_width + $bank_gap}]
 rdr_place_memory [lindex $banks 1] $x $row_bank0 MX
 set x [expr {$x + $bank_width + $table_gap}]
 rdr_place_memory $table $x [expr {$row_bank0 + $bank_height - $table_height}] MX
+set table_x $x
 set x [expr {$x + $table_width + $table_gap}]
 rdr_place_memory [lindex $banks 2] $x $row_bank0 MX
 set x [expr {$x + $bank_width + $bank_gap}]
@@ -175,6 +176,16 @@ foreach index {4 5 6 7} {
   set x [expr {$x + $bank_width + $gap}]
 }
 puts [format "floorplan: bank row gaps %.2f um" $gap]
+
+# Keep cells out of the space under the quality table
+# The table is shorter than the banks and sits flush with their north
+# edges, which leaves room under it. No vertical track passes over the
+# table (Metal2 to Metal4 are its own), so a cell placed under it that
+# joins the bank channel is wired straight over it; in run top-c2-grt5
+# such nets overflowed the table by up to 35 tracks a tile.
+set table_box [$table getBBox]
+create_blockage -region [list $table_x $row_bank0 [expr {$table_x + $table_width}] [rdr_um [$table_box yMin]]]
+puts [format "floorplan: closed to cells under the quality table, %.2f um" [expr {[rdr_um [$table_box yMin]] - $row_bank0}]]
 
 # Keep cells out of the partition channels
 # No horizontal track is free over a partition, so a cell in a channel that
