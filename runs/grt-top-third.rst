@@ -1,0 +1,92 @@
+Top global route, third round
+=============================
+
+Run top-c2-route1 (6c1fdeb) stopped in detailed routing at 3,743
+violations after 9 iterations. This round read where its violations and
+its global route overflow lay, and changed the floorplan at those places.
+Each change was judged at global route.
+
+Where the violations lay
+------------------------
+
+The router's report after iteration 5 of top-c2-route1
+(``5_route_drc.rpt-5.rpt``, 4,157 violations) was counted by type, layer
+and 200 um tile:
+
+==================  =====  ===========  =====
+Type                Count  Layer        Count
+==================  =====  ===========  =====
+Short               2,966  Metal4       1,601
+Metal Spacing       1,066  Metal5       1,154
+Cut Spacing            88  TopMetal1      824
+Cut Short              37  Metal3         237
+==================  =====  ===========  =====
+
+Two places held most of them:
+
+* The south edge, tiles with y under 200 um: 1,139 violations in five
+  spots, one under the read channel pins of each partition, for example
+  ``Short rd0_qual[5] rd0_data[0]`` at (1174.46, 0.32) on Metal4. The read
+  channel pins sat under the partition (0.88 to 0.99 of its width), the
+  input buffers in the channel beside it, and the partition's own pins on
+  its south edge, so every read channel net ran twice through the 7.56 um
+  margin under the partition, where the global route had overflowed by 100
+  to 271 tracks a tile.
+* Bank row 0 near the centre (x 1400 to 2200, y 1000 to 1400): mostly
+  signal shorts with the memories' Metal4 supply pins and TopMetal1
+  spacing, where the global route had its largest vertical overflow (117
+  and 199 tracks in the two tiles over the quality table).
+
+The memories' abstracts obstruct Metal1 to Metal4 over their whole area
+(the quality table's Metal4 obstructions add up to 416 um of its 420 um
+width), so a vertical wire crosses bank row 0 only in the gaps between
+the memories or on TopMetal1.
+
+Changes
+-------
+
+* top-c2-rerun, the committed flow at 7029725 (top-c2-grt4 repeated, with
+  detailed routing limited to 10 iterations): 3,354 tracks again, the same
+  figure to the track. Its detailed routing was stopped in iteration 2 for
+  the run below.
+* 775f8a1: a 15.12 um routing margin under the partition row in place of
+  7.56 um, the read channel pins under the channel beside each partition,
+  right under its input buffers, so that only the buffers' outputs run
+  under the partition; and the gaps beside the quality table widened from
+  94 um to 142 um (outer gaps 60 um, gaps between banks 0 and 1 and
+  between banks 2 and 3 80 um). The floorplan's sizing loop then gave the
+  bank channel 268.04 um instead of 275.60 um for the same die. A first
+  try, three rows of input buffers under each partition, was dropped at
+  floorplan: the rows are cut within 10 um of every macro, and the power
+  grid could not reach rows restored there (PDN-0179, the partition's grid
+  halo stops the TopMetal1 stripes below the first TopMetal2 strap).
+* 7cbf2b8: the space under the quality table closed to cells. The table is
+  56 um shorter than the banks and flush with their north edges. In run
+  top-c2-grt5 the nets that overflowed over the table were about 36 nets
+  between cells placed in that space (y 1,110 to 1,180 um) and cells in
+  the bank channel above the table, each wired straight over it.
+
+Results
+-------
+
+========================  ===========  ============  ===========  ===========
+Run                       top-c2-grt4  top-c2-rerun  top-c2-grt5  top-c2-grt6
+========================  ===========  ============  ===========  ===========
+Commit                    80a3992      7029725       775f8a1      7cbf2b8
+Placement WNS, slow       -0.197 ns    -0.197 ns     -0.400 ns    +0.001 ns
+Clock tree setup          +0.051 ns    +0.051 ns     +0.035 ns    +0.051 ns
+Global route overflow     3,354        3,354         2,306        1,652
+Wirelength                9.35 m       9.35 m        9.89 m       9.71 m
+South edge overflow, H/V  759 / 269    759 / 269     48 / 6       58 / 3
+Vertical, over the table  117 + 199    117 + 199     46 + 227     15 + 46
+========================  ===========  ============  ===========  ===========
+
+(Overflow in tracks after 15 extra iterations; the last two rows are
+200 um tiles, from the flow's congestion report. Placement WNS is the flow's
+report after placement repair; the clock tree figures are the flow's
+report after repair.)
+
+What is left: horizontal overflow in the intake band at the mouths of the
+bank row 0 gaps (100 to 162 tracks a tile at x 1,200, 1,600, 2,000 and
+2,400 um) and in the bank channel beside the centre (145 and 167 tracks a
+tile at x 1,800 um).
