@@ -49,7 +49,7 @@ Changes
   detailed routing limited to 10 iterations): 3,354 tracks again, the same
   figure to the track. Its detailed routing was stopped in iteration 2 for
   the run below.
-* 775f8a1: a 15.12 um routing margin under the partition row in place of
+* 9db049a: a 15.12 um routing margin under the partition row in place of
   7.56 um, the read channel pins under the channel beside each partition,
   right under its input buffers, so that only the buffers' outputs run
   under the partition; and the gaps beside the quality table widened from
@@ -60,7 +60,7 @@ Changes
   floorplan: the rows are cut within 10 um of every macro, and the power
   grid could not reach rows restored there (PDN-0179, the partition's grid
   halo stops the TopMetal1 stripes below the first TopMetal2 strap).
-* 7cbf2b8: the space under the quality table closed to cells. The table is
+* 42a489f: the space under the quality table closed to cells. The table is
   56 um shorter than the banks and flush with their north edges. In run
   top-c2-grt5 the nets that overflowed over the table were about 36 nets
   between cells placed in that space (y 1,110 to 1,180 um) and cells in
@@ -72,7 +72,7 @@ Results
 ========================  ===========  ============  ===========  ===========
 Run                       top-c2-grt4  top-c2-rerun  top-c2-grt5  top-c2-grt6
 ========================  ===========  ============  ===========  ===========
-Commit                    80a3992      7029725       775f8a1      7cbf2b8
+Commit                    80a3992      7029725       9db049a      42a489f
 Placement WNS, slow       -0.197 ns    -0.197 ns     -0.400 ns    +0.001 ns
 Clock tree setup          +0.051 ns    +0.051 ns     +0.035 ns    +0.051 ns
 Global route overflow     3,354        3,354         2,306        1,652

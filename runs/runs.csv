@@ -19,5 +19,5 @@ top-c2-grt3,rdr_top,grt (GRT-0116 in the incremental route),b4ac4bb,,,,5901,,,
 top-c2-grt4,rdr_top,grt (stopped in the antenna repair),80a3992,,,,3354,,,
 top-c2-route1,rdr_top,route (stopped in iteration 10 of 15 before its last iteration),6c1fdeb,,,,3354,3743,,
 top-c2-rerun,rdr_top,grt (the committed flow again; detailed routing stopped in iteration 2 for top-c2-grt5),7029725,,,,3354,,,
-top-c2-grt5,rdr_top,grt (placement WNS -0.400 and clock tree +0.035 in the flow's reports),775f8a1,,,,2306,,,
-top-c2-grt6,rdr_top,grt (placement WNS +0.001 and clock tree +0.051 in the flow's reports),7cbf2b8,,,,1652,,,
+top-c2-grt5,rdr_top,grt (placement WNS -0.400 and clock tree +0.035 in the flow's reports),9db049a,,,,2306,,,
+top-c2-grt6,rdr_top,grt (placement WNS +0.001 and clock tree +0.051 in the flow's reports),42a489f,,,,1652,,,
