@@ -35,9 +35,11 @@ proc clock_place {inst x y} {
 }
 
 # Add a buffer at a point, driven by a net, and return its output net
+# The output net takes the given name and the buffer the name with _buf,
+# since a netlist cannot give a cell and a net one name.
 proc clock_buffer {name master_name net x y} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "${name}_buf"]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   [$inst findITerm A] connect $net
@@ -111,7 +113,7 @@ foreach flop $divider_flops {
   }
   if {[llength $others]} {
     set name "[$flop getName]_scan"
-    set inst [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] $name]
+    set inst [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] "${name}_buf"]
     set scan_output [odb::dbNet_create $block $name]
     [$inst findITerm A] connect $divided
     [$inst findITerm X] connect $scan_output
