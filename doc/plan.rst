@@ -447,17 +447,36 @@ Band                   Height um     Content
 partition row          1043.28       u_head0 to u_head3, 50 um channels
 intake                 80            capture lanes above each partition
 bank row 0             191.34        banks 0, 1, quality table, banks 2, 3
-bank channel           275.60        quality check, bank ports, C2, frame
+bank channel           268.04        quality check, bank ports, C2, frame
                                      output at the west end
 bank row 1             191.34        banks 4 to 7
 north                  80            AHB bridge and registers at the centre,
                                      pass-through stages west, centre, east
 =====================  ============  =======================================
 
-The bank channel is widened from 200 um until the area outside the
-partitions is 50% used at floorplan, which gave a die of 4141.44 x
-1882.44 um (49.4%) at commit 9a4aae8. The floorplan scripts print every band
+The core's margin is 9.6 um on the west and east, 7.56 um on the north and
+15.12 um on the south, where the read channel nets run under the
+partitions. The bank channel is widened from 200 um until the area outside
+the partitions is 50% used at floorplan, which gave a die of 4141.44 x
+1882.44 um (49.8%) at commit 42a489f. The floorplan scripts print every band
 and the utilization.
+
+In bank row 0 the gaps beside the quality table are the widest (142.18 um),
+the outer gaps are 60 um and the gaps between banks 0 and 1 and between
+banks 2 and 3 are 80 um: the wires between the intake band and the bank
+channel gather at the centre. The memories' abstracts take Metal1 to
+Metal4 over their whole area, so a vertical wire crosses a bank row only in
+a gap or on TopMetal1. The quality table is shorter than the banks and
+sits flush with their north edges; the space under it is closed to cells,
+since a cell there that joins the bank channel would be wired straight
+over the table. Bank row 1 has five equal gaps of 196.86 um.
+
+Each partition takes its read channel on the middle of its south edge's
+east part (0.91 to 0.93 of its width). The top's read channel pins sit on
+the south edge under the channel east of each partition (for the last
+partition, under the open core east of it), right under the input buffers
+in the channel's open south end, so that only the buffers' outputs run
+west under the partition to its pins.
 
 A plain channel is a gap between two macro outlines (partitions or
 memories), or between a macro and the core edge, that holds routing,
@@ -472,8 +491,9 @@ the rows is a logic area, every other gap is a plain channel, and every
 plain channel must be at most 50 um across.
 
 Two placement guides keep the top's units in their bands. The partition
-channels are closed to cells from 40 um above the south edge (which keeps
-room for the read channel input buffers) to 40 um below the die centre
+channels are closed to cells from 40 um above the partitions' south edge
+(which keeps room for the read channel input buffers) to 40 um below the
+die centre
 (where the clock dividers sit). The open core beside the partition row is
 held to 20% density during global placement only, so that it still holds
 some logic but no unit spreads into both ends of the row, where its nets
