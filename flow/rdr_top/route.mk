@@ -23,12 +23,19 @@ export FASTROUTE_TCL = $(BLOCK_DIR)/routing.tcl
 # after 30 in runs top-c2-grt1 and top-c2-grt3).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# Stop detailed routing after 10 iterations
-# In run top-c2-route1 the violations fell from 4,157 to 3,743 over
-# iterations 5 to 9 (10%), and iteration 9 alone took 28 minutes on about
-# three threads, held up by the overflowed tiles. The violations left after
-# the last iteration are the run's figure.
-export DETAILED_ROUTE_END_ITERATION = 10
+# Stop detailed routing after 8 iterations
+# In run top-c2-route3 the violations fell from 65,698 after the first
+# iteration to 2,004 after the eighth (iteration 7) in 68 minutes on 7
+# threads, and then by 15% more over three iterations that took another
+# hour. The violations left after the last iteration are the run's figure.
+export DETAILED_ROUTE_END_ITERATION = 7
+
+# Leave the antenna repair after detailed routing to a later stage
+# Each round of it routes the whole top again: in run top-c2-route2 the
+# first round found 413 antenna violations, inserted 720 diodes and started
+# a full detailed route again, and the flow allows five rounds. The
+# antenna violations are left to sign-off's report.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Leave the repairs of the global routing stage to a later stage
 # With overflow left, the incremental global route after the repair ran
