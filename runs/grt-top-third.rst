@@ -90,3 +90,34 @@ What is left: horizontal overflow in the intake band at the mouths of the
 bank row 0 gaps (100 to 162 tracks a tile at x 1,200, 1,600, 2,000 and
 2,400 um) and in the bank channel beside the centre (145 and 167 tracks a
 tile at x 1,800 um).
+
+Detailed routing
+----------------
+
+Violations after each iteration of the router (iteration 0 first):
+
+=============  =======  =============================================
+Run            Commit   Violations
+=============  =======  =============================================
+top-c2-route1  6c1fdeb  69,831 25,532 20,900 5,251 4,386 4,157 4,033
+                        3,915 3,843 3,743 (stopped in iteration 10)
+top-c2-route2  9db049a  65,976 24,794 20,685 4,950 3,848 3,565 3,304
+                        3,209 3,115 3,006 2,813
+top-c2-route3  5146d8a  65,698 23,062 19,048 3,608 2,447 2,197 2,056
+                        2,004 1,907 1,822 (stopped in iteration 10)
+=============  =======  =============================================
+
+top-c2-route2 is the floorplan of top-c2-grt5 and top-c2-route3 that of
+top-c2-grt6, with the clock buffers renamed apart from their nets
+(5146d8a, which changes no cell or wire). In top-c2-route2 the router's
+report after iteration 5 held 3,565 violations, none on the south edge;
+916 of them lay in the 200 um tile over the quality table, which
+top-c2-grt6 then cleared of cells beneath it.
+
+After its last iteration top-c2-route2 went on to the flow's antenna
+repair, which found 413 antenna violations, inserted 720 diodes and began
+a whole detailed route again (20,818 violations at 80% of its first
+iteration), with up to five such rounds allowed. Both runs were stopped
+there, before a database was written: the router writes none until its
+antenna rounds end. The top's routing now stops after iteration 7 and
+leaves the antenna repair out (3a9c25a).

@@ -21,3 +21,5 @@ top-c2-route1,rdr_top,route (stopped in iteration 10 of 15 before its last itera
 top-c2-rerun,rdr_top,grt (the committed flow again; detailed routing stopped in iteration 2 for top-c2-grt5),7029725,,,,3354,,,
 top-c2-grt5,rdr_top,grt (placement WNS -0.400 and clock tree +0.035 in the flow's reports),9db049a,,,,2306,,,
 top-c2-grt6,rdr_top,grt (placement WNS +0.001 and clock tree +0.051 in the flow's reports),42a489f,,,,1652,,,
+top-c2-route2,rdr_top,route (11 iterations; stopped in the first antenna repair round's new detailed route),9db049a,,,,2306,2813,,
+top-c2-route3,rdr_top,route (stopped in iteration 10 at 1692; 1822 after iteration 9),5146d8a,,,,1652,1822,,
