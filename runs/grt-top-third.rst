@@ -117,7 +117,8 @@ top-c2-grt6 then cleared of cells beneath it.
 After its last iteration top-c2-route2 went on to the flow's antenna
 repair, which found 413 antenna violations, inserted 720 diodes and began
 a whole detailed route again (20,818 violations at 80% of its first
-iteration), with up to five such rounds allowed. Both runs were stopped
-there, before a database was written: the router writes none until its
-antenna rounds end. The top's routing now stops after iteration 7 and
+iteration), with up to five such rounds allowed. It was stopped there, before a
+database was written: the router writes none until its antenna rounds
+end. top-c2-route3 was stopped in its iteration 10, since the same rounds
+would have followed. The top's routing now stops after iteration 7 and
 leaves the antenna repair out (3a9c25a).
