@@ -92,8 +92,8 @@ build/$(1)/route.digest: build/$(1)/results/5_1_grt.odb flow/$(1)/config.mk flow
 build/$(1)/results/5_route.odb: build/$(1)/route.digest
 	$$(call stage,$(1),route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route.mk)
 
-build/$(1)/results/6_final.odb: build/$(1)/results/5_route.odb
-	$$(call stage,$(1),final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,route.mk)
+build/$(1)/results/6_final.odb: build/$(1)/results/5_route.odb $$(FINAL_SCRIPTS_$(1))
+	$$(call stage,$(1),final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds $$(FINAL_ARGS_$(1)),route.mk)
 
 synth-$(1): build/$(1)/results/1_synth.odb build/$(1)/results/1_synth.v
 floorplan-$(1): build/$(1)/results/2_floorplan.odb
@@ -183,6 +183,9 @@ PLACE_SCRIPTS_rdr_top := flow/rdr_top/place_slew.tcl flow/rdr_top/place_repair.t
 CTS_SCRIPTS_rdr_top := flow/rdr_top/post_cts.tcl
 # Its global routing puts antenna diodes at the partitions' edges.
 ROUTE_SCRIPTS_rdr_top := flow/rdr_top/pre_route.tcl flow/rdr_top/routing.tcl flow/lib/partition_antennas.tcl
+# Its final stage makes the antenna diodes' names legal in a netlist.
+FINAL_SCRIPTS_rdr_top := flow/rdr_top/final_names.tcl
+FINAL_ARGS_rdr_top := PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/rdr_top/final_names.tcl
 $(eval $(call block_stages,rdr_top,$(HEAD_VIEWS)/rdr_head_slow.lib $(HEAD_VIEWS)/rdr_head_fast.lib $(HEAD_VIEWS)/rdr_head.lef))
 
 # Check the globally placed partition
