@@ -50,7 +50,7 @@ reason = "lockup latches where a scan chain changes clock tree, inserted by the 
 [[allow]]
 what = "unread_input"
 names = ["htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
-reason = "htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, which a slave without wait states treats alike; every writable register is at most 16 bits wide (interface, Registers), so hwdata[31:16] reach no register"
+reason = "the slave takes a transfer on htrans[1] alone (interface, AHB-Lite slave), so SEQ and NONSEQ are taken alike and BUSY is answered as IDLE; every writable field lies in bits 15:0 (interface, Registers), so hwdata[31:16] reach no register"
 
 [[inserted]]
 hold = { scan_en = 0 }
