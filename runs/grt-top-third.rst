@@ -122,3 +122,40 @@ database was written: the router writes none until its antenna rounds
 end. top-c2-route3 was stopped in its iteration 10, since the same rounds
 would have followed. The top's routing now stops after iteration 7 and
 leaves the antenna repair out (3a9c25a).
+
+Routed top, run top-c2-route4
+-----------------------------
+
+The floorplan of top-c2-grt6, routed with 8 iterations and without the
+antenna rounds (3a9c25a), and finished by the final stage at 16bbcb7. The
+router gave the same counts as top-c2-route3 up to iteration 7, to the
+violation: 65,698 23,062 19,048 3,608 2,447 2,197 2,056 2,004. It took
+about 37 minutes on 14 threads, against 68 minutes on 7.
+
+The 2,004 violations left (the router's report ``5_route_drc.rpt``):
+
+=================  =====  ==========  =====
+Type               Count  Layer       Count
+=================  =====  ==========  =====
+Short              1,302  Metal4      1,033
+Metal Spacing        649  Metal5        485
+Cut Spacing           53  TopMetal1     369
+                          Via4           53
+                          Metal2         47
+                          Metal3         17
+=================  =====  ==========  =====
+
+By 200 um tile: 508 at x 2,000, y 1,200 (the quality table and the bank
+channel above it), 409 at x 1,400, y 1,200 and 272 at x 1,400, y 1,000
+(bank 1 and the intake band under it), 199 at x 1,800, y 1,200 (the gap
+west of the table) and 180 at x 1,200, y 1,000 (the intake band over the
+first partition channel); none on the south edge. The router's antenna
+check found 424 nets over the ratio, which the skipped repair leaves.
+
+The first final stage stopped in the flow's report: the timer refused the
+extracted parasitics (STA-1670 at line 118,503,
+``antenna_u_intake3\_word_last\$_DFF_PN0__D``). The hook that puts diodes
+at the partitions' edges names each after the pin that it guards, and an
+escaped hierarchy separator in the cell's name left a backslash. The final
+stage now drops that backslash from 127 diode names before it writes the
+netlist and extracts (16bbcb7); the wiring is unchanged.
