@@ -79,10 +79,10 @@ First review
        divided clocks rise on one core edge in four.
      - assertion in ``rdr_clk_div``; gate-level runs from random and
        all-ones starts
-     - passed at the partition: the assertion passes in every RTL bench
-       run and in the partition's gate-level runs (24 of 24, run
-       signoff-head-final); open at the top, whose gate-level runs need
-       its routed netlist
+     - passed: the assertion passes in every RTL bench run, in the
+       partition's gate-level runs (24 of 24, run signoff-head-final) and
+       in the top's gate-level runs on its routed netlist (24 of 24, run
+       signoff-top-first)
    * - DR-8
      - The top's bands are taller than the die; no room for the quality
        table.
@@ -98,10 +98,11 @@ First review
        divider's clock-to-output; skew measured in every mode; lockup
        latches between trees.
      - skew report in func, shift and capture
-     - open: the top's tree is built with the bypass delays and balanced
-       against the core trunk (``flow/rdr_top/clock.tcl``), but the skew
-       report needs the routed top; a trial before repair read 1.0 ns of
-       skew on clk_core, over the 0.6 ns goal
+     - failed: on the routed top (run signoff-top-first) clk_core's
+       skew among the top's sinks is 1.81 ns in func, shift and capture
+       alike at the slow corner, over the 0.6 ns goal, and clk_div2's
+       through the hierarchy 1.51 ns; the trees are unbalanced after
+       routing, not by the test modes (the figures match across modes)
    * - DR-10
      - Hold at the partition boundary and at SRAM inputs was not budgeted.
      - medium
@@ -109,10 +110,11 @@ First review
        budget; SRAM hold cells counted in the top's size.
      - hold slack on those paths at both corners, from flat timing
        (``scripts/timing``, check 4)
-     - open: at the partition's side the flat run on the routed partition
-       read +0.233 ns (slow) and +0.061 ns (fast) into the partitions and
-       +0.058 and +0.028 ns at the staging memories; the top's side needs
-       the routed top's parasitics
+     - failed at the top: on the routed top (run signoff-top-first) the
+       partitions' boundaries pass (+0.778 ns at least into them, +0.942
+       ns out of them, slow) and their staging memories pass (+0.041 ns
+       at least); bank 1's inputs miss by 1.620 ns (slow) and 1.285 ns
+       (fast) and the quality table's by 0.125 ns (slow)
 
 Second review
 -------------
@@ -238,4 +240,6 @@ Later findings
        the clock script frees them when it builds the trunks.
      - the placed and routed netlists hold ``u_clk_div/u_div2_delay`` and
        ``u_div4_delay``; skew report in shift and capture
-     - passed for the netlist; skew open until the routed top is measured
+     - passed for the netlist; the routed top's skew (run
+       signoff-top-first) is the same in func, shift and capture (clk_core
+       1.81 ns at slow), over the goal for reasons of routing, see DR-9

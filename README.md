@@ -9,7 +9,7 @@ eight 512x64 banks, corrects missing blocks with RS(128,112) C2 erasure
 decoding and streams frames on a 64-bit valid/ready port. Registers are on
 AHB-Lite, and a 144-bit write path passes through in three clk_core stages.
 
-![rdr_top placed with its clock tree, from the global routing database of run top-c2-route1 (commit 6c1fdeb); the partitions are drawn as outlines](runs/rdr_top_placed.png)
+![rdr_top routed, from the GDS of run top-c2-route4 (commit 16bbcb7): the four partitions along the south edge, bank row 0 with the quality table at its centre, the bank channel, bank row 1 and the north band](runs/rdr_top_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is `doc/design_review.rst`.
@@ -21,23 +21,22 @@ SIGNOFF PASS, every check in every mode and corner
 (`runs/signoff-head-pass.rst`, figures in `runs/signoff.csv`). The top
 `rdr_top` is not signed off.
 
-The top's first global route had stopped at about 74,000 tracks of
-overflow. Most of it came from a non-default rule that the clock tree
-builder put on 49 root clock nets, which the global router charged about
-300 tracks a tile, and the rest from a placement that spread C2 over both
-ends of the partition row (`runs/grt-top-second.rst`). The tree is now
-built without the rule, the partition channels are closed to cells, the
-open core beside the partition row is held to 20% during global placement,
-and the top is placed by wirelength. Its global route then left 5,901
-tracks of overflow after 30 extra iterations (run top-c2-grt1, 3d93697)
-and 3,354 after 15 (top-c2-grt4).
-Placement repair left -0.197 ns at the slow corner and the clock tree
-stage +0.051 ns with hold repaired (flow reports, top-c2-place and
-top-c2-cts). The overflow was carried on to detailed routing for this
-first full pass: the router was at 3,743 violations after 9 of its 15
-iterations, levelling off, when it was stopped before its last iteration
-(run top-c2-route1, 6c1fdeb). It writes no database before its last
-iteration, so the top still has no routed layout, GDS or sign-off run.
+The top now has a routed layout and a GDS (run top-c2-route4, commit
+16bbcb7; picture above) and its first full `signoff run`
+(`runs/signoff-top-first.rst`). The layout is a first pass, dirty as it
+stands: global routing left 1,652 tracks of overflow, detailed routing
+stopped after 8 iterations with 2,004 violations, the antenna repair and
+the timing repairs after global routing are skipped, and 424 nets break
+the antenna rule. Its timing misses by several nanoseconds where routes
+were detoured around bank row 0, and its clock trees are not balanced
+after routing (clk_core skew 1.81 ns at the slow corner against 0.6 ns).
+Every failure of that run is listed in `signoff/pending` and below.
+
+The overflow came down from 3,354 tracks to 1,652 this round
+(`runs/grt-top-third.rst`): a wider routing margin under the partition
+row with the read channel pins moved under the channels, wider gaps beside
+the quality table, and no cells in the space under the table, whose
+abstract leaves no vertical track over it.
 
 RTL freeze: the RTL is frozen at commit 146015c. A later RTL change needs
 a reason from a report, a review finding or a failing test, named in its
@@ -52,33 +51,50 @@ Closed:
   levels.
 - The partition from RTL to GDS, with its hold ECO stage and its views
   from the routed layout, one corner a session; SIGNOFF PASS.
-- The top's placement at 118 MHz, the top's clock script (dividers at the
-  centre, trunks, partition feeds, bypass delays, balance after the tree).
+- The top from RTL to a routed layout and GDS, with its first full
+  `signoff run` (every mode and corner; its failures are listed below and
+  in `signoff/pending`). Of its checks, these pass: lock, design, size,
+  bench, equivalence, crossings, coverage, placement, grid, parasitics,
+  gate-level simulation, corners, power, IR drop, exceptions,
+  constraints, SDC, macros and RTL; structure passes with the lockup
+  latches and the unread AHB inputs listed (`--only structure` at 9f7a2aa).
+- The project's own checks have all run on the routed top (`make
+  check-geometry`, `make check-timing`, `make scan-flush`), and the
+  crossing-pair table exists (`runs/rdr_top_handoff.rst`).
 
-Open:
-- The top's routing: global routing leaves 3,354 tracks of overflow
-  (intake band near the centre, beside the quality table, and at the read
-  channel input buffers on the south edge), and the repairs and the
-  antenna repair of the global routing stage are skipped, to be done by an
-  ECO stage on the routed layout. Detailed routing levelled off near 3,700
-  violations and was stopped before its last iteration
-  (`runs/grt-top-second.rst`); the remaining violations were not read. Until the top has a routed layout, none of
-  its checks after the bench has run: GDS, DRC, LVS, slack, clocks, the
-  flat timing and crossing-pair table, the skew figures, the TopMetal2
-  spacing on its layout, the scan flush of its chains and its gate-level
-  runs.
-- Top mutants: 25 of 30 caught (bar 26); the five survivors are judged
-  not observable, with the reason for each in `signoff/pending`.
-- Top size: about 46,000 own logic cells against the ceiling of 34,000
-  (`cells` in the top's locked limits), so the size check will fail at the
-  top; C2 alone is about 17,600 cells. Nothing was padded or cut.
-- Top skew: a trial of the top's tree read about 1.0 ns of skew on
-  clk_core before repair, over the 0.6 ns goal.
-- The project's own checks (`scripts/timing/` and `scripts/geometry/`, each
-  with a self-test that feeds it a bad input, all in `make signoff`) have
-  run on the partition (geometry: pass; scan flush: pass) but not on a
-  routed top: the timing checks refuse to pass without the top's
-  parasitics.
+Open (the top, run top-c2-route4 at 16bbcb7, `runs/signoff-top-first.rst`):
+- Routing: 1,652 tracks of global route overflow and 2,004 detailed
+  routing violations, most over and beside the quality table and over
+  bank 1 and the intake band under it (sign-off's routing check: 436
+  shorts). The memories' abstracts leave no vertical track over bank row
+  0 below TopMetal1, and the wirelength placement still puts cells on both
+  sides of it that are joined across it.
+- Antennas: 424 nets over the ratio; the antenna repair is skipped, since
+  each of its rounds routes the whole top again.
+- Electrical and slack: the repairs after global routing are skipped, and
+  nets detoured around bank row 0 are left unbuffered (a nand3_1 driving
+  1,060 fF, slews up to 15 ns). Sign-off reads setup -8.65 ns (func, slow,
+  AHB register read path) and hold -1.80 ns (at the SRAM inputs of bank 1,
+  whose clock pin arrives at 5.1 ns); flat timing reads clk_core setup
+  -6.31 ns and hold -1.62 ns at the slow corner.
+- Clock trees after routing: clk_core skew 1.81 ns among the top's sinks
+  (limit 0.6 ns) and insertion up to 5.15 ns (limit 3.0 ns); the fourth
+  partition's divided clocks arrive about 0.7 ns after the other three's;
+  scan_clk port skew 2.63 ns (limit 1.2 ns); clock pin slew up to 503 ps
+  at the typical corner (limit 150 ps).
+- Plain channels: the open core beside the partition row (390.72 um each
+  side) and the gap east of bank 3 (59.84 um) hold almost no logic, so the
+  geometry check takes them as plain channels over 50 um and fails.
+- Scan flush: chain 10 of the top does not shift. The divider flops were
+  stitched into it, though their clock stops in the test modes: the
+  exclusion pattern missed their escaped names. The pattern is fixed
+  (81861a2) and takes effect when the top is placed again.
+- Flat timing: each session also fails on parasitics that leave out pins
+  (35 at the top and 70 in the partition's netlist, "partly described
+  nets"), which the checks count as a miss.
+- Top mutants: 25 of 30 caught (bar 26), the same five survivors at
+  7029725; each is judged unobservable, with the reason in
+  `signoff/pending`.
 
 ## Targets and measured results
 
@@ -91,22 +107,24 @@ Open:
 | rdr_head logic cells | plan 14,000, ceiling 28,000 | 22,269 after synthesis | head-c1s3-place | 6932882 |
 | rdr_top own logic cells | plan 17,000, ceiling 34,000 | about 46,000 | first synthesis | 780c913 |
 | C1_SYMS | 3 to 8, nearest 14,000 cells | 3 | - | ecb4e09 |
-| Coverage, lines and branches, rdr_top | 90% | 99.0%, 97.8% | mut_top_final | 0a18ee3 |
+| Coverage, lines and branches, rdr_top | 90% | 99.1%, 97.8% | signoff-top-first | 16bbcb7 |
 | Coverage, lines and branches, rdr_head | 90% | 98.9%, 96.9% | signoff-head-pass | 201417d |
-| Mutants caught (all, control), rdr_top | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 | mut_top_final | 0a18ee3 |
+| Mutants caught (all, control), rdr_top | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 | signoff-top-first | 16bbcb7 |
 | Mutants caught (all, control), rdr_head | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | signoff-head-pass | 201417d |
 | rdr_head full sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-head-pass | 201417d |
 | rdr_head setup, every mode and corner, sign-off | 0 or better | +0.367 ns (func, slow) | signoff-head-pass | 201417d |
 | rdr_head hold, every mode and corner, sign-off | 0 or better | +0.023 ns (shift and capture, fast) | signoff-head-pass | 201417d |
 | rdr_head DRC, LVS, IR drop | no error, 1.5% | 0, pass, 0.058% | signoff-head-pass | 201417d |
+| rdr_top full sign-off | SIGNOFF PASS | TOP_VERDICT | signoff-top-first | 16bbcb7 |
+| rdr_top DRC, LVS, IR drop | no error, 1.5% | TOP_DRC, 13 shorts, IR pass | signoff-top-first | 16bbcb7 |
 | rdr_top setup, slow, placed | no worse than -0.42 ns | -0.197 ns (+0.044 ns at b37b381 with the timing-driven placer) | top-c2-place | 9a4aae8 |
 | Partition utilization | 54% | 54.4% at floorplan, 61.2% routed | geometry check; signoff-head-pass | 201417d |
-| Top utilization outside partitions | 50% | 49.4% at floorplan | top-c2-place | 9a4aae8 |
+| Top utilization outside partitions | 50% | 50.14% at floorplan, 56.85% routed | geometry check on top-c2-route4 | 16bbcb7 |
 | rdr_top setup after the clock tree, flow's report | 0 or better | +0.051 ns | top-c2-cts | 3d93697 |
-| rdr_top global route overflow | 0 | 3,354 tracks (about 74,000 in the first run) | top-c2-grt4 | 80a3992 |
-| rdr_top detailed route violations | 0 | 3,743 after 9 of 15 iterations (stopped) | top-c2-route1 | 6c1fdeb |
-| Clock period, all setup and hold at both levels, extracted | 118 MHz | rdr_head met; top not routed | signoff-head-pass | 201417d |
-| Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | not measured: the top is not routed | - | - |
+| rdr_top global route overflow | 0 | 1,652 tracks (3,354 in top-c2-grt4, about 74,000 in the first run) | top-c2-grt6 | 42a489f |
+| rdr_top detailed route violations | 0 | 2,004 after 8 iterations; 424 antenna nets | top-c2-route4 | 16bbcb7 |
+| Clock period, all setup and hold at both levels, extracted | 118 MHz | rdr_head met; rdr_top setup -8.65 ns, hold -1.80 ns (sign-off, slow) | signoff-head-pass; signoff-top-first | 201417d; 16bbcb7 |
+| Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | clk_core top sinks up to 5.15 ns, skew 1.81 ns; clk_div2 through the hierarchy 1.51 ns; clk_div4 0.89 ns (flat, func, slow) | check-timing on top-c2-route4 | 16bbcb7 |
 
 The top's figures rest on the partition's timing views: the placement at
 b37b381 on the views of the partition's clock tree stage; the run at
