@@ -159,3 +159,23 @@ at the partitions' edges names each after the pin that it guards, and an
 escaped hierarchy separator in the cell's name left a backslash. The final
 stage now drops that backslash from 127 diode names before it writes the
 netlist and extracts (16bbcb7); the wiring is unchanged.
+
+Trial: the repairs after global routing
+---------------------------------------
+
+The global routing stage of top-c2-grt6 was run once more with its repairs
+on (SKIP_INCREMENTAL_REPAIR=0 given on the make command line, not a
+committed setting), to see whether the lower overflow makes them usable:
+
+* repair_design found 71 slew and 19 capacitance violations, inserted 111
+  buffers in 79 nets and resized 8 cells in 83 s; the incremental route
+  after it took 16 s (it had run for more than 20 minutes at 3,354 tracks).
+* repair_timing for setup started at WNS -2.152 ns with 747 endpoints
+  under the margin (estimated from the global routes) and ended at
+  -2.152 ns with 319.
+* The hold repair then found 4,762 endpoints, worst -2.528 ns, and was
+  stopped for the session's end before it finished.
+
+So the repairs can now run in the flow, but the setup and hold misses
+that they face come from the clock trees as much as from the wiring: the
+trees are unbalanced already at global routing.
