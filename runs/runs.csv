@@ -23,3 +23,4 @@ top-c2-grt5,rdr_top,grt (placement WNS -0.400 and clock tree +0.035 in the flow'
 top-c2-grt6,rdr_top,grt (placement WNS +0.001 and clock tree +0.051 in the flow's reports),42a489f,,,,1652,,,
 top-c2-route2,rdr_top,route (11 iterations; stopped in the first antenna repair round's new detailed route),9db049a,,,,2306,2813,,
 top-c2-route3,rdr_top,route (stopped in iteration 10 at 1692; 1822 after iteration 9),5146d8a,,,,1652,1822,,
+top-c2-route4,rdr_top,final (sign-off figures: func setup and hold at the slow corner; 424 antenna nets),16bbcb7,-8.650,-2749,-1.795,1652,2004,,

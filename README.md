@@ -115,8 +115,8 @@ Open (the top, run top-c2-route4 at 16bbcb7, `runs/signoff-top-first.rst`):
 | rdr_head setup, every mode and corner, sign-off | 0 or better | +0.367 ns (func, slow) | signoff-head-pass | 201417d |
 | rdr_head hold, every mode and corner, sign-off | 0 or better | +0.023 ns (shift and capture, fast) | signoff-head-pass | 201417d |
 | rdr_head DRC, LVS, IR drop | no error, 1.5% | 0, pass, 0.058% | signoff-head-pass | 201417d |
-| rdr_top full sign-off | SIGNOFF PASS | TOP_VERDICT | signoff-top-first | 16bbcb7 |
-| rdr_top DRC, LVS, IR drop | no error, 1.5% | TOP_DRC, 13 shorts, IR pass | signoff-top-first | 16bbcb7 |
+| rdr_top full sign-off | SIGNOFF PASS | not signed off: structure (listed since), antenna, electrical, slack, clocks, routing and LVS fail, mutants open; DRC had not finished when this was written | signoff-top-first | 16bbcb7 |
+| rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC not finished when this was written; LVS 13 shorts; IR drop pass | signoff-top-first | 16bbcb7 |
 | rdr_top setup, slow, placed | no worse than -0.42 ns | -0.197 ns (+0.044 ns at b37b381 with the timing-driven placer) | top-c2-place | 9a4aae8 |
 | Partition utilization | 54% | 54.4% at floorplan, 61.2% routed | geometry check; signoff-head-pass | 201417d |
 | Top utilization outside partitions | 50% | 50.14% at floorplan, 56.85% routed | geometry check on top-c2-route4 | 16bbcb7 |
