@@ -11,10 +11,11 @@ every corner. With ``--record`` the run writes its figures to
 Verdict
 -------
 
-The run had reported every check but DRC when this record was written.
-DRC (the kit's deck and the sign-off command's own decks on the 152 MB
-GDS) was still running after 40 minutes, so the run has no verdict line
-yet. It cannot be a sign-off: the checks below fail or stay open.
+The run had reported every check but DRC when this record was first
+written. DRC (the kit's deck and the sign-off command's own decks on the
+152 MB GDS) was still running after 40 minutes, and the run was ended
+before it finished, so it has no verdict line. It cannot be a sign-off:
+the checks below fail or stay open.
 
 ==============  ======  ==================================================
 Check           Result  What failed
@@ -44,8 +45,30 @@ routing         fail    436 shorts and 2,130 rule violations
 rtl             pass
 mutants         open    25 of 30 (bar 26), control 15 of 20 (bar 14)
 lvs             fail    13 shorts (the router's)
-drc             -       not finished when this record was written
+drc             -       not finished: the run was ended with the session
+                        while one deck still ran (below)
 ==============  ======  ==================================================
+
+DRC, as far as it ran
+---------------------
+
+The run was ended by the end of the session at about 17:30, so it wrote
+no report.json, no verdict and no row of runs/signoff.csv. The DRC folder
+it left (``build/signoff/rdr_top/drc``) was read afterwards:
+
+* The deck run in three parts (front end, wells, back end) finished. The
+  front end and wells parts found nothing. The back end found 397
+  spacing and width violations on the routing layers: TM1.b 154, M5.b 91,
+  M4.b 85, M4.e 32, V4.b 24, M2.b 8, M5.e 3. All but one lie within x
+  1,040 to 2,800 um and y 1,135 to 1,400 um, in the intake band and bank
+  row 0 around bank 1 and the quality table, where the detailed router
+  left its violations.
+* Of the sign-off command's six extra decks, five finished with no
+  violation: the latch-up rules (LU.a, LU.c, LU.c1, LU.d, LU.d1) and a
+  deck of metal, via and slot rules (M1 to TM2 fill, V1 to V4, Slt). The
+  sixth, the whole maximal rule set in flat mode on one thread, had
+  written nothing after 1 h 30 min and was ended with the run, so its
+  result is not known.
 
 Worst figures
 -------------

@@ -146,12 +146,31 @@ dict for {clock mux} $divided_muxes {
   lappend delay_cells $delay
 }
 
-# Place the dividers at the die centre
+# Place the dividers in the intake band on the die's centre line
 # The flops, the three muxes and the bypass delays sit together, so the
-# three roots start from one point in every mode.
+# three roots start from one point in every mode. The band runs from the
+# partitions' north edges to the south edges of bank row 0. From there the
+# partition feeds run a few microns down to the partitions' north pins, and
+# the top trees run north to the bank channel. At the die's centre point,
+# which lies in the channel between the second and third partitions, the
+# roots of the top trees ran 450 um north to the bank channel, and the
+# clk_div2 root's wire took 1.76 ns in run top-c2-route4.
 set die [$block getDieArea]
 set centre_x [clock_um [expr {([$die xMin] + [$die xMax]) / 2}]]
-set centre_y [clock_um [expr {([$die yMin] + [$die yMax]) / 2}]]
+set head_top [$die yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rdr_head"} {
+    set head_top [expr {max($head_top, [[$inst getBBox] yMax])}]
+  }
+}
+set bank_bottom [$die yMax]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "rdr_head" && [[$inst getBBox] yMin] >= $head_top} {
+    set bank_bottom [expr {min($bank_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set centre_y [clock_um [expr {($head_top + $bank_bottom) / 2}]]
 set column 0
 foreach inst [concat $divider_flops [list $core_mux] [dict values $divided_muxes] $delay_cells $isolation_buffers] {
   clock_place $inst [expr {$centre_x - 6 + 6 * ($column % 3)}] [expr {$centre_y - 4 + 4 * ($column / 3)}]
@@ -189,13 +208,23 @@ set scan_trunk [clock_trunk $scan_port scan_clk_trunk $centre_x $centre_y $trunk
 
 # Feed a set of partition pins by a matched binary tree
 # Each branch point sits at the middle of the span of the pins it feeds,
-# so the two branches below it are equally long.
-proc clock_feed {name net pins height} {
+# so the two branches below it are equally long. A branch longer than the
+# trunk step gets repeaters at equal spacing: in run top-c2-route4 the
+# scan feed's first branches ran about 830 um from one buffer each and
+# reached the next buffers with slews of 2.7 and 2.9 ns.
+proc clock_feed {name net pins height from_x from_y step} {
   set pins [lmap entry [lsort -real -index 0 [lmap pin $pins {list [lindex [clock_pin_xy $pin] 0] $pin}]] {lindex $entry 1}]
   set first [clock_pin_xy [lindex $pins 0]]
   set last [clock_pin_xy [lindex $pins end]]
   set x [expr {([lindex $first 0] + [lindex $last 0]) / 2}]
   set y [expr {[lindex $first 1] + $height}]
+  set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
+  set repeaters [expr {max(0, int(ceil($length / $step)) - 1)}]
+  for {set stage 1} {$stage <= $repeaters} {incr stage} {
+    set fraction [expr {double($stage) / ($repeaters + 1)}]
+    set net [clock_buffer "${name}_r$stage" sg13g2_buf_16 $net \
+      [expr {$from_x + $fraction * ($x - $from_x)}] [expr {$from_y + $fraction * ($y - $from_y)}]]
+  }
   set driven [clock_buffer $name sg13g2_buf_16 $net $x $y]
   if {[llength $pins] == 1} {
     set pin [lindex $pins 0]
@@ -204,8 +233,8 @@ proc clock_feed {name net pins height} {
     return
   }
   set half [expr {[llength $pins] / 2}]
-  clock_feed ${name}_0 $driven [lrange $pins 0 $half-1] $height
-  clock_feed ${name}_1 $driven [lrange $pins $half end] $height
+  clock_feed ${name}_0 $driven [lrange $pins 0 $half-1] $height $x $y $step
+  clock_feed ${name}_1 $driven [lrange $pins $half end] $height $x $y $step
 }
 
 # Find the partitions' pins on a net
@@ -241,7 +270,7 @@ dict for {clock mux} $divided_muxes {
   foreach pin $pins {
     $pin disconnect
   }
-  clock_feed "${clock}_feed_tree" $start $pins $feed_height
+  clock_feed "${clock}_feed_tree" $start $pins $feed_height $centre_x [expr {$centre_y + 4}] $trunk_step
   dict set ::clock_feed_roots $clock [[$start getFirstOutput] getInst]
   puts "clock: $clock feeds [llength $pins] partition pins and $top_loads top sinks"
 }
@@ -252,7 +281,7 @@ foreach pin $scan_pins {
   $pin disconnect
 }
 set scan_start [clock_buffer scan_clk_feed sg13g2_buf_16 $scan_trunk $centre_x [expr {$centre_y + 4}]]
-clock_feed scan_clk_feed_tree $scan_start $scan_pins $feed_height
+clock_feed scan_clk_feed_tree $scan_start $scan_pins $feed_height $centre_x [expr {$centre_y + 4}] $trunk_step
 dict set ::clock_feed_roots scan_clk [[$scan_start getFirstOutput] getInst]
 puts "clock: scan_clk feeds [llength $scan_pins] partition pins"
 
@@ -308,6 +337,39 @@ foreach net $tree_nets {
   clock_place $driver [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 }
 
+# Take the memories' clock pins off the tree nets
+# The tree builder gives macro pins a tree of their own. In run
+# top-c2-route4 one of its leaves drove five memories across the die
+# (1,130 fF), and the delay cells added in front of bank 1 stood at the
+# memory's corner, so its clock pin saw a 0.89 ns slew and a hold time of
+# 1.50 ns. Each memory pin is hung on the register tree after it is built,
+# behind a buffer of its own at the pin. A net left with no other load
+# keeps its memory pins.
+set ::clock_memory_pins {}
+foreach net $tree_nets {
+  set memory_pins {}
+  set other_loads 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      continue
+    }
+    set master [[$pin getInst] getMaster]
+    if {[$master isBlock] && [$master getName] ne "rdr_head"} {
+      lappend memory_pins $pin
+    } else {
+      incr other_loads
+    }
+  }
+  if {$other_loads == 0} {
+    continue
+  }
+  foreach pin $memory_pins {
+    lappend ::clock_memory_pins [list $pin $net]
+    $pin disconnect
+  }
+}
+puts "clock: [llength $::clock_memory_pins] memory clock pins taken off the tree nets"
+
 # Legalize the clock cells and hold the placed ones
 # The tree builder and every later legalization leave them where the
 # data flow puts them.
@@ -327,12 +389,140 @@ set ::env(CTS_ARGS) [list -clk_nets [join [lmap net $tree_nets {$net getName}]] 
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -apply_ndr none {*}$::clock_tree_options]
 
+# Hang each memory clock pin on the built tree
+# The pin takes a buffer of its own at the pin, driven by the nearest net of
+# its tree that has room for one more load under the fanout limit of 8.
+proc clock_tree_below {net} {
+  set nets [list $net]
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    if {[clock_is_buffer $inst]} {
+      set below [[$inst findITerm X] getNet]
+      if {$below ne "NULL"} {
+        set nets [concat $nets [clock_tree_below $below]]
+      }
+    }
+  }
+  return $nets
+}
+
+proc clock_attach_memories {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set index 0
+  foreach entry $::clock_memory_pins {
+    lassign $entry pin root
+    lassign [clock_pin_xy $pin] x y
+    set best ""
+    set best_distance 0
+    foreach net [clock_tree_below $root] {
+      set loads 0
+      foreach load [$net getITerms] {
+        if {![$load isOutputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads >= 8} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [string match clock_memory_* [[$driver getInst] getName]]} {
+        continue
+      }
+      lassign [clock_pin_xy $driver] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "clock: no net of [$root getName]'s tree has room for [[$pin getInst] getName], so its root drives it"
+      set best $root
+    }
+    set name "clock_memory_$index"
+    incr index
+    set inst [odb::dbInst_create $block $master "${name}_buf"]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $best
+    [$inst findITerm X] connect $output
+    $pin connect $output
+    clock_place $inst $x $y
+    puts [format "clock: %s/%s hung on %s, driver %.0f um away" [[$pin getInst] getName] [[$pin getMTerm] getName] [$best getName] $best_distance]
+  }
+}
+
+# Split the tree builder's nets that drive more than eight loads
+# Liberty's fanout limit of 8 holds on clock nets too. In run top-c2-route4
+# the first buffers of five gated trees (C2's locator, the result registers
+# and hclk) drove 16 or 32 buffers each. Their loads are cut in halves
+# across the longer side of their spread until each group holds eight at
+# most, and each group gets a buffer at its centre.
+proc clock_groups {pins} {
+  if {[llength $pins] <= 8} {
+    return [list $pins]
+  }
+  set points [lmap pin $pins {concat [clock_pin_xy $pin] [list $pin]}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set index 0
+  if {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]} {
+    set index 1
+  }
+  set sorted [lmap point [lsort -real -index $index $points] {lindex $point 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clock_groups [lrange $sorted 0 $half-1]] [clock_groups [lrange $sorted $half end]]]
+}
+
+proc clock_split_fanout {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {![$pin isOutputSignal]} {
+        lappend loads $pin
+      }
+    }
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    foreach group [clock_groups $loads] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $group {
+        lassign [clock_pin_xy $pin] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set driven [clock_buffer "clock_split_$count" sg13g2_buf_16 $net [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+      incr count
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $driven
+      }
+    }
+    puts "clock: [$net getName] drove [llength $loads] loads, now [llength [clock_groups $loads]] group buffers"
+  }
+  puts "clock: $count group buffers added under the fanout limit"
+}
+
 # Balance the built trees
 # The tree builder balances each net on its own. After it, each branch of
 # a root (free registers, each clock gate's registers, each memory clock
 # pin) is delayed to the latest branch, and then the roots and the
 # partition feeds to one common arrival. Delays are measured at the slow
-# corner and added as delay cells in front of each branch.
+# corner and added as delay cells in front of each branch. The delay cells
+# do not give their nominal delays under every load, so the balance runs
+# three rounds: after two, the clk_core branches still spread from 2.26 to
+# 2.80 ns in a trial on the placement of run top-c2-route4.
 proc clock_arrival {pin clock} {
   sta::find_timing
   set vertex [lindex [$pin vertices] 0]
@@ -387,6 +577,12 @@ proc clock_branches {net} {
       continue
     }
     set inst [$pin getInst]
+    if {[clock_is_buffer $inst] && [clock_memory_load [[$inst findITerm X] getNet]] ne ""} {
+      # A buffer in front of one memory pin is a branch of its own, so that
+      # the registers beside it stay free
+      lappend branches [list [list $pin] [list [clock_memory_load [[$inst findITerm X] getNet]]]]
+      continue
+    }
     if {[clock_is_buffer $inst]} {
       lassign [clock_branches [[$inst findITerm X] getNet]] below_pure below_free below_branches
       set branches [concat $branches $below_branches]
@@ -418,6 +614,27 @@ proc clock_branches {net} {
   return [list $pure [list $free_pins $free_sinks] $branches]
 }
 
+# Find the memory pin that is a net's only load, if it has one
+proc clock_memory_load {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} {
+      lappend loads $pin
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set master [[[lindex $loads 0] getInst] getMaster]
+  if {[$master isBlock] && [$master getName] ne "rdr_head"} {
+    return [lindex $loads 0]
+  }
+  return ""
+}
+
 # Mean arrival over a branch's sinks
 proc clock_branch_arrival {sinks clock} {
   sta::find_timing
@@ -435,11 +652,11 @@ proc clock_branch_arrival {sinks clock} {
 
 # Put a chain of delay cells in front of a pin
 # The cells are taken longest first while they fit in the delay asked for.
+# They stand at the pin, which for a memory lies far from its corner.
 set ::clock_delay_cells {sg13g2_dlygate4sd3_1 0.72 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd1_1 0.34 sg13g2_buf_2 0.16}
 set ::clock_pads 0
 proc clock_pad {pin delay} {
-  set inst [$pin getInst]
-  lassign [$inst getLocation] x y
+  lassign [clock_pin_xy $pin] x y
   set load [clock_sta_pin $pin]
   set added 0.0
   while {$delay - $added > 0.1} {
@@ -448,17 +665,19 @@ proc clock_pad {pin delay} {
         break
       }
     }
-    insert_buffer -buffer_cell $master -load_pins [list $load] -location [list [clock_um $x] [clock_um $y]] -buffer_name "clock_pad_$::clock_pads"
+    insert_buffer -buffer_cell $master -load_pins [list $load] -location [list $x $y] -buffer_name "clock_pad_$::clock_pads"
     incr ::clock_pads
     set added [expr {$added + $cell_delay}]
   }
 }
 
 proc clock_balance {} {
+  clock_split_fanout
+  clock_attach_memories
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set internal [clock_partition_insertion]
-  foreach round {1 2} {
+  foreach round {1 2 3} {
     # Balance the branches of each top root
     set root_arrivals {}
     dict for {clock root} $::clock_tree_roots {

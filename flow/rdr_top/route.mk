@@ -37,13 +37,17 @@ export DETAILED_ROUTE_END_ITERATION = 7
 # antenna violations are left to sign-off's report.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# Leave the repairs of the global routing stage to a later stage
-# With overflow left, the incremental global route after the repair ran
-# for more than 20 minutes in the second run and was stopped.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global routing
+# On the global route of run top-c2-grt6 (1,652 tracks of overflow) the
+# design repair took 83 s and its incremental global route 16 s; the
+# setup repair then faced -2.15 ns, and the hold repair 4,762 endpoints
+# from unbalanced clock trees. Without the repairs the detailed route kept
+# unbuffered nets that the router had led round the congestion, up to
+# 1,060 fF and a 15 ns slew in run top-c2-route4.
+export SKIP_INCREMENTAL_REPAIR = 0
 
-# Leave the antenna repair to a later stage
-# With overflow left, the incremental route after the first diodes of the
-# repair ran for more than 14 minutes in run top-c2-grt4 and was stopped.
-# The partitions' edges already carry their diodes from the hook.
-export SKIP_ANTENNA_REPAIR = 1
+# Repair antennas after global routing, in up to three rounds
+# Run top-c2-route4 left 424 nets over the antenna ratio with this repair
+# left out.
+export SKIP_ANTENNA_REPAIR = 0
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
