@@ -100,8 +100,10 @@ set ::clock_core_mux $core_mux
 set ::clock_divided_muxes $divided_muxes
 
 # Keep each divider flop's output for its mux alone
-# The scan chain also reads the flop, and its wire to the next scan
-# register would slow the divided clock's edge.
+# A scan chain or other logic that also reads the flop would slow the
+# divided clock's edge with its wire. The top's scan script leaves the
+# divider flops out of the chains, so this normally finds nothing.
+set isolation_buffers {}
 foreach flop $divider_flops {
   set output [$flop findITerm Q]
   set divided [$output getNet]
