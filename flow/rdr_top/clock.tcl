@@ -301,6 +301,9 @@ foreach clock {hclk} {
     if {$output ne "NULL"} {
       lappend tree_nets [$output getNet]
     }
+    if {[[[$pin getInst] getMaster] getName] eq [[$core_mux getMaster] getName]} {
+      set ::clock_hclk_mux [$pin getInst]
+    }
   }
 }
 set pending $tree_nets
@@ -749,8 +752,43 @@ proc clock_balance {} {
       puts [format "clock: round %d, scan_clk at the partitions' divided pins %.3f ns, at their scan pins %.3f ns" $round $divided $scan]
     }
     estimate_parasitics -placement
+
+    # Match the AHB tree to the core tree in the test modes
+    # hclk is asynchronous in the functional mode and balanced with no other
+    # clock, but in the test modes its mux passes scan_clk, and its
+    # registers lie on port paths (hwdata, hrdata, hresetn) that sign-off
+    # holds near the mean scan_clk arrival. In run top-c2-route4 they were
+    # clocked at 1.46 ns against a mean of 4.09 ns at the slow corner. The
+    # delay cells stand on the mux's test input, so the functional hclk
+    # tree keeps its insertion. The arrivals are summed from each mux's
+    # inputs, as for the partitions' scan pins above.
+    set hclk_mux $::clock_hclk_mux
+    set hclk_in [clock_arrival [clock_sta_pin [$hclk_mux findITerm A0]] hclk]
+    set hclk_sinks [clock_branch_arrival [clock_tree_sinks [[$hclk_mux findITerm X] getNet]] hclk]
+    set scan_hclk [clock_arrival [clock_sta_pin [$hclk_mux findITerm A1]] scan_clk]
+    set core_in [clock_arrival [clock_sta_pin [$::clock_core_mux findITerm A0]] clk_core]
+    set scan_core [clock_arrival [clock_sta_pin [$::clock_core_mux findITerm A1]] scan_clk]
+    if {"" in [list $hclk_in $hclk_sinks $scan_hclk $core_in $scan_core]} {
+      puts "clock: round $round, AHB tree not matched, arrivals hclk mux '$hclk_in' sinks '$hclk_sinks' scan_clk '$scan_hclk', core mux '$core_in' scan_clk '$scan_core'"
+    } else {
+      set ahb [expr {$scan_hclk + $hclk_sinks - $hclk_in}]
+      set core [expr {$scan_core + $target - $core_in}]
+      clock_pad [$hclk_mux findITerm A1] [expr {$core - $ahb}]
+      puts [format "clock: round %d, scan_clk at the AHB sinks %.3f ns, at the core sinks %.3f ns" $round $ahb $core]
+    }
+    estimate_parasitics -placement
   }
   puts "clock: $::clock_pads delay cells added"
+}
+
+# Collect every register and memory clock pin below a net
+proc clock_tree_sinks {net} {
+  lassign [clock_branches $net] pure free branches
+  set sinks [lindex $free 1]
+  foreach branch $branches {
+    set sinks [concat $sinks [lindex $branch 1]]
+  }
+  return $sinks
 }
 
 # Find the partition pins below a feed root

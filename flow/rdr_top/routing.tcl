@@ -3,11 +3,25 @@
 # Limit the signal layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Keep clock nets off Metal2
+# The memories take Metal1 to Metal4 over their whole area, and Metal2
+# carries the vertical detours round them. In run top-c2-route4 the router
+# led the clk_div2 root net round the partition row's south margin (2,261
+# um, 969 um of it on Metal2, 1.60 ns at the slow corner against about
+# 0.2 ns estimated at the balance) and several tree nets across bank row 1
+# on Metal2 and Metal3, where their registers' clock pins reached 503 ps
+# of slew at the typical corner. On one placement, clock nets on Metal4
+# and above left 1,747 tracks of overflow (run top-c3-grt-a2), and on
+# Metal3 and above, with the Metal3 reserve below, 1,209 (top-c3-grt-c).
+set_routing_layers -clock Metal3-$::env(MAX_ROUTING_LAYER)
+
 # Reserve less capacity than the partition for pin access
 # The top's cells cover about a quarter of its core, so most tiles hold no
 # pin at all. With the partition's reserve (65% of Metal2, 50% of Metal3)
 # the first clock tree database overflowed by about 46,000 tracks after 30
-# extra iterations, and by 5,725 after 15 with the figures below.
+# extra iterations, and by 5,725 after 15 with the figures below. Metal3,
+# the only horizontal layer below Metal5, keeps a fifth: at 0.3 the
+# intake band overflowed most (top-c3-grt-a2 against top-c3-grt-c).
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.1
