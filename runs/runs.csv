@@ -24,3 +24,7 @@ top-c2-grt6,rdr_top,grt (placement WNS +0.001 and clock tree +0.051 in the flow'
 top-c2-route2,rdr_top,route (11 iterations; stopped in the first antenna repair round's new detailed route),9db049a,,,,2306,2813,,
 top-c2-route3,rdr_top,route (stopped in iteration 10 at 1692; 1822 after iteration 9),5146d8a,,,,1652,1822,,
 top-c2-route4,rdr_top,final (sign-off figures: func setup and hold at the slow corner; 424 antenna nets),16bbcb7,-8.650,-2749,-1.795,1652,2004,,
+top-c3-grt-a,rdr_top,grt (new clock script and placement; setup before the repair at global route; stopped in that repair at -2.02),719fc28,-4.168,,,1954,,,
+top-c3-grt-b,rdr_top,grt (trial: intake band 120 um; not committed; stopped in the repair),719fc28,,,,3158,,,
+top-c3-grt-a2,rdr_top,grt (trial: clock nets on Metal4 and above with Metal3's reserve at 0.3; setup before the repair; stopped in it),d25d65a,-1.899,,,1747,,,
+top-c3-grt-c,rdr_top,grt (setup -1.570 before and -0.523 after the repair; hold after it; stopped in the antenna repair's incremental route),d25d65a,-0.523,-202.5,0.050,1209,,,

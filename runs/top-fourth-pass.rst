@@ -1,0 +1,101 @@
+Top, fourth pass: clock trees, repairs at global route, routing layers
+=====================================================================
+
+The first full sign-off run of the top (``runs/signoff-top-first.rst``,
+run top-c2-route4 at 16bbcb7) failed on routing, antennas, slack,
+electrical limits and clock skew. This pass read the failing paths and
+nets of that run and changed the clock script, the global routing layers
+and the repairs, and placed the top again, which also took in the scan
+fix of 81861a2.
+
+What the failures showed
+------------------------
+
+* Hold -1.80 ns at bank 1's inputs: the tree builder had put the ten
+  memory clock pins on a tree of their own, one leaf of which drove five
+  memories across the die (1,130 fF). The delay cells that the balance
+  added in front of each memory stood at the memory's corner, 400 to
+  600 um from its clock pin, so bank 1's pin saw a slew of 0.89 ns and a
+  hold time of 1.50 ns in the memory's table.
+* The dividers stood at the die's centre point, which lies in the channel
+  between the second and third partitions, 450 um south of the bank
+  channel. The clk_div2 root net was routed 2,261 um round the south
+  margin, 969 um of it on Metal2, and took 1.60 ns against the 0.2 ns the
+  balance had estimated.
+* The scan feed's first branches ran about 830 um from one buffer each
+  (slews of 2.7 and 2.9 ns at the next buffers).
+* The first buffers of five gated trees (C2's locator, its result
+  registers, hclk) drove 16 or 32 loads against Liberty's limit of 8.
+* scan_clk port skew 2.63 ns: the AHB registers lie on port paths and in
+  the test modes took scan_clk 2.0 ns before the core tree, since the
+  balance left the hclk tree alone.
+* Setup -8.65 ns and slews up to 15 ns: nets that the router had led
+  round the congestion were never buffered, since the repairs after
+  global routing were skipped.
+
+Changes
+-------
+
+Clock script (a2b5f87, 719fc28, d25d65a):
+
+* The dividers, the root buffers and the feed starts stand in the intake
+  band on the die's centre line, between the partitions' north edges and
+  bank row 0, both found by query.
+* The memories' clock pins are taken off the tree nets before the tree
+  builder runs, and after it each hangs on the nearest tree net with room
+  under the fanout limit, behind a buffer of its own at the pin. The
+  balance treats each such buffer as a branch, and its delay cells stand
+  at the pin.
+* The partition feeds get repeaters at most 300 um apart.
+* Tree nets over eight loads are split into groups of at most eight, each
+  with a buffer at its centre.
+* The balance runs three rounds, and in the test modes delays scan_clk
+  into the AHB tree (at the hclk mux's test input) to the core tree's
+  arrival.
+
+Routing (a2b5f87, d25d65a): the repairs after global routing and the
+antenna repair there (three rounds at most) are on; clock nets route on
+Metal3 and above; Metal3 keeps a fifth of its tracks instead of 0.3.
+
+A trial of the clock script on the placement of top-c2-route4 (placement
+parasitics, slow corner) hung all ten memory pins within 160 um of a tree
+net, gave each a clock slew of 38 ps and an arrival of 2.75 to 3.17 ns,
+split the five roots into 14 group buffers and matched the partitions'
+divided pins within 0.01 ns of each other.
+
+Global route of the new placement
+---------------------------------
+
+Each run placed the top from the floorplan (or took the same placement)
+and built the trees with the new clock script; the figures are the flow's
+at global route, before its repairs unless named.
+
+===============  =============================================  ========
+Run              Change                                         Overflow
+===============  =============================================  ========
+top-c3-grt-a     floorplan as before                            1,954
+top-c3-grt-b     intake band 120 um, bank channel 230.24 um     3,158
+top-c3-grt-a2    a, clock nets on Metal4 and above              1,747
+top-c3-grt-c     a, clock nets on Metal3 and above, Metal3      1,209
+                 reserve 0.2
+===============  =============================================  ========
+
+* top-c3-grt-a: Metal5 1,142, Metal3 519, Metal4 146, TopMetal1 103,
+  Metal2 44 tracks; most of it horizontal in the intake band between x
+  1,000 and 2,600 um. Setup at the start of the repair -4.17 ns.
+* top-c3-grt-b: a taller intake band cost the bank channel 38 um (the
+  floorplan keeps 50% utilization); the overflow moved to bank row 0 and
+  the bank channel, and rose. This floorplan was dropped.
+* top-c3-grt-a2: Metal5 1,084, Metal3 376; setup -1.90 ns at the start of
+  the repair. Stopped for c.
+* top-c3-grt-c: Metal5 788, Metal3 304, Metal4 72, TopMetal1 35, Metal2
+  10. The repairs: repair_design inserted 16 buffers in 17 nets; the
+  setup repair went from -1.57 ns to -0.52 ns (7 endpoints left); the
+  hold repair found 425 endpoints, worst -0.43 ns, and inserted 264
+  buffers (+0.05 ns). In top-c2-grt6 the hold repair had found 4,762
+  endpoints, worst -2.53 ns.
+
+The overflow left lies mostly in the intake band, where the
+configuration broadcast to the four partitions, their status outputs and
+the register read logic run east and west between the partitions' north
+pins.
