@@ -188,6 +188,47 @@ FINAL_SCRIPTS_rdr_top := flow/rdr_top/final_names.tcl
 FINAL_ARGS_rdr_top := PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/rdr_top/final_names.tcl
 $(eval $(call block_stages,rdr_top,$(HEAD_VIEWS)/rdr_head_slow.lib $(HEAD_VIEWS)/rdr_head_fast.lib $(HEAD_VIEWS)/rdr_head.lef))
 
+# Repair the routed top
+# The repaired database is finished again by the flow's own final stage in
+# a folder of its own, as for the partition. The repair reads the routing
+# setup for its libraries, layers, margins and fill.
+TOP := build/rdr_top
+TOP_ECO := $(TOP)/eco
+TOP_FINAL := $(TOP_ECO)/results/6_final.odb
+
+# Run an ORFS target of the top on its repair folder
+# $(1) ORFS targets and settings
+orfs_top_eco = cd $(FLOW_HOME) && $(MAKE) --no-print-directory \
+  DESIGN_CONFIG=$(CURDIR)/flow/rdr_top/route.mk WORK_HOME=$(CURDIR)/$(TOP_ECO) \
+  RESULTS_DIR=$(CURDIR)/$(TOP_ECO)/results LOG_DIR=$(CURDIR)/$(TOP_ECO)/logs \
+  REPORTS_DIR=$(CURDIR)/$(TOP_ECO)/reports OBJECTS_DIR=$(CURDIR)/$(TOP_ECO)/objects \
+  NUM_CORES=$(NUM_CORES) $(1)
+
+$(TOP)/eco.digest: $(TOP)/results/6_final.odb flow/rdr_top/eco.tcl flow/rdr_top/routing.tcl constraints/rdr_top.sdc flow/rdr_top/config.mk flow/rdr_top/route.mk FORCE
+	$(digest)
+
+$(TOP_ECO)/results/6_1_fill.odb: $(TOP)/eco.digest
+	@mkdir -p $(TOP_ECO)/results $(TOP_ECO)/logs $(TOP_ECO)/reports $(TOP_ECO)/objects
+	@echo "flow: rdr_top eco started"
+	@start=$$(date +%s); \
+	($(call orfs_top_eco,RDR_ODB=$(CURDIR)/$(TOP)/results/6_final.odb RDR_RESULT=$(CURDIR)/$@ \
+	  RUN_SCRIPT=$(CURDIR)/flow/rdr_top/eco.tcl RUN_LOG_NAME_STEM=eco run)) > $(TOP_ECO)/logs/eco_make.log 2>&1 \
+	  || { tail -n 40 $(TOP_ECO)/logs/eco_make.log; exit 1; }; \
+	grep -E "^eco:|DRT-0199" $(TOP_ECO)/logs/eco_make.log; \
+	echo "flow: rdr_top eco done in $$(( $$(date +%s) - start )) s"
+	@cp $(TOP)/results/6_final.sdc $(TOP_ECO)/results/6_1_fill.sdc
+	@cp $(TOP)/results/6_final.sdc $(TOP_ECO)/results/6_final.sdc
+
+$(TOP_FINAL): $(TOP_ECO)/results/6_1_fill.odb $(FINAL_SCRIPTS_rdr_top)
+	@echo "flow: rdr_top eco final started"
+	@start=$$(date +%s); \
+	($(call orfs_top_eco,do-6_report do-gds $(FINAL_ARGS_rdr_top))) > $(TOP_ECO)/logs/final.log 2>&1 \
+	  || { tail -n 40 $(TOP_ECO)/logs/final.log; exit 1; }; \
+	echo "flow: rdr_top eco final done in $$(( $$(date +%s) - start )) s"
+
+# Give the top's final target the repaired layout
+final-rdr_top: $(TOP)/results/1_synth.v $(TOP_FINAL)
+
 # Check the globally placed partition
 # Every mode's constraints must match objects, no endpoint may be left
 # unconstrained by all the sign-off modes, the staging buffer must be
