@@ -80,18 +80,29 @@ foreach inst [$block getInsts] {
   dict set start_master [$inst getName] [[$inst getMaster] getName]
 }
 
+# Let the repairs estimate the wires of the nets that they change
+# Without an estimate they take no wire there (EST-0027): in a trial on the
+# route of run top-c2-route4 setup repair then stopped at -4.25 ns and hold
+# repair used 2,425 buffers. The extracted wires are read again over the
+# estimate, so the other nets keep their routed parasitics.
+estimate_parasitics -placement
+read_spef -corner slow $::env(OBJECTS_DIR)/eco_start.spef
+read_spef -corner fast $::env(OBJECTS_DIR)/eco_start.spef
+
 # Repair slew, capacitance and fanout, then setup and hold
 # The nets that the repairs change are routed globally again at the end of
-# the incremental session. The repairs estimate no wire on the nets they
-# change (EST-0027). In the trial they took 3 minutes. repair_design found
-# 78 slew misses where the extracted wires show 206, and its 73 buffers
-# left 128, the worst on a detoured net whose buffering failed (RSZ-0075).
-# Sizing took setup from -6.24 to -4.25 ns, and 2,425 hold buffers took
-# hold from -1.56 to 0.06 ns (slow) and from -1.31 to -0.05 ns (fast).
+# the incremental session. A buffer removal there stopped the session
+# (GRT-0013), so setup repair keeps every buffer. In the trial the repairs
+# took 4 minutes. With 73 buffers repair_design took the pins over the
+# slew limit from 206 to 115, over the capacitance limit from 69 to 51
+# and over the fanout limit from 52 to 7 (5 of them in the clock tree,
+# which stays as built). Setup went from -6.24 to -1.44 ns (106 buffers,
+# 515 cells sized up), and 1,008 hold buffers took hold from -1.56 to
+# 0.06 ns (slow) and from -1.31 to -0.05 ns (fast).
 global_route -start_incremental
 repair_design
 report_step "repair_design"
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -skip_buffer_removal -setup_margin $::env(SETUP_SLACK_MARGIN)
 report_step "repair_timing -setup"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_step "repair_timing -hold"
@@ -100,17 +111,20 @@ report_step "repair_timing -hold"
 # A repair buffer on a net that crosses a partition can lie farther from a
 # free row than the legalizer's default reach, as at global route.
 set locked {}
+set free 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_master $name] || [dict get $start_master $name] ne [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
     continue
   }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set name [$inst getName]
+  if {![dict exists $start_master $name] || [dict get $start_master $name] ne [[$inst getMaster] getName]} {
+    incr free
+    continue
   }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
-puts "eco: [expr {[llength [$block getInsts]] - [llength $locked]}] cells free to move, [llength $locked] locked"
+puts "eco: $free new or resized cells free to move, [llength $locked] locked"
 detailed_placement -max_displacement {1000 600}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
