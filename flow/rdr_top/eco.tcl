@@ -137,13 +137,14 @@ report_step "legalisation"
 global_route -end_incremental -allow_congestion
 
 # Remove every wire and route again from the guides
-# Only the changed nets' guides are new. Keeping the other wires failed in
-# two ways: where a kept wire turns onto a point with an extension, as
-# the router writes at off-grid memory and port pins, the router reads it
-# back as a diagonal segment and stops (DRT-1010, 2,720 nets); and with
-# those removed too, the 8,766 nets without wires met the kept ones in
-# 744,672 violations at 60% of the first iteration, against 26,865 for a
-# route of every net.
+# Only the changed nets' guides are new. In the trial, keeping the other
+# wires failed twice. Where a kept wire turns onto a point with an
+# extension, as the router writes at off-grid memory and port pins, the
+# router reads it back as a diagonal segment and stops (DRT-1010, 2,720
+# nets). With those removed as well, the 8,766 nets without wires met the
+# kept ones in 744,672 violations at 60% of the first iteration, after
+# about 20 minutes. Routing every net had 31,693 there, and took 24
+# minutes for the whole first iteration.
 set nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {
