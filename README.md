@@ -9,7 +9,7 @@ eight 512x64 banks, corrects missing blocks with RS(128,112) C2 erasure
 decoding and streams frames on a 64-bit valid/ready port. Registers are on
 AHB-Lite, and a 144-bit write path passes through in three clk_core stages.
 
-![rdr_top routed, from the GDS of run top-c2-route4 (commit 16bbcb7): the four partitions along the south edge, bank row 0 with the quality table at its centre, the bank channel, bank row 1 and the north band](runs/rdr_top_routed.png)
+![rdr_top routed, from the GDS of run top-c3-route (commit 1df4744): the four partitions along the south edge, bank row 0 with the quality table at its centre, the bank channel, bank row 1 and the north band](runs/rdr_top_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is `doc/design_review.rst`.
@@ -21,22 +21,34 @@ SIGNOFF PASS, every check in every mode and corner
 (`runs/signoff-head-pass.rst`, figures in `runs/signoff.csv`). The top
 `rdr_top` is not signed off.
 
-The top now has a routed layout and a GDS (run top-c2-route4, commit
-16bbcb7; picture above) and its first full `signoff run`
-(`runs/signoff-top-first.rst`). The layout is a first pass, dirty as it
-stands: global routing left 1,652 tracks of overflow, detailed routing
-stopped after 8 iterations with 2,004 violations, the antenna repair and
-the timing repairs after global routing are skipped, and 424 nets break
-the antenna rule. Its timing misses by several nanoseconds where routes
-were detoured around bank row 0, and its clock trees are not balanced
-after routing (clk_core skew 1.81 ns at the slow corner against 0.6 ns).
-Every failure of that run is listed in `signoff/pending` and below.
+The top has its second routed layout and GDS (run top-c3-route, commit
+1df4744; picture above) and its second full `signoff run`
+(`runs/signoff-top-second.rst`). This pass (`runs/top-fourth-pass.rst`)
+read the failures of the first (run top-c2-route4, 16bbcb7,
+`runs/signoff-top-first.rst`) and changed the clock script, the routing
+layers and the repairs:
 
-The overflow came down from 3,354 tracks to 1,652 this round
-(`runs/grt-top-third.rst`): a wider routing margin under the partition
-row with the read channel pins moved under the channels, wider gaps beside
-the quality table, and no cells in the space under the table, whose
-abstract leaves no vertical track over it.
+- the dividers and tree roots stand in the intake band; the memories'
+  clock pins hang on the register trees behind buffers of their own; the
+  partition feeds have repeaters; no clock net drives more than eight
+  loads; scan_clk reaches the AHB tree in step with the core tree;
+- the repairs after global routing run; clock nets keep off Metal2.
+
+Against the first layout: global route overflow 1,209 tracks (from
+1,652), detailed route violations 1,498 after 8 iterations (from 2,004),
+sign-off setup -2.50 ns (from -8.65), hold in the functional mode met at
+the slow corner (from -1.80 ns), slews up to 4.06 ns (from 14.9), no
+fanout miss, scan_clk port skew met, 309 shorts (from 436), clk_core skew
+0.95 ns (from 1.81), and the scan flush passes on every chain. The layout
+still fails routing, antennas (410 nets), electrical limits, slack, clock
+pin slew, LVS (the router's 11 shorts) and DRC (still running when this was written); the mutant
+score stays at 25 of 30. Every failure is listed in `signoff/pending` and
+below.
+
+An ECO stage on the routed top (`flow/rdr_top/eco.tcl`, target
+`build/rdr_top/eco/results/6_final.odb`) repairs antennas, slew and
+timing on the extracted layout and then routes every net again.
+Its first run on top-c3-route was still routing when this was written.
 
 RTL freeze: the RTL is frozen at commit 146015c. A later RTL change needs
 a reason from a report, a review finding or a failing test, named in its
@@ -51,50 +63,56 @@ Closed:
   levels.
 - The partition from RTL to GDS, with its hold ECO stage and its views
   from the routed layout, one corner a session; SIGNOFF PASS.
-- The top from RTL to a routed layout and GDS, with its first full
-  `signoff run` (every mode and corner; its failures are listed below and
-  in `signoff/pending`). Of its checks, these pass: lock, design, size,
-  bench, equivalence, crossings, coverage, placement, grid, parasitics,
-  gate-level simulation, corners, power, IR drop, exceptions,
-  constraints, SDC, macros and RTL; structure passes with the lockup
-  latches and the unread AHB inputs listed (`--only structure` at 9f7a2aa).
+- The top from RTL to a routed layout and GDS, with full `signoff run`s in
+  every mode and corner. Of its checks, these pass on run top-c3-route:
+  lock, design, size, structure, bench, equivalence, crossings, coverage,
+  placement, gate-level simulation, grid, parasitics, power, corners,
+  exceptions, constraints, SDC, IR drop, macros and RTL; in the clocks
+  check every skew item passes, the clock pin slew does not.
+- The top's scan chains: the scan flush passes on every chain of both
+  levels (`make scan-flush` on top-c3-route).
 - The project's own checks have all run on the routed top (`make
-  check-geometry`, `make check-timing`, `make scan-flush`), and the
-  crossing-pair table exists (`runs/rdr_top_handoff.rst`).
+  check-geometry`, `make check-timing`, `make scan-flush`); utilization
+  and TopMetal2 spacing pass.
 
-Open (the top, run top-c2-route4 at 16bbcb7, `runs/signoff-top-first.rst`):
-- Routing: 1,652 tracks of global route overflow and 2,004 detailed
-  routing violations, most over and beside the quality table and over
-  bank 1 and the intake band under it (sign-off's routing check: 436
-  shorts). The memories' abstracts leave no vertical track over bank row
-  0 below TopMetal1, and the wirelength placement still puts cells on both
-  sides of it that are joined across it.
-- Antennas: 424 nets over the ratio; the antenna repair is skipped, since
-  each of its rounds routes the whole top again.
-- Electrical and slack: the repairs after global routing are skipped, and
-  nets detoured around bank row 0 are left unbuffered (a nand3_1 driving
-  1,060 fF, slews up to 15 ns). Sign-off reads setup -8.65 ns (func, slow,
-  AHB register read path) and hold -1.80 ns (at the SRAM inputs of bank 1,
-  whose clock pin arrives at 5.1 ns); flat timing reads clk_core setup
-  -6.31 ns and hold -1.62 ns at the slow corner.
-- Clock trees after routing: clk_core skew 1.81 ns among the top's sinks
-  (limit 0.6 ns) and insertion up to 5.15 ns (limit 3.0 ns); the fourth
-  partition's divided clocks arrive about 0.7 ns after the other three's;
-  scan_clk port skew 2.63 ns (limit 1.2 ns); clock pin slew up to 503 ps
-  at the typical corner (limit 150 ps).
-- Plain channels: the open core beside the partition row (390.72 um each
-  side) and the gap east of bank 3 (59.84 um) hold almost no logic, so the
-  geometry check takes them as plain channels over 50 um and fails.
-- Scan flush: chain 10 of the top does not shift. The divider flops were
-  stitched into it, though their clock stops in the test modes: the
-  exclusion pattern missed their escaped names. The pattern is fixed
-  (81861a2) and takes effect when the top is placed again.
-- Flat timing: each session also fails on parasitics that leave out pins
-  (35 at the top and 70 in the partition's netlist, "partly described
+Open (the top, run top-c3-route at 1df4744, `runs/signoff-top-second.rst`):
+- Routing: 1,209 tracks of global route overflow, mostly horizontal in the
+  intake band between x 1,000 and 2,600 um, where the configuration
+  broadcast to the four partitions, their status outputs and the register
+  read logic run east and west; 1,498 detailed routing violations after 8
+  iterations, most on Metal4, Metal5 and TopMetal1 over bank 1 and in the
+  gap between it and the quality table, against the memories' supply pins
+  and straps (sign-off: 309 shorts). LVS finds 11 of those shorts, one of
+  them between VDD and VSS at a cell (2313.60, 1082.97 um).
+- Antennas: 410 nets over the ratio. The antenna repair after global
+  routing stopped in its own incremental route (run top-c3-grt-c), so the
+  repair moved to the ECO stage.
+- Electrical: 50 pins over the slew limit at the slow corner (worst
+  4.06 ns) and 80 over the capacitance limit (worst 451 fF), on nets led
+  round bank row 0 after the repairs at global routing.
+- Slack (sign-off, by the partition's views): setup -2.50 ns at the slow
+  corner, 1,258 endpoints, on C2's bank write path (``write_round`` to
+  ``wr_data``); hold -0.04 ns at the fast corner (31 endpoints, C2's
+  locator); in the test modes hold -0.45 ns from ``scan_in[9]``, output
+  hold at ``irq`` and removal at the divider reset synchroniser.
+- Clock pin slew: 60 registers of C2 over 150 ps at the typical corner,
+  worst 507 ps at ``u_c2/pair_odd[22]``, whose leaf net reaches registers
+  on both sides of bank row 1.
+- Flat timing (own check): clk_core setup -1.92 ns; the partitions'
+  outputs to the intake lanes miss hold at the fast corner by up to
+  0.121 ns, which sign-off's timing by the partition's views does not
+  see; clk_core skew 0.95 ns and clk_div2 through the hierarchy 0.99 ns
+  against 0.6 and 0.8 ns; top insertion up to 4.0 ns against 3.0 ns;
+  skew at the clk_core and clk_div2 crossings up to 1.25 ns, at C2's
+  clock gates. Each session also fails on parasitics that leave out pins
+  (38 at the top and 73 in the partition's netlist, "partly described
   nets"), which the checks count as a miss.
-- Top mutants: 25 of 30 caught (bar 26), the same five survivors at
-  7029725; each is judged unobservable, with the reason in
-  `signoff/pending`.
+- Plain channels: the open core beside the partition row (390.72 um each
+  side), the gaps under banks 0 and 3 beside it, and the gap east of bank
+  3 (59.84 um) hold almost no logic, so the geometry check takes them as
+  plain channels over 50 um and fails.
+- Top mutants: 25 of 30 caught (bar 26), the same five survivors; each is
+  judged unobservable, with the reason in `signoff/pending`.
 
 ## Targets and measured results
 
