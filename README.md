@@ -125,24 +125,24 @@ Open (the top, run top-c3-route at 1df4744, `runs/signoff-top-second.rst`):
 | rdr_head logic cells | plan 14,000, ceiling 28,000 | 22,269 after synthesis | head-c1s3-place | 6932882 |
 | rdr_top own logic cells | plan 17,000, ceiling 34,000 | about 46,000 | first synthesis | 780c913 |
 | C1_SYMS | 3 to 8, nearest 14,000 cells | 3 | - | ecb4e09 |
-| Coverage, lines and branches, rdr_top | 90% | 99.1%, 97.8% | signoff-top-first | 16bbcb7 |
+| Coverage, lines and branches, rdr_top | 90% | 99.1%, 97.8% | signoff-top-second | 1df4744 |
 | Coverage, lines and branches, rdr_head | 90% | 98.9%, 96.9% | signoff-head-pass | 201417d |
-| Mutants caught (all, control), rdr_top | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 | signoff-top-first | 16bbcb7 |
+| Mutants caught (all, control), rdr_top | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 | signoff-top-second | 1df4744 |
 | Mutants caught (all, control), rdr_head | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | signoff-head-pass | 201417d |
 | rdr_head full sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-head-pass | 201417d |
 | rdr_head setup, every mode and corner, sign-off | 0 or better | +0.367 ns (func, slow) | signoff-head-pass | 201417d |
 | rdr_head hold, every mode and corner, sign-off | 0 or better | +0.023 ns (shift and capture, fast) | signoff-head-pass | 201417d |
 | rdr_head DRC, LVS, IR drop | no error, 1.5% | 0, pass, 0.058% | signoff-head-pass | 201417d |
-| rdr_top full sign-off | SIGNOFF PASS | not signed off: structure (listed since), antenna, electrical, slack, clocks, routing and LVS fail, mutants open; DRC had not finished when this was written | signoff-top-first | 16bbcb7 |
-| rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC not finished when this was written; LVS 13 shorts; IR drop pass | signoff-top-first | 16bbcb7 |
+| rdr_top full sign-off | SIGNOFF PASS | not signed off: antenna, electrical, slack, clocks (clock pin slew), routing and LVS fail, mutants open; DRC still running when this was written | signoff-top-second | 1df4744 |
+| rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC still running when this was written; LVS 11 shorts; IR drop pass | signoff-top-second | 1df4744 |
 | rdr_top setup, slow, placed | no worse than -0.42 ns | -0.197 ns (+0.044 ns at b37b381 with the timing-driven placer) | top-c2-place | 9a4aae8 |
 | Partition utilization | 54% | 54.4% at floorplan, 61.2% routed | geometry check; signoff-head-pass | 201417d |
-| Top utilization outside partitions | 50% | 50.14% at floorplan, 56.85% routed | geometry check on top-c2-route4 | 16bbcb7 |
+| Top utilization outside partitions | 50% | 50.14% at floorplan, 56.94% routed | geometry check on top-c3-route | 1df4744 |
 | rdr_top setup after the clock tree, flow's report | 0 or better | +0.051 ns | top-c2-cts | 3d93697 |
-| rdr_top global route overflow | 0 | 1,652 tracks (3,354 in top-c2-grt4, about 74,000 in the first run) | top-c2-grt6 | 42a489f |
-| rdr_top detailed route violations | 0 | 2,004 after 8 iterations; 424 antenna nets | top-c2-route4 | 16bbcb7 |
-| Clock period, all setup and hold at both levels, extracted | 118 MHz | rdr_head met; rdr_top setup -8.65 ns, hold -1.80 ns (sign-off, slow) | signoff-head-pass; signoff-top-first | 201417d; 16bbcb7 |
-| Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | clk_core top sinks up to 5.15 ns, skew 1.81 ns; clk_div2 through the hierarchy 1.51 ns; clk_div4 0.89 ns (flat, func, slow) | check-timing on top-c2-route4 | 16bbcb7 |
+| rdr_top global route overflow | 0 | 1,209 tracks (1,652 in top-c2-grt6, 3,354 in top-c2-grt4, about 74,000 in the first run) | top-c3-grt-c, top-c3-route | d25d65a, 1df4744 |
+| rdr_top detailed route violations | 0 | 1,498 after 8 iterations (2,004 in top-c2-route4); 410 antenna nets | top-c3-route | 1df4744 |
+| Clock period, all setup and hold at both levels, extracted | 118 MHz | rdr_head met; rdr_top setup -2.50 ns (slow), hold -0.04 ns (func, fast) and -0.45 ns (shift and capture, slow) (sign-off) | signoff-head-pass; signoff-top-second | 201417d; 1df4744 |
+| Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | clk_core top sinks 2.69 to 4.00 ns, skew 0.95 ns; clk_div2 through the hierarchy 0.99 ns; clk_div4 0.35 ns; partition sinks up to 3.77 ns (flat, func, slow) | check-timing on top-c3-route | 1df4744 |
 
 The top's figures rest on the partition's timing views: the placement at
 b37b381 on the views of the partition's clock tree stage; the run at
