@@ -493,8 +493,7 @@ plain channel must be at most 50 um across.
 Two placement guides keep the top's units in their bands. The partition
 channels are closed to cells from 40 um above the partitions' south edge
 (which keeps room for the read channel input buffers) to 40 um below the
-die centre
-(where the clock dividers sit). The open core beside the partition row is
+die centre. The open core beside the partition row is
 held to 20% density during global placement only, so that it still holds
 some logic but no unit spreads into both ends of the row, where its nets
 would cross the partitions. No horizontal track is free over a partition
@@ -522,11 +521,20 @@ Clock tree
 ----------
 
 clk_core enters at the centre of the north edge and reaches the dividers
-at the die centre, from which the three trees are built. Each divider sits
+in the intake band on the die's centre line, from which the three trees
+are built: the partition feeds run a few microns south to the partitions'
+north pins, with repeaters at most 300 um apart, and the top's trees run
+north into the bank channel. The memories' clock pins hang on the
+register trees behind a buffer of their own at each pin, and no clock net
+drives more than eight loads. Each divider sits
 ahead of its clock multiplexer, and the core root passes one multiplexer as
 well, so every root sees one multiplexer in every mode. In the test modes
 the divided roots take scan_clk through a delay cell (sg13g2_dlygate4sd2_1,
 about 0.32 ns at the slow corner) matched to the divider flop's
 clock-to-output (about 0.35 ns), so the trees stay balanced there too.
+hclk's multiplexer passes scan_clk in the test modes through delay cells
+at its test input, so that the AHB registers, which lie on port paths,
+take scan_clk with the core tree; the functional hclk tree keeps its
+own short insertion.
 The partition's own tree is kept under 1.5 ns from its pins so that its
 sinks can meet the top's within 0.8 ns.
