@@ -127,3 +127,18 @@ rdr_top`` were run on the layout of top-c3-route.
   -0.250 ns, clk_div2 to clk_core setup -0.684 ns (slow) and hold
   -0.121 ns (fast); skew at those crossings up to 1.25 ns, between C2's
   clock gates and their registers.
+
+Antennas at the partitions' edges
+---------------------------------
+
+Sign-off's antenna check reads no antenna values for the partition's
+inputs, and the kit's antenna deck gives a net credit for a diode that
+only a higher metal joins. The kit's deck was therefore also run in a
+stricter form, where only a diode of more than 0.16 um2 on the net itself
+counts (``klayout -b -r strict.drc`` on the GDS of top-c3-route, 27
+minutes; the deck is built by a sed script from the kit's and is not
+kept in the repository). It flagged 1,438 gates on the cumulative ratio
+up to TopMetal2 (487 already on Metal4, 300 on Metal3). None lies inside a
+partition's outline; four lie in the channel between the second and third
+partitions, at top cells. So the partitions' edge diodes hold, and the
+antenna failures are the top's own nets, which the ECO stage repairs.
