@@ -226,8 +226,14 @@ $(TOP_FINAL): $(TOP_ECO)/results/6_1_fill.odb $(FINAL_SCRIPTS_rdr_top)
 	  || { tail -n 40 $(TOP_ECO)/logs/final.log; exit 1; }; \
 	echo "flow: rdr_top eco final done in $$(( $$(date +%s) - start )) s"
 
-# Give the top's final target the repaired layout
-final-rdr_top: $(TOP)/results/1_synth.v $(TOP_FINAL)
+# Keep the repair a target of its own
+# Its first run, on run top-c3-route, left 1,313 router violations and 82
+# antenna nets against 1,498 and 410, but setup fell from -1.79 to
+# -3.06 ns and fast hold from -0.11 to -0.20 ns, since every net is routed
+# again after the timing repair. Sign-off therefore still reads the flow's
+# own final layout, and the top's final target does not build the repair.
+.PHONY: eco-rdr_top
+eco-rdr_top: $(TOP_FINAL)
 
 # Check the globally placed partition
 # Every mode's constraints must match objects, no endpoint may be left

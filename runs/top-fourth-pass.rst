@@ -99,3 +99,37 @@ The overflow left lies mostly in the intake band, where the
 configuration broadcast to the four partitions, their status outputs and
 the register read logic run east and west between the partitions' north
 pins.
+
+Detailed route and the ECO stage
+--------------------------------
+
+Run top-c3-route (1df4744) took the global route of top-c3-grt-c again
+(same figures) and routed in 2,302 s on 11 threads: 63,707 violations
+after the first iteration, 2,818 after the fourth and 1,498 after the
+eighth (2,004 in top-c2-route4); the flow's antenna check reports 410
+nets. The violations lie at x 1,200 to 2,000 um and y 1,000 to 1,400 um:
+over bank 1, in the gap between it and the quality table and in the
+intake band under them; 990 are shorts, 689 on Metal4, 359 on TopMetal1
+and 349 on Metal5.
+
+The ECO stage (``flow/rdr_top/eco.tcl``, at 240263b, target
+``eco-rdr_top``) ran once on this layout on 6 threads (run top-c3-eco,
+4,647 s). By its own extraction (nominal wires):
+
+======================  ===========  ===========  =====  ===  ========
+Step                    Setup slow   Hold fast    Slew   Cap  Antennas
+======================  ===========  ===========  =====  ===  ========
+routed layout           -1.790 ns    -0.106 ns    32     52   410 nets
+after the repairs       +0.037 ns    +0.050 ns    26     49   (diodes)
+after routing again     -3.059 ns    -0.203 ns    27     36   82 nets
+======================  ===========  ===========  =====  ===  ========
+
+Routing every net again from the guides (the read-back wires fail with
+DRT-1010 at off-grid memory and port pins) left 1,313 router violations
+after eight iterations, against 1,498, and 82 antenna nets against 410;
+but the new routes undid the timing repair, and setup ended 1.3 ns worse
+than it started. Sign-off therefore still reads the flow's own final
+layout; the ECO stage stays a target of its own and was not signed off.
+A repair that keeps the timing would need the routes kept (an
+incremental route of the changed nets only), which the router's read-back
+of these wires does not allow yet.
