@@ -46,9 +46,13 @@ score stays at 25 of 30. Every failure is listed in `signoff/pending` and
 below.
 
 An ECO stage on the routed top (`flow/rdr_top/eco.tcl`, target
-`build/rdr_top/eco/results/6_final.odb`) repairs antennas, slew and
-timing on the extracted layout and then routes every net again.
-Its first run on top-c3-route was still routing when this was written.
+`eco-rdr_top`) repairs antennas, slew and timing on the extracted layout
+and then routes every net again, since the router cannot read the routed
+wires back at off-grid pins (DRT-1010). Its first run on top-c3-route
+(run top-c3-eco) left 1,313 router violations and 82 antenna nets against
+1,498 and 410, but the new routes undid its timing repair (setup -1.79 to
+-3.06 ns by its own extraction), so sign-off still reads the flow's final
+layout and the stage is not part of the top's final target.
 
 RTL freeze: the RTL is frozen at commit 146015c. A later RTL change needs
 a reason from a report, a review finding or a failing test, named in its
