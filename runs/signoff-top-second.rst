@@ -12,9 +12,13 @@ iterations, and the flow's antenna report 410 nets.
 Result
 ------
 
-DRC was still running when this record was written; the other checks
-had all reported. It cannot be a sign-off: the checks below fail or stay
-open.
+The run ended after 2 h 8 min (the whole maximal rule set in flat mode,
+one of the DRC decks, took 1 h 53 min on its own) with::
+
+  SIGNOFF FAIL rdr_top (not signed off): 22 passed; failed: drc; open:
+  mutants, routing, antenna, lvs, slack, clocks, electrical
+
+Its figures are in ``runs/signoff.csv`` (written by ``--record``).
 
 ==============  ======  ==================================================
 Check           Result  What failed
@@ -46,8 +50,20 @@ routing         fail    309 shorts; 1,498 router violations
 rtl             pass
 mutants         open    25 of 30 (bar 26); control group passes
 lvs             fail    11 shorts (the router's)
-drc             -       still running
+drc             fail    282 spacing violations on the routing layers
 ==============  ======  ==================================================
+
+DRC
+---
+
+This is the top's first complete DRC. The front-end, wells and latch-up
+decks, the slot and metal deck and the whole maximal rule set find
+nothing (density was not checked, by the command's own note). The back-end
+deck finds 282 violations, all spacing or width on the routing layers:
+TM1.b 121, M5.b 55, M4.b 51, M4.e 19, V4.b 18, M2.b 17 and one TV1.a
+(the TopVia1 of the router's one cut short). They lie where the router
+left its violations, over bank 1, beside the quality table and in the
+intake band under them (first run: 397 in the back-end deck).
 
 Against the first run (``runs/signoff-top-first.rst``, top-c2-route4)
 ----------------------------------------------------------------------

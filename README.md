@@ -23,7 +23,8 @@ SIGNOFF PASS, every check in every mode and corner
 
 The top has its second routed layout and GDS (run top-c3-route, commit
 1df4744; picture above) and its second full `signoff run`
-(`runs/signoff-top-second.rst`). This pass (`runs/top-fourth-pass.rst`)
+(`runs/signoff-top-second.rst`): SIGNOFF FAIL, with 22 checks passed,
+DRC failed and seven checks open. This pass (`runs/top-fourth-pass.rst`)
 read the failures of the first (run top-c2-route4, 16bbcb7,
 `runs/signoff-top-first.rst`) and changed the clock script, the routing
 layers and the repairs:
@@ -41,7 +42,8 @@ the slow corner (from -1.80 ns), slews up to 4.06 ns (from 14.9), no
 fanout miss, scan_clk port skew met, 309 shorts (from 436), clk_core skew
 0.95 ns (from 1.81), and the scan flush passes on every chain. The layout
 still fails routing, antennas (410 nets), electrical limits, slack, clock
-pin slew, LVS (the router's 11 shorts) and DRC (still running when this was written); the mutant
+pin slew, LVS (the router's 11 shorts) and DRC (282 spacing violations
+on the routing layers, where the router left its own); the mutant
 score stays at 25 of 30. Every failure is listed in `signoff/pending` and
 below.
 
@@ -88,6 +90,10 @@ Open (the top, run top-c3-route at 1df4744, `runs/signoff-top-second.rst`):
   gap between it and the quality table, against the memories' supply pins
   and straps (sign-off: 309 shorts). LVS finds 11 of those shorts, one of
   them between VDD and VSS at a cell (2313.60, 1082.97 um).
+- DRC: 282 spacing and width violations on Metal2 to TopMetal1 in the
+  back-end deck, at the router's violations; every other deck, the whole
+  maximal rule set in flat mode included (1 h 53 min), is clean. This is
+  the top's first complete DRC.
 - Antennas: 410 nets over the ratio. The antenna repair after global
   routing stopped in its own incremental route (run top-c3-grt-c), so the
   repair moved to the ECO stage.
@@ -137,8 +143,8 @@ Open (the top, run top-c3-route at 1df4744, `runs/signoff-top-second.rst`):
 | rdr_head setup, every mode and corner, sign-off | 0 or better | +0.367 ns (func, slow) | signoff-head-pass | 201417d |
 | rdr_head hold, every mode and corner, sign-off | 0 or better | +0.023 ns (shift and capture, fast) | signoff-head-pass | 201417d |
 | rdr_head DRC, LVS, IR drop | no error, 1.5% | 0, pass, 0.058% | signoff-head-pass | 201417d |
-| rdr_top full sign-off | SIGNOFF PASS | not signed off: antenna, electrical, slack, clocks (clock pin slew), routing and LVS fail, mutants open; DRC still running when this was written | signoff-top-second | 1df4744 |
-| rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC still running when this was written; LVS 11 shorts; IR drop pass | signoff-top-second | 1df4744 |
+| rdr_top full sign-off | SIGNOFF PASS | SIGNOFF FAIL: DRC fails; mutants, routing, antenna, LVS, slack, clocks (clock pin slew) and electrical open; 22 checks pass | signoff-top-second | 1df4744 |
+| rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC 282 (routing layers only); LVS 11 shorts; IR drop pass | signoff-top-second | 1df4744 |
 | rdr_top setup, slow, placed | no worse than -0.42 ns | -0.197 ns (+0.044 ns at b37b381 with the timing-driven placer) | top-c2-place | 9a4aae8 |
 | Partition utilization | 54% | 54.4% at floorplan, 61.2% routed | geometry check; signoff-head-pass | 201417d |
 | Top utilization outside partitions | 50% | 50.14% at floorplan, 56.94% routed | geometry check on top-c3-route | 1df4744 |
