@@ -133,3 +133,33 @@ layout; the ECO stage stays a target of its own and was not signed off.
 A repair that keeps the timing would need the routes kept (an
 incremental route of the changed nets only), which the router's read-back
 of these wires does not allow yet.
+
+Trial: last tree buffers at the middle of their registers
+---------------------------------------------------------
+
+The worst clock pin slew of top-c3-route (507 ps at ``u_c2/pair_odd[22]``)
+is on a net whose last tree buffer stood in the bank channel at (823,
+1586) um while its four registers sat north of bank row 1 and in the gap
+between banks 4 and 5, so its route went round the memories. A trial
+(run top-c3-route-d, not committed) moved every tree buffer that drives
+registers only and stood more than 60 um from their middle to that middle
+(72 buffers) before the balance, and routed the same placement again:
+
+==========================  ==================  ==================
+Figure                      top-c3-route        top-c3-route-d
+==========================  ==================  ==================
+global route overflow       1,209               1,231
+router violations           1,498               1,247
+antenna nets                410                 397
+sign-off shorts             309                 297
+clock pin slew (typical)    507 ps, 60 pins     459 ps, 15 pins
+setup, slow                 -2.50 ns            -3.05 ns
+hold, func, fast            -0.04 ns            -0.11 ns
+clk_core skew (flat, slow)  0.952 ns            1.016 ns
+==========================  ==================  ==================
+
+The sign-off figures of top-c3-route-d come from ``signoff run --only
+antenna,electrical,slack,clocks,routing`` (no sign-off). The clock pin
+slew improved but does not pass, and setup and hold got worse on other
+paths (setup now from ``u_c2/pending[2]`` to ``u_c2/wr_addr[1]``), so the
+change was not taken into the clock script.
