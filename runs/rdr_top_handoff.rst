@@ -1,5 +1,5 @@
 .. Written by scripts/timing/check_handoff.py (make check-timing) from the flat timing
-   sessions of run top-c2-route4 (commit 16bbcb7) and the partition at 201417d.
+   sessions of run top-c3-route (commit 1df4744) and the partition at 201417d.
 
 Timing between the synchronous clocks
 =====================================
@@ -12,22 +12,20 @@ and parasitics. A negative figure is a miss.
 ========  ========  ==========  =========  ==========  =========
 Launch    Capture   Setup slow  Hold slow  Setup fast  Hold fast
 ========  ========  ==========  =========  ==========  =========
-clk_core  clk_div2  -0.631      0.488      4.483       -0.463
-clk_core  clk_div4  0.329       1.268      3.878       0.136
-clk_div2  clk_core  -6.311      0.942      1.490       0.422
-clk_div2  clk_div4  13.148      0.362      14.530      0.101
-clk_div4  clk_core  -4.901      1.433      2.798       0.599
-clk_div4  clk_div2  4.956       0.162      11.641      -0.216
+clk_core  clk_div2  -0.250      1.512      4.528       0.464
+clk_core  clk_div4  0.048       2.049      4.058       0.942
+clk_div2  clk_core  -0.684      0.332      3.801       -0.121
+clk_div2  clk_div4  13.699      0.257      14.993      0.011
+clk_div4  clk_core  0.756       0.886      5.204       0.115
+clk_div4  clk_div2  4.850       0.713      11.551      0.247
 ========  ========  ==========  =========  ==========  =========
 
 Not met:
 
-* func slow rdr_top: 35 pins are left out of partly described nets
-* func slow rdr_head: 70 pins are left out of partly described nets
-* func fast rdr_top: 35 pins are left out of partly described nets
-* func fast rdr_head: 70 pins are left out of partly described nets
-* clk_core to clk_div2 setup at slow: -0.631 ns at u_c2/g_lane[0].u_lane/syndrome[105]$_DFF_PN0_/D
-* clk_core to clk_div2 hold at fast: -0.463 ns at u_c2/g_lane[7].u_lane/value[6]$_DFF_PN0_/RESET_B
-* clk_div2 to clk_core setup at slow: -6.311 ns at u_c2/pending[0]$_DFF_PN0_/D
-* clk_div4 to clk_core setup at slow: -4.901 ns at u_regs/reg_rdata[14]$_DFFE_PP_/D
-* clk_div4 to clk_div2 hold at fast: -0.216 ns at u_head3/u_frag_port/wait_mask[6]$_DFF_PN0_/D
+* func slow rdr_top: 38 pins are left out of partly described nets
+* func slow rdr_head: 73 pins are left out of partly described nets
+* func fast rdr_top: 38 pins are left out of partly described nets
+* func fast rdr_head: 73 pins are left out of partly described nets
+* clk_core to clk_div2 setup at slow: -0.250 ns at u_c2/g_lane[5].u_lane/syndrome[68]$_DFF_PN0_/D
+* clk_div2 to clk_core setup at slow: -0.684 ns at u_intake3/copy_block[4]$_DFFE_PN0P_/D
+* clk_div2 to clk_core hold at fast: -0.121 ns at u_intake0/word_data[25]$_DFF_PN0_/D

@@ -79,7 +79,8 @@ Closed:
   levels (`make scan-flush` on top-c3-route).
 - The project's own checks have all run on the routed top (`make
   check-geometry`, `make check-timing`, `make scan-flush`); utilization
-  and TopMetal2 spacing pass.
+  and TopMetal2 spacing pass, and the crossing-pair table is
+  `runs/rdr_top_handoff.rst` (run top-c3-route).
 
 Open (the top, run top-c3-route at 1df4744, `runs/signoff-top-second.rst`):
 - Routing: 1,209 tracks of global route overflow, mostly horizontal in the
@@ -106,8 +107,10 @@ Open (the top, run top-c3-route at 1df4744, `runs/signoff-top-second.rst`):
   locator); in the test modes hold -0.45 ns from ``scan_in[9]``, output
   hold at ``irq`` and removal at the divider reset synchroniser.
 - Clock pin slew: 60 registers of C2 over 150 ps at the typical corner,
-  worst 507 ps at ``u_c2/pair_odd[22]``, whose leaf net reaches registers
-  on both sides of bank row 1.
+  worst 507 ps at ``u_c2/pair_odd[22]``, whose last tree buffer stands
+  south of bank row 1 and its registers north of it. A trial that moved
+  such buffers to their registers' middle (run top-c3-route-d) left 459 ps
+  at 15 pins but lost 0.5 ns of setup elsewhere, and was not taken.
 - Flat timing (own check): clk_core setup -1.92 ns; the partitions'
   outputs to the intake lanes miss hold at the fast corner by up to
   0.121 ns, which sign-off's timing by the partition's views does not
