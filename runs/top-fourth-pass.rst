@@ -53,9 +53,12 @@ Clock script (a2b5f87, 719fc28, d25d65a):
   into the AHB tree (at the hclk mux's test input) to the core tree's
   arrival.
 
-Routing (a2b5f87, d25d65a): the repairs after global routing and the
-antenna repair there (three rounds at most) are on; clock nets route on
-Metal3 and above; Metal3 keeps a fifth of its tracks instead of 0.3.
+Routing (a2b5f87, d25d65a, 1df4744): the repairs after global routing
+are on; clock nets route on Metal3 and above; Metal3 keeps a fifth of its
+tracks instead of 0.3. The antenna repair after global routing was tried
+in top-c3-grt-c (446 violations, then 243, 375 diodes) and left out again
+(1df4744), since its own incremental global route had not ended after 17
+minutes.
 
 A trial of the clock script on the placement of top-c2-route4 (placement
 parasitics, slow corner) hung all ten memory pins within 160 um of a tree
