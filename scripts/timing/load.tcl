@@ -50,13 +50,28 @@ if {![llength $partitions]} {
 }
 puts "flat session: [llength $partitions] instances of $partition: [names $partitions]"
 
+# Run a command and return what it reports
+# Unlike sta::with_output_to_variable, this runs the command in the
+# caller's scope and lets an error stop the session.
+proc capture_report {script} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $script} result options]
+  set report [sta::redirect_string_end]
+  if {$failed} {
+    return -options $options $result
+  }
+  return $report
+}
+
 # Read each level's parasitics
-# Diodes are left out of the netlists but kept in the extraction, so the
-# warnings about their pins are counted and not printed one by one.
+# The reader drops every resistor at a node whose pin or net it does not
+# find, and with it the loads beyond that node, so each of its warnings is
+# kept and counted as a name of the SPEF that the netlist lacks.
 set parasitics {}
-suppress_msg 1648 1650
+set spef_misses {}
 foreach level [list $top $partition] {
   set spef [expr {$level eq $top ? $::env(TIMING_TOP_SPEF) : $::env(TIMING_PARTITION_SPEF)}]
+  dict set spef_misses $level 0
   if {$spef eq ""} {
     puts "flat session: NO PARASITICS for $level: no SPEF given, so its wires are not counted"
     dict set parasitics $level none
@@ -66,16 +81,21 @@ foreach level [list $top $partition] {
     error "SPEF $spef of $level is missing"
   }
   if {$level eq $top} {
-    read_spef $spef
+    set warnings [capture_report {read_spef $spef}]
   } else {
+    set warnings ""
     foreach instance $partitions {
-      read_spef -path [get_full_name $instance] $spef
+      append warnings [capture_report {read_spef -path [get_full_name $instance] $spef}]
     }
   }
-  puts "flat session: parasitics of $level from $spef"
+  set misses [regexp -all -inline -line {^Warning.*$} $warnings]
+  dict set spef_misses $level [llength $misses]
+  foreach miss [lrange $misses 0 9] {
+    puts "flat session: $level: $miss"
+  }
+  puts "flat session: parasitics of $level from $spef, [llength $misses] names not found in the netlist"
   dict set parasitics $level $spef
 }
-unsuppress_msg 1648 1650
 
 # Note the limits the constraints set on clock slew
 # Every set_max_transition -clock_path of the mode is recorded as it is read,
@@ -140,23 +160,42 @@ proc level_of {path} {
 
 # Count the drivers that the extraction missed
 # A driver with loads and no parasitics means that a level's SPEF does not
-# belong to its netlist. A partly annotated driver is one whose net is only
-# partly described, as a net crossing into a partition is when one level
-# has no SPEF. The report lists the first kind by driver and the second by
-# the pins left out.
-sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+# belong to its netlist. A partly annotated driver is one whose resistor
+# network does not reach every load of its net, as when one level has no
+# SPEF or a node between the driver and a load was dropped. The report
+# lists the first kind by driver, and the second by driver, each followed
+# by the pins that its network leaves out, one space further in.
+set annotation [capture_report {report_parasitic_annotation -report_unannotated}]
 set section ""
 set missed {}
 set partial {}
+set left_out {}
+set driver ""
+set found {}
+set listed {}
 foreach line [split $annotation \n] {
   set name [string trim $line]
-  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $name -> section]} continue
-  if {$name eq ""} continue
-  set level [level_of $name]
-  if {$section eq "partially unannotated"} {
-    dict incr partial $level
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $name -> count section]} {
+    dict set found $section $count
+    dict set listed $section 0
     continue
   }
+  if {$name eq ""} continue
+  if {$section eq "" || ($section eq "unannotated" && [string match "  *" $line])} {
+    error "parasitic annotation report: unexpected line '$line'"
+  }
+  if {[string match "  *" $line]} {
+    set level [level_of $name]
+    dict incr partial $level
+    lappend left_out [list $level $driver $name]
+    continue
+  }
+  dict incr listed $section
+  if {$section eq "partially unannotated"} {
+    set driver $name
+    continue
+  }
+  set level [level_of $name]
   set pin [get_pins -quiet $name]
   if {$pin ne ""} {
     set net [get_nets -quiet -of_objects $pin]
@@ -168,6 +207,14 @@ foreach line [split $annotation \n] {
     dict incr missed $level
   }
 }
+if {[lsort [dict keys $found]] ne {{partially unannotated} unannotated} || $found ne $listed} {
+  error "parasitic annotation report: the drivers listed ($listed) are not those counted ($found)"
+}
+foreach row [lrange $left_out 0 9] {
+  lassign $row level driver pin
+  puts "flat session: $pin is left out of the parasitics of its driver $driver"
+}
+report_rows left_out.tsv "level driver pin" $left_out
 
 # Sum the figures of each level
 proc level_count {counts level} {
@@ -183,10 +230,11 @@ set rows {}
 foreach level [list $top $partition] {
   set loaded [level_count $missed $level]
   set partly [level_count $partial $level]
-  lappend rows [list parasitics $level [dict get $parasitics $level] $loaded $partly]
-  puts "flat session: $level has $loaded loaded drivers without parasitics and $partly pins left out of partly described nets"
+  set misses [dict get $spef_misses $level]
+  lappend rows [list parasitics $level [dict get $parasitics $level] $loaded $partly $misses]
+  puts "flat session: $level has $loaded loaded drivers without parasitics, $partly pins left out of partly described nets and $misses SPEF names not in the netlist"
 }
-report_rows session.tsv "parasitics level spef loaded_drivers_without_parasitics pins_of_partly_described_nets" $rows
+report_rows session.tsv "parasitics level spef loaded_drivers_without_parasitics pins_of_partly_described_nets spef_names_not_in_netlist" $rows
 
 # Place the partition's exceptions on every instance
 source [file join [file dirname [info script]] partition_exceptions.tcl]

@@ -41,18 +41,20 @@ def parasitics(directory, modes, corners):
     faults = []
     for mode in modes:
         for corner in corners:
-            for _, level, spef, loaded, partly in read_rows(directory, mode, corner, "session.tsv"):
+            for _, level, spef, loaded, partly, unknown in read_rows(directory, mode, corner, "session.tsv"):
                 where = f"{mode} {corner} {level}"
                 if spef == "none":
                     print(f"parasitics: {where}: NO SPEF, wires not counted")
                     faults.append(f"{where} has no parasitics")
                     continue
                 print(f"parasitics: {where}: {spef}, {loaded} loaded drivers without parasitics, "
-                      f"{partly} pins left out of partly described nets")
+                      f"{partly} pins left out of partly described nets, {unknown} SPEF names not in the netlist")
                 if int(loaded):
                     faults.append(f"{where}: {loaded} loaded drivers have no parasitics")
                 if int(partly):
                     faults.append(f"{where}: {partly} pins are left out of partly described nets")
+                if int(unknown):
+                    faults.append(f"{where}: {unknown} names of the SPEF are not in the netlist")
     return faults
 
 

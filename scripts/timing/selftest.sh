@@ -107,6 +107,24 @@ expect fail good check-timing-clock-tree "skew .* over 0.001 ns" \
 # Fail on a clock slew limit that no tree meets
 expect fail slew_limit check-timing-clock-slew "slew .* over 0.001 ns" TIMING_SDC_func=$cases/case.slew_limit.sdc
 
+# Fail on a netlist without the antenna diode
+# The flow's final netlists leave the diodes out, so the reader finds no
+# pin for the diode's node in the top's SPEF, drops its resistors and
+# leaves u_head1's reset pins out of the net's parasitics.
+mkdir -p $work
+grep -v "sg13g2_antennanp" $cases/top.v > $work/top_without_diode.v
+without_diode=(TIMING_TOP_NETLIST=$work/top_without_diode.v)
+expect fail without_diode check-timing-flat "FAIL: func slow case_top: [1-9][0-9]* names of the SPEF are not in the netlist" "${without_diode[@]}"
+expect fail without_diode check-timing-flat "FAIL: func slow case_head: [1-9][0-9]* pins are left out of partly described nets" "${without_diode[@]}"
+log=$work/without_diode/func/slow/session.log
+line="u_head1/u_reg2/RESET_B is left out of the parasitics of its driver u_reset_delay/X"
+if grep -qF -- "$line" $log; then
+  echo "timing self-test: the case without the diode names $line"
+else
+  echo "timing self-test: FAIL: the case without the diode does not name: $line"
+  failures=$((failures + 1))
+fi
+
 # Fail without the top's parasitics
 expect fail no_spef check-timing-flat "FAIL: func slow case_top has no parasitics" TIMING_TOP_SPEF=
 

@@ -50,6 +50,11 @@ module case_top (clk_core, clk_rd0, clk_rd1, scan_clk, test_mode, rst_n, data_ou
   sg13g2_dfrbpq_1 u_reset (.CLK(clk_core_root), .D(1'b1), .RESET_B(rst_n), .Q(core_reset));
   sg13g2_dlygate4sd3_1 u_reset_delay (.A(core_reset), .X(core_reset_late));
 
+  // Guard the reset net at the second partition's edge
+  // The route reaches the partition's pin through the diode's pin, as the
+  // top's routing does at the partitions' edges.
+  sg13g2_antennanp antenna_u_head1_rst_n (.A(core_reset_late));
+
   // Partitions
   case_head u_head0 (.clk_div2(clk_div2), .clk_div4(clk_div4), .clk_rd(clk_rd0), .rst_n(core_reset_late), .core_in(core_late), .head_out(head_out0));
   case_head u_head1 (.clk_div2(clk_div2), .clk_div4(clk_div4), .clk_rd(clk_rd1), .rst_n(core_reset_late), .core_in(core_late), .head_out(head_out1));
