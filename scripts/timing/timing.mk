@@ -11,8 +11,11 @@ TIMING_TIMEOUT ?= 3600
 TIMING_DIR ?= build/timing
 TIMING_TOP ?= rdr_top
 TIMING_PARTITION ?= rdr_head
-TIMING_TOP_NETLIST ?= build/rdr_top/results/6_final.v
-TIMING_PARTITION_NETLIST ?= build/rdr_head/eco/results/6_final.v
+TIMING_TOP_ODB ?= build/rdr_top/results/6_final.odb
+TIMING_PARTITION_ODB ?= build/rdr_head/eco/results/6_final.odb
+TIMING_NETLIST_DIR ?= $(TIMING_DIR)/netlists
+TIMING_TOP_NETLIST ?= $(TIMING_NETLIST_DIR)/$(TIMING_TOP).v
+TIMING_PARTITION_NETLIST ?= $(TIMING_NETLIST_DIR)/$(TIMING_PARTITION).v
 TIMING_TOP_SPEF ?= build/rdr_top/results/6_final.spef
 TIMING_PARTITION_SPEF ?= build/rdr_head/eco/results/6_final.spef
 TIMING_MODES ?= func shift capture
@@ -29,17 +32,35 @@ TIMING_SYNC_CLOCKS ?= clk_core clk_div2 clk_div4
 TIMING_CLOCK_LIMITS ?= --top-insertion 3.0 --partition-insertion 5.1 --domain-skew 0.6 --hierarchy-skew 0.8
 
 TIMING_SCRIPTS := $(wildcard scripts/timing/*.tcl)
+TIMING_WRITTEN_NETLISTS = $(filter $(TIMING_NETLIST_DIR)/%,$(TIMING_TOP_NETLIST) $(TIMING_PARTITION_NETLIST))
 TIMING_SESSIONS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/$(mode)/$(corner)/done))
 TIMING_OPTIONS = --dir $(TIMING_DIR) --modes "$(TIMING_MODES)" --corners "$(TIMING_CORNERS)"
 
 .PHONY: check-timing check-timing-flat check-timing-handoff check-timing-clock-tree check-timing-boundary-hold check-timing-clock-slew check-timing-selftest
+
+# Write each level's netlist with its antenna diodes
+# The flow's final netlists leave the diodes out as physical cells, but its
+# extraction keeps their pins, and the SPEF reader drops the wire beyond a
+# diode pin that it does not find, with every load behind it. Each netlist
+# is written from the database that the level's SPEF was extracted from.
+$(TIMING_NETLIST_DIR)/$(TIMING_TOP).v: $(wildcard $(TIMING_TOP_ODB)) scripts/timing/write_netlist.tcl
+	@mkdir -p $(@D)
+	@TIMING_ODB=$(TIMING_TOP_ODB) TIMING_NETLIST=$@ openroad -exit -no_init -no_splash -threads $(TIMING_THREADS) scripts/timing/write_netlist.tcl > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; rm -f $@; exit 1; }
+	@tail -n 1 $@.log
+
+$(TIMING_NETLIST_DIR)/$(TIMING_PARTITION).v: $(wildcard $(TIMING_PARTITION_ODB)) scripts/timing/write_netlist.tcl
+	@mkdir -p $(@D)
+	@TIMING_ODB=$(TIMING_PARTITION_ODB) TIMING_NETLIST=$@ openroad -exit -no_init -no_splash -threads $(TIMING_THREADS) scripts/timing/write_netlist.tcl > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; rm -f $@; exit 1; }
+	@tail -n 1 $@.log
 
 # Time the flat design in one session per mode and corner
 # A netlist or SPEF that does not exist yet is left to the session, which
 # fails on it, so that a rule that builds the levels can come first.
 # $(1) mode, $(2) corner
 define timing_session
-$(TIMING_DIR)/$(1)/$(2)/done: $(wildcard $(TIMING_TOP_NETLIST) $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_SPEF_$(2)) $(TIMING_PARTITION_SPEF_$(2))) $(TIMING_SDC_$(1)) $(TIMING_PARTITION_SDC_$(1)) $(TIMING_SCRIPTS)
+$(TIMING_DIR)/$(1)/$(2)/done: $(wildcard $(TIMING_TOP_NETLIST) $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_SPEF_$(2)) $(TIMING_PARTITION_SPEF_$(2))) $(TIMING_WRITTEN_NETLISTS) $(TIMING_SDC_$(1)) $(TIMING_PARTITION_SDC_$(1)) $(TIMING_SCRIPTS)
 	@rm -rf $$(@D)
 	@mkdir -p $$(@D)
 	@echo "timing: flat session $(1) at $(2)"
