@@ -12,8 +12,13 @@ set block [ord::get_db_block]
 set supply_only {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    set signal_pins [lsearch -all -not -inline -regexp [lmap mterm [$master getMTerms] {$mterm getSigType}] {^(POWER|GROUND)$}]
-    if {![llength $signal_pins]} {
+    set signal_pins 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+      }
+    }
+    if {!$signal_pins} {
       lappend supply_only [$master getName]
     }
   }
