@@ -117,9 +117,10 @@ First review
        check-timing) every memory's inputs pass at both corners (+0.018 ns
        at least, the quality table at the fast corner; bank 1 missed by
        1.620 ns on the first, run signoff-top-first), and the partitions'
-       inputs pass (+0.618 ns at least, fast); the partitions' outputs
-       into the intake lanes pass at the slow corner (+0.332 ns) and miss
-       at the fast corner by up to 0.121 ns
+       inputs pass (+0.616 ns at least, fast); the partitions' outputs
+       into the intake lanes pass at the slow corner (+0.333 ns) and miss
+       at the fast corner by up to 0.120 ns, with the antenna diodes in
+       the flat netlists
 
 Second review
 -------------

@@ -113,13 +113,13 @@ Open (the top, run top-c3-route at 1df4744, `runs/signoff-top-second.rst`):
   at 15 pins but lost 0.5 ns of setup elsewhere, and was not taken.
 - Flat timing (own check): clk_core setup -1.92 ns; the partitions'
   outputs to the intake lanes miss hold at the fast corner by up to
-  0.121 ns, which sign-off's timing by the partition's views does not
+  0.120 ns, which sign-off's timing by the partition's views does not
   see; clk_core skew 0.95 ns and clk_div2 through the hierarchy 0.99 ns
   against 0.6 and 0.8 ns; top insertion up to 4.0 ns against 3.0 ns;
   skew at the clk_core and clk_div2 crossings up to 1.25 ns, at C2's
-  clock gates. Each session also fails on parasitics that leave out pins
-  (38 at the top and 73 in the partition's netlist, "partly described
-  nets"), which the checks count as a miss.
+  clock gates. The parasitics describe every pin, since the sessions
+  read netlists that keep the antenna diodes
+  (`runs/flat-timing-antenna-diodes.rst`).
 - Plain channels: the open core beside the partition row (390.72 um each
   side), the gaps under banks 0 and 3 beside it, and the gap east of bank
   3 (59.84 um) hold almost no logic, so the geometry check takes them as
