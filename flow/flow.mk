@@ -204,14 +204,19 @@ orfs_top_eco = cd $(FLOW_HOME) && $(MAKE) --no-print-directory \
   REPORTS_DIR=$(CURDIR)/$(TOP_ECO)/reports OBJECTS_DIR=$(CURDIR)/$(TOP_ECO)/objects \
   NUM_CORES=$(NUM_CORES) $(1)
 
-$(TOP)/eco.digest: $(TOP)/results/6_final.odb flow/rdr_top/eco.tcl flow/rdr_top/routing.tcl constraints/rdr_top.sdc flow/rdr_top/config.mk flow/rdr_top/route.mk FORCE
+$(TOP)/eco.digest: $(TOP)/results/6_final.odb flow/rdr_top/eco.tcl flow/rdr_top/eco_extract.tcl flow/rdr_top/eco_parasitics.tcl flow/rdr_top/routing.tcl constraints/rdr_top.sdc flow/rdr_top/config.mk flow/rdr_top/route.mk FORCE
 	$(digest)
+
+# Extract the routed top in a session of its own, then repair it
+TOP_ECO_SETTINGS = RDR_ODB=$(CURDIR)/$(TOP)/results/6_final.odb RDR_SPEF=$(CURDIR)/$(TOP_ECO)/objects/eco_start.spef \
+  RDR_BLOCK_DIR=$(CURDIR)/flow/rdr_top
 
 $(TOP_ECO)/results/6_1_fill.odb: $(TOP)/eco.digest
 	@mkdir -p $(TOP_ECO)/results $(TOP_ECO)/logs $(TOP_ECO)/reports $(TOP_ECO)/objects
 	@echo "flow: rdr_top eco started"
 	@start=$$(date +%s); \
-	($(call orfs_top_eco,RDR_ODB=$(CURDIR)/$(TOP)/results/6_final.odb RDR_RESULT=$(CURDIR)/$@ \
+	($(call orfs_top_eco,$(TOP_ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/rdr_top/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract run) \
+	  && $(call orfs_top_eco,$(TOP_ECO_SETTINGS) RDR_RESULT=$(CURDIR)/$@ \
 	  RUN_SCRIPT=$(CURDIR)/flow/rdr_top/eco.tcl RUN_LOG_NAME_STEM=eco run)) > $(TOP_ECO)/logs/eco_make.log 2>&1 \
 	  || { tail -n 40 $(TOP_ECO)/logs/eco_make.log; exit 1; }; \
 	grep -E "^eco:|DRT-0199" $(TOP_ECO)/logs/eco_make.log; \
@@ -227,11 +232,12 @@ $(TOP_FINAL): $(TOP_ECO)/results/6_1_fill.odb $(FINAL_SCRIPTS_rdr_top)
 	echo "flow: rdr_top eco final done in $$(( $$(date +%s) - start )) s"
 
 # Keep the repair a target of its own
-# Its first run, on run top-c3-route, left 1,313 router violations and 82
-# antenna nets against 1,498 and 410, but setup fell from -1.79 to
-# -3.06 ns and fast hold from -0.11 to -0.20 ns, since every net is routed
-# again after the timing repair. Sign-off therefore still reads the flow's
-# own final layout, and the top's final target does not build the repair.
+# It now routes only the nets whose pins changed. On run top-c3-route it
+# left 1,110 router violations and 50 antenna nets against 1,498 and 410,
+# but setup at the slow corner fell from -2.50 to -17.10 ns, since the
+# incremental global route led some changed nets round the die. Sign-off
+# therefore still reads the flow's own final layout, and the top's final
+# target does not build the repair.
 .PHONY: eco-rdr_top
 eco-rdr_top: $(TOP_FINAL)
 

@@ -31,3 +31,4 @@ top-c3-grt-c,rdr_top,grt (setup -1.570 before and -0.523 after the repair; hold 
 top-c3-route,rdr_top,final (sign-off figures: func setup at the slow corner; worst hold -0.455 in shift and capture at slow; 410 antenna nets; overflow of its global route),1df4744,-2.504,-983.3,-0.455,1209,1498,,
 top-c3-eco,rdr_top,eco (own extraction; setup and hold after routing again; 82 antenna nets; not signed off),240263b,-3.059,,-0.203,,1313,,
 top-c3-route-d,rdr_top,final (trial, not committed: last tree buffers moved to their registers' middle; partial sign-off figures: setup slow and hold func fast),1df4744,-3.045,-1082,-0.108,1231,1247,,
+top-c3-eco2,rdr_top,eco (own extraction at the sign-off corners; only nets with changed pins routed again; 50 antenna nets; fast setup -2.982; not signed off),dd7b156 plus the incremental route,-17.103,,-0.155,,1110,,

@@ -13,15 +13,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set ::step_start [clock seconds]
 
-# Extract the routed wires for both corners
-define_process_corner -ext_model_index 0 X
-proc extract_routed {spef} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+# Read the parasitics extracted before the session
+proc read_corner_parasitics {spef} {
+  read_spef -corner slow $spef.slow
+  read_spef -corner fast $spef.fast
 }
-extract_routed $::env(OBJECTS_DIR)/eco_start.spef
+read_corner_parasitics $::env(RDR_SPEF)
 
 # Count port budgets from the built tree
 set ::clock_tree_built 1
@@ -53,19 +50,32 @@ proc report_step {step} {
 }
 report_step "routed database"
 
+# Note the pins of every net
+proc pin_list {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$iterm getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set start_pins {}
+foreach net [$block getNets] {
+  dict set start_pins [$net getName] [pin_list $net]
+}
+
 # Set the top's routing layers and reserve for the repairs' global routes
 source $::env(FASTROUTE_TCL)
 
 # Take out the filler, so that diodes and buffers find free sites
 remove_fillers
 
-# Repair antennas on the routed wires first
-# With some nets routed and others only guided, repair_antennas turns the
-# guides into wires and leaves them in the database, where the detailed
-# router would keep them, so it runs while every net is still routed. In a
-# trial on the route of run top-c2-route4 it put 711 diodes on 424 nets in
-# 31 s. The diodes raised the fanout misses from 5 to 52, which the
-# design repair below then buffers.
+# Repair antennas on the routed wires
+# The 732 diodes on 410 nets of run top-c3-route left 50 nets breaking the
+# rules once their nets were routed again.
 set antenna_margin 10
 set violations [check_antennas]
 puts "eco: $violations nets break the antenna rules"
@@ -81,24 +91,15 @@ foreach inst [$block getInsts] {
 }
 
 # Let the repairs estimate the wires of the nets that they change
-# Without an estimate they take no wire there (EST-0027): in a trial on the
-# route of run top-c2-route4 setup repair then stopped at -4.25 ns and hold
-# repair used 2,425 buffers. The extracted wires are read again over the
-# estimate, so the other nets keep their routed parasitics.
+# Without an estimate they take no wire there (EST-0027). The extracted
+# wires are read again over the estimate, so the other nets keep their
+# routed parasitics.
 estimate_parasitics -placement
-read_spef -corner slow $::env(OBJECTS_DIR)/eco_start.spef
-read_spef -corner fast $::env(OBJECTS_DIR)/eco_start.spef
+read_corner_parasitics $::env(RDR_SPEF)
 
 # Repair slew, capacitance and fanout, then setup and hold
-# The nets that the repairs change are routed globally again at the end of
-# the incremental session. A buffer removal there stopped the session
-# (GRT-0013), so setup repair keeps every buffer. In the trial the repairs
-# took 4 minutes. With 73 buffers repair_design took the pins over the
-# slew limit from 206 to 115, over the capacitance limit from 69 to 51
-# and over the fanout limit from 52 to 7 (5 of them in the clock tree,
-# which stays as built). Setup went from -6.24 to -1.44 ns (106 buffers,
-# 515 cells sized up), and 1,008 hold buffers took hold from -1.56 to
-# 0.06 ns (slow) and from -1.31 to -0.05 ns (fast).
+# A buffer removal stopped the incremental session once (GRT-0013), so
+# setup repair keeps every buffer.
 global_route -start_incremental
 repair_design
 report_step "repair_design"
@@ -131,53 +132,60 @@ foreach inst $locked {
 }
 report_step "legalisation"
 
-# Route the changed nets globally
-# The top's global route keeps some overflow, so the incremental route may
-# end with overflow too.
-global_route -end_incremental -allow_congestion
-
-# Remove every wire and route again from the guides
-# Only the changed nets' guides are new. In the trial, keeping the other
-# wires failed twice. Where a kept wire turns onto a point with an
-# extension, as the router writes at off-grid memory and port pins, the
-# router reads it back as a diagonal segment and stops (DRT-1010, 2,720
-# nets). With those removed as well, the 8,766 nets without wires met the
-# kept ones in 744,672 violations at 60% of the first iteration, after
-# about 20 minutes. Routing every net had 31,693 there, and took 24
-# minutes for the whole first iteration.
-set nets 0
+# Remove the wires of the nets whose pins changed
+set changed 0
+set new 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire eq "NULL"} {
+    incr new
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [pin_list $net]} {
     odb::dbWire_destroy $wire
-    incr nets
+    incr changed
   }
 }
-puts "eco: $nets nets lose their wires"
+puts "eco: $changed nets with changed pins lose their wires, $new nets have none"
 
+# Route the changed nets globally
+# Every other net keeps its wires and its guides from the flow. The top's
+# global route keeps some overflow, so the incremental route may end with
+# overflow too. On run top-c3-route it led some changed nets round the
+# whole die (guides spanning about 3.8 mm for pins 300 um apart), and after
+# detailed routing 64 nets carried over 0.5 pF, against 4 before. The
+# repairs above still see the placement estimate of these nets.
+global_route -end_incremental -allow_congestion
 report_step "global route"
 
-# Route every net and clear the remaining violations
-# The routing stops after eight iterations, as in the flow's own stage.
+# Route the changed nets among the kept wires
+# With wires present, the router's first three iterations route only the
+# nets without wires and leave the others in place. Later iterations rip
+# up any net at a violation, kept ones too. On run top-c3-route, with 1,130
+# changed and 738 new nets, the violations went from 33,781 after the
+# first iteration to 1,110 after the eighth (1,498 in the flow's route),
+# in 31 minutes on 5 threads.
 detailed_route -droute_end_iter 7 -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log
 report_step "detailed route"
 
 # Count the antenna violations on the new wires
-# A repair now would insert diodes on routed nets and route them again
-# among kept wires, which failed above, so what is left is reported.
 puts "eco: [check_antennas] nets break the antenna rules after routing"
 
 # Fill the rows again and join the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+write_db $::env(RDR_RESULT)
 
 # Time the repaired layout
-extract_routed $::env(OBJECTS_DIR)/eco_end.spef
+# The database is written first, since the extraction drops the router's
+# patches.
+source $::env(RDR_BLOCK_DIR)/eco_parasitics.tcl
+write_corner_parasitics $::env(OBJECTS_DIR)/eco_end.spef
+read_corner_parasitics $::env(OBJECTS_DIR)/eco_end.spef
 report_step "repaired layout"
-
-write_db $::env(RDR_RESULT)
