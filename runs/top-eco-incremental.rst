@@ -31,10 +31,11 @@ global route
 
 The extraction reorders every wire into connected paths (and drops the
 router's patches, as sign-off's layout notes say). The old ECO then
-destroyed the wires of the 2,720 misread nets; their guides were the
-flow's, so the 744,672 violations came from misread kept wires rather
-than from missing guides. After the incremental global route every
-routable net still had guides.
+destroyed the wires of the 2,720 misread nets, whose guides stayed the
+flow's: after the incremental global route every routable net still had
+guides. Its 744,672 violations therefore most likely came from the
+reordered kept wires without their patches, which was not measured
+apart.
 
 Fix
 ---
