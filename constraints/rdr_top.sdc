@@ -49,10 +49,25 @@ if {$testing} {
   set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 }
 
+# Let scan_clk through the divider muxes once the tree is built
+# In the flow's session the divided clocks are defined at their muxes, which
+# stops scan_clk there, so the shift paths into the divided trees went
+# untimed and unrepaired: scan_in[9] missed hold by 0.45 ns at sign-off in
+# run top-c3-route. Two clocks on one mux pin stop the tree builder
+# (CTS-0114), so the second clock on each mux comes after the tree.
+set scan_clocks [get_clocks -quiet scan_clk]
+if {$sdc_mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  create_generated_clock -name scan_div2 -add -master_clock scan_clk -source [get_ports scan_clk] -divide_by 1 [get_pins u_clk_div/u_div2_mux/u_cell/X]
+  create_generated_clock -name scan_div4 -add -master_clock scan_clk -source [get_ports scan_clk] -divide_by 1 [get_pins u_clk_div/u_div4_mux/u_cell/X]
+  set_clock_uncertainty -setup 1.2 [get_clocks {scan_div2 scan_div4}]
+  set_clock_uncertainty -hold 0.05 [get_clocks {scan_div2 scan_div4}]
+  set scan_clocks [get_clocks {scan_clk scan_div2 scan_div4}]
+}
+
 # The clock muxes pass either the functional clocks or scan_clk, never both,
 # so the flow's session, which leaves test_mode free, times no path between them.
 if {$sdc_mode eq "flow"} {
-  set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {clk_core clk_div2 clk_div4 clk_rd* hclk}]
+  set_clock_groups -name rdr_modes -physically_exclusive -group $scan_clocks -group [get_clocks {clk_core clk_div2 clk_div4 clk_rd* hclk}]
 }
 
 # Set the mode pins
@@ -83,6 +98,15 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+
+# Time the partitions' outputs earlier for the flow's hold repair
+# Flat timing of run top-c3-route found the partitions' outputs into the
+# intake lanes up to 0.121 ns short of hold at the fast corner, where the
+# timing by the partition's views met it. The views' clock-to-output there
+# is about 0.9 ns, so the flow takes their early delays 15% shorter.
+if {$sdc_mode eq "flow"} {
+  set_timing_derate -early -cell_delay 0.80 [get_cells -filter "ref_name == rdr_head" *]
+}
 
 # Drive and load the ports
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -128,19 +152,27 @@ if {$functional} {
 }
 
 # Test ports, and every port in the test modes, at 40% of scan_clk
+# The flow's session adds the tester's budget to the functional one on
+# every output, and gives it alone to the inputs that have no functional
+# budget there, so that its hold repair also meets the test modes' port
+# paths: in run top-c3-route the AHB outputs, irq and scan_out[11] missed
+# hold in shift and capture by up to 0.13 ns at the fast corner, and
+# rst_core_n missed removal at the divider reset synchroniser, where the
+# flow had timed only the scan ports. A second reference-pin budget on an
+# input stopped the timer in global routing (a crash in
+# enqueueRefPinInputDelays), so the functional inputs keep one.
 if {$sdc_mode eq "flow"} {
-  set tester_inputs [get_ports {test_mode scan_en scan_in*}]
-  set tester_outputs [get_ports scan_out*]
-} elseif {$testing} {
+  set tester_inputs [get_ports {rst_core_n hresetn rst_rd* test_mode scan_en scan_in*}]
+} else {
   set tester_inputs [get_ports {rst_core_n hresetn rst_rd* rd0_* rd1_* rd2_* rd3_* hsel haddr* htrans* hwrite hsize* hwdata* hready wp_in* fr_ready test_mode scan_en scan_in*}]
-  set tester_outputs [all_outputs]
 }
 if {$testing} {
+  set tester_outputs [all_outputs]
   set outside [at_mean_arrival scan_clk]
   set_input_delay {*}$outside -max 16.0 $tester_inputs
   set_input_delay {*}$outside -min 0.0 $tester_inputs
-  set_output_delay {*}$outside -max 16.0 $tester_outputs
-  set_output_delay {*}$outside -min 0.0 $tester_outputs
+  set_output_delay {*}$outside -max 16.0 -add_delay $tester_outputs
+  set_output_delay {*}$outside -min 0.0 -add_delay $tester_outputs
 }
 
 # Asynchronous crossings
@@ -164,13 +196,17 @@ if {$functional} {
 
   # Bound the resets, which assert asynchronously and are released through
   # reset synchronisers, to one period of the fastest clock that they reach.
-  set_max_delay 8.474 -ignore_clock_latency -from [get_ports {rst_core_n hresetn}]
-  set_false_path -hold -from [get_ports {rst_core_n hresetn}]
-
-  # Bound each read channel reset, which the partition releases through its
-  # own reset synchroniser on clk_rd, to one clk_rd period.
-  set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_rd0_n rst_rd1_n rst_rd2_n rst_rd3_n}]
-  set_false_path -hold -from [get_ports {rst_rd0_n rst_rd1_n rst_rd2_n rst_rd3_n}]
+  # Each read channel reset, which the partition releases through its own
+  # reset synchroniser on clk_rd, is bounded to one clk_rd period. The
+  # flow's session times the resets on scan_clk instead, as the tester
+  # drives them in the test modes: there the bound from the port would
+  # count the tester's budget too and fail every register's reset pin.
+  if {$sdc_mode ne "flow"} {
+    set_max_delay 8.474 -ignore_clock_latency -from [get_ports {rst_core_n hresetn}]
+    set_false_path -hold -from [get_ports {rst_core_n hresetn}]
+    set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_rd0_n rst_rd1_n rst_rd2_n rst_rd3_n}]
+    set_false_path -hold -from [get_ports {rst_rd0_n rst_rd1_n rst_rd2_n rst_rd3_n}]
+  }
 }
 
 # Scan ports in func
