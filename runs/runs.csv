@@ -32,3 +32,5 @@ top-c3-route,rdr_top,final (sign-off figures: func setup at the slow corner; wor
 top-c3-eco,rdr_top,eco (own extraction; setup and hold after routing again; 82 antenna nets; not signed off),240263b,-3.059,,-0.203,,1313,,
 top-c3-route-d,rdr_top,final (trial, not committed: last tree buffers moved to their registers' middle; partial sign-off figures: setup slow and hold func fast),1df4744,-3.045,-1082,-0.108,1231,1247,,
 top-c3-eco2,rdr_top,eco (own extraction at the sign-off corners; only nets with changed pins routed again; 50 antenna nets; fast setup -2.982; not signed off),dd7b156 plus the incremental route,-17.103,,-0.155,,1110,,
+top-c4-grt-t,rdr_top,grt (trial: TopMetal1 reserve 0.4 and Metal4 closed to global routes over the memories; the second had no effect; stopped before the repairs),ac9a853 plus the trial,,,,2018,,,
+top-c4-grt,rdr_top,grt (placement of top-c3 with the new flow constraints; setup -1.691 after the repair on a lockup latch's scan path that only the flow times; hold -0.173 with 432 endpoints left),ac9a853,-1.691,-201.9,-0.173,1242,,,
