@@ -232,12 +232,12 @@ $(TOP_FINAL): $(TOP_ECO)/results/6_1_fill.odb $(FINAL_SCRIPTS_rdr_top)
 	echo "flow: rdr_top eco final done in $$(( $$(date +%s) - start )) s"
 
 # Keep the repair a target of its own
-# It now routes only the nets whose pins changed. On run top-c3-route it
-# left 1,110 router violations and 50 antenna nets against 1,498 and 410,
-# but setup at the slow corner fell from -2.50 to -17.10 ns, since the
-# incremental global route led some changed nets round the die. Sign-off
-# therefore still reads the flow's own final layout, and the top's final
-# target does not build the repair.
+# It routes only the nets whose pins changed. On run top-c3-route it took
+# setup at the slow corner from -2.50 to -1.58 ns, slew misses from 50 to
+# 34 and antenna nets from 410 to 28, but left 1,643 router violations
+# against the flow's 1,498 and fast hold at -0.18 ns. Sign-off therefore
+# still reads the flow's own final layout, and the top's final target does
+# not build the repair.
 .PHONY: eco-rdr_top
 eco-rdr_top: $(TOP_FINAL)
 

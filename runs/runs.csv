@@ -32,3 +32,4 @@ top-c3-route,rdr_top,final (sign-off figures: func setup at the slow corner; wor
 top-c3-eco,rdr_top,eco (own extraction; setup and hold after routing again; 82 antenna nets; not signed off),240263b,-3.059,,-0.203,,1313,,
 top-c3-route-d,rdr_top,final (trial, not committed: last tree buffers moved to their registers' middle; partial sign-off figures: setup slow and hold func fast),1df4744,-3.045,-1082,-0.108,1231,1247,,
 top-c3-eco2,rdr_top,eco (own extraction at the sign-off corners; only nets with changed pins routed again; 50 antenna nets; fast setup -2.982; not signed off),dd7b156 plus the incremental route,-17.103,,-0.155,,1110,,
+top-c3-eco3,rdr_top,eco (own extraction at the sign-off corners; detoured changed nets guided through their pin box; 28 antenna nets; hold fast -0.178; not signed off),a8cc05c plus the pin box guides,-1.584,,-0.178,,1643,,

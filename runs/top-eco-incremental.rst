@@ -73,12 +73,80 @@ die, about 3.8 mm for pins 300 to 1,000 um apart (``_063958_``,
 carry over 0.5 pF after routing, against 4 before. The repairs time
 these nets with the placement estimate, so they do not see the detour.
 
-What was not done
------------------
+Detoured global routes
+----------------------
 
-No second round was run. Timing the changed nets on their global routes
-(``estimate_parasitics -global_routing`` after the incremental route) and
-repairing again, or keeping the detoured nets out of the congested
-intake band, is the next step. ``make eco-rdr_top`` was not run end to
-end; the same scripts ran through the flow's ``run`` target with the
-target's settings. Sign-off was not run on the result.
+The incremental global route counts the kept wires as obstructions. Its
+congestion report shows 2,103,013 tracks of resource against 3,122,282 in
+the flow's global route, and a demand of only 90,170 from the rerouted
+nets. Where the flow's route already overflowed, in the intake band, no
+capacity is left, so the router leads nets out to the die edge and back.
+The guides of ``_063958_`` run from its pins up to the top edge, west to
+x = 180 um, down to y = 0 and back east: 10,056 um of guides for pins
+321 um apart. These are the nets that carried 1.6 to 1.8 pF after
+detailed routing (9,168 um of wire on ``net12532``).
+
+Each variant was stopped after the incremental global route and measured
+on the 1,846 nets without wires (pin extent 622,280 um in all):
+
+====================================  ============  ==========================
+Incremental global route              Guide length  Guide box 200 um beyond
+                                                    the pins (nets)
+====================================  ============  ==========================
+as before (``-allow_congestion``)     1,590,802 um  126
+layer adjustments 0                   1,324,479 um  99 (one net 14,458 um)
+adjustments 0, no                     1,280,181 um  not counted, 334 over twice
+``-allow_congestion``                               their extent
+``-infinite_cap``                     1,590,802 um  126 (same guides)
+====================================  ============  ==========================
+
+Timing the new nets on their global routes (``estimate_parasitics
+-global_routing``, then the extracted parasitics again, then each new net
+estimated alone) read -0.125 ns in every variant, so that estimate does
+not show the detour, and a second repair round on it was not tried.
+
+Fix
+~~~
+
+After the incremental route, ``eco.tcl`` gives each changed signal net
+whose guide box exceeds its pin box by over 200 um a guide over its own
+pin box, two routing tiles wider, on every signal layer, and Metal1
+guides round its pins. The detailed router then takes a direct path
+among the kept wires. On this database 124 nets were guided so.
+
+Result
+~~~~~~
+
+Run on 5 threads, 45 minutes in all, 37 of them in detailed routing.
+Figures by the ECO's own extraction at the sign-off corners:
+
+=====================  ==========  ==========  ==========  ==========  =====  ===  ========  ======  ========
+Run                    Setup slow  Setup fast  Hold slow   Hold fast   Slew   Cap  Antennas  Router  Over
+                                                                                                     0.5 pF
+=====================  ==========  ==========  ==========  ==========  =====  ===  ========  ======  ========
+routed layout          -2.504      +2.339      -0.224      -0.174      50     81   410       1,498   4
+first run              -17.103     -2.982      +0.089      -0.155      191    103  50        1,110   64
+pin box guides         -1.584      +2.234      +0.086      -0.178      34     70   28        1,643   2
+=====================  ==========  ==========  ==========  ==========  =====  ===  ========  ======  ========
+
+The router's violations after each iteration: 33,257, 5,306, 5,123,
+2,437, 2,097, 1,967, 1,830 and 1,643. The database is
+``build/rdr_top/eco/results/6_1_fill.odb``.
+
+What is weak
+------------
+
+- The router leaves 1,643 violations, more than the first run (1,110)
+  and the flow (1,498). The pin box guides send 124 nets straight through
+  the congested intake band.
+- Hold at the fast corner is -0.178 ns, 4 ps worse than the routed
+  layout and not met. The repair met it before routing (+0.050 ns).
+- Setup at the slow corner is -1.584 ns after the repair reached
+  +0.029 ns before routing, so the routed changed nets still cost 1.6 ns.
+  The paths were not read.
+- Detour limit (200 um) and margin (two tiles) were set once and not
+  varied.
+- The parasitics of the routed layout before the repair were those of the
+  previous trial's extraction of the same database with the same script.
+  ``make eco-rdr_top`` was not run end to end, the flow's final stage was
+  not run on the result, and sign-off was not run on it.

@@ -135,6 +135,7 @@ report_step "legalisation"
 # Remove the wires of the nets whose pins changed
 set changed 0
 set new 0
+set unrouted {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {
     continue
@@ -142,12 +143,14 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     incr new
+    lappend unrouted $net
     continue
   }
   set name [$net getName]
   if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [pin_list $net]} {
     odb::dbWire_destroy $wire
     incr changed
+    lappend unrouted $net
   }
 }
 puts "eco: $changed nets with changed pins lose their wires, $new nets have none"
@@ -155,20 +158,107 @@ puts "eco: $changed nets with changed pins lose their wires, $new nets have none
 # Route the changed nets globally
 # Every other net keeps its wires and its guides from the flow. The top's
 # global route keeps some overflow, so the incremental route may end with
-# overflow too. On run top-c3-route it led some changed nets round the
-# whole die (guides spanning about 3.8 mm for pins 300 um apart), and after
-# detailed routing 64 nets carried over 0.5 pF, against 4 before. The
-# repairs above still see the placement estimate of these nets.
+# overflow too.
 global_route -end_incremental -allow_congestion
 report_step "global route"
+
+# Return the bounding box of a list of rectangles
+proc bounding_box {boxes} {
+  set x_min {}
+  set y_min {}
+  set x_max {}
+  set y_max {}
+  foreach box $boxes {
+    lappend x_min [$box xMin]
+    lappend y_min [$box yMin]
+    lappend x_max [$box xMax]
+    lappend y_max [$box yMax]
+  }
+  return [list [tcl::mathfunc::min {*}$x_min] [tcl::mathfunc::min {*}$y_min] \
+    [tcl::mathfunc::max {*}$x_max] [tcl::mathfunc::max {*}$y_max]]
+}
+
+# Snap a rectangle outward to the global routing grid and clip it to the die
+proc grid_box {x_min y_min x_max y_max tile die} {
+  set box [odb::Rect]
+  $box init \
+    [expr {max($tile * ($x_min / $tile), [$die xMin])}] \
+    [expr {max($tile * ($y_min / $tile), [$die yMin])}] \
+    [expr {min($tile * (($x_max + $tile - 1) / $tile), [$die xMax])}] \
+    [expr {min($tile * (($y_max + $tile - 1) / $tile), [$die yMax])}]
+  return $box
+}
+
+# Guide detoured nets through their own pin box
+# The incremental route counts the kept wires as obstructions and finds no
+# free capacity in the intake band, where the flow's route already
+# overflowed. It then leads nets out to the die edge and back: on this
+# database 124 changed nets got guide boxes over 200 um wider than their
+# pins, _063958_ 10 mm of guides for pins 321 um apart, and after detailed
+# routing such nets carried up to 1.8 pF. Each of them gets its pin box,
+# plus two routing tiles, on every signal layer, and Metal1 round each
+# pin, so that the detailed router takes a direct path among the kept
+# wires. After routing, 2 nets carried over 0.5 pF against 64 without
+# these guides, and the router left 1,643 violations against 1,110.
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set detour_limit [expr {200 * $dbu}]
+set grid_x [[$block getGCellGrid] getGridX]
+set tile [expr {[lindex $grid_x 2] - [lindex $grid_x 1]}]
+set margin [expr {2 * $tile}]
+set die [$block getDieArea]
+set signal_layers {}
+foreach layer [$tech getLayers] {
+  set level [$layer getRoutingLevel]
+  if {$level >= [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel] \
+      && $level <= [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {
+    lappend signal_layers $layer
+  }
+}
+set pin_layer [$tech findRoutingLayer 1]
+set guided 0
+foreach net $unrouted {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getGuides]] == 0} {
+    continue
+  }
+  set pin_boxes {}
+  foreach iterm [$net getITerms] {
+    lappend pin_boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pin_boxes [$bterm getBBox]
+  }
+  set guide_boxes {}
+  foreach guide [$net getGuides] {
+    lappend guide_boxes [$guide getBox]
+  }
+  lassign [bounding_box $pin_boxes] x0 y0 x1 y1
+  lassign [bounding_box $guide_boxes] gx0 gy0 gx1 gy1
+  if {($gx1 - $gx0 + $gy1 - $gy0) - ($x1 - $x0 + $y1 - $y0) <= $detour_limit} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set area [grid_box [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}] $tile $die]
+  foreach layer $signal_layers {
+    odb::dbGuide_create $net $layer $layer $area 0
+  }
+  foreach box $pin_boxes {
+    set access [grid_box [expr {[$box xMin] - $tile}] [expr {[$box yMin] - $tile}] [expr {[$box xMax] + $tile}] [expr {[$box yMax] + $tile}] $tile $die]
+    odb::dbGuide_create $net $pin_layer $pin_layer $access 0
+  }
+  incr guided
+}
+puts "eco: $guided detoured nets guided through their pin box"
 
 # Route the changed nets among the kept wires
 # With wires present, the router's first three iterations route only the
 # nets without wires and leave the others in place. Later iterations rip
 # up any net at a violation, kept ones too. On run top-c3-route, with 1,130
-# changed and 738 new nets, the violations went from 33,781 after the
-# first iteration to 1,110 after the eighth (1,498 in the flow's route),
-# in 31 minutes on 5 threads.
+# changed and 738 new nets and 124 of them on pin box guides, the
+# violations went from 33,257 after the first iteration to 1,643 after the
+# eighth (1,498 in the flow's route), in 37 minutes on 5 threads.
 detailed_route -droute_end_iter 7 -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log
 report_step "detailed route"
