@@ -34,3 +34,4 @@ top-c3-route-d,rdr_top,final (trial, not committed: last tree buffers moved to t
 top-c3-eco2,rdr_top,eco (own extraction at the sign-off corners; only nets with changed pins routed again; 50 antenna nets; fast setup -2.982; not signed off),dd7b156 plus the incremental route,-17.103,,-0.155,,1110,,
 top-c4-grt-t,rdr_top,grt (trial: TopMetal1 reserve 0.4 and Metal4 closed to global routes over the memories; the second had no effect; stopped before the repairs),ac9a853 plus the trial,,,,2018,,,
 top-c4-grt,rdr_top,grt (placement of top-c3 with the new flow constraints; setup -1.691 after the repair on a lockup latch's scan path that only the flow times; hold -0.173 with 432 endpoints left),ac9a853,-1.691,-201.9,-0.173,1242,,,
+top-c3-eco3,rdr_top,eco (own extraction at the sign-off corners; detoured changed nets guided through their pin box; 28 antenna nets; hold fast -0.178; not signed off),a8cc05c plus the pin box guides,-1.584,,-0.178,,1643,,
