@@ -35,3 +35,5 @@ top-c3-eco2,rdr_top,eco (own extraction at the sign-off corners; only nets with 
 top-c4-grt-t,rdr_top,grt (trial: TopMetal1 reserve 0.4 and Metal4 closed to global routes over the memories; the second had no effect; stopped before the repairs),ac9a853 plus the trial,,,,2018,,,
 top-c4-grt,rdr_top,grt (placement of top-c3 with the new flow constraints; setup -1.691 after the repair on a lockup latch's scan path that only the flow times; hold -0.173 with 432 endpoints left),ac9a853,-1.691,-201.9,-0.173,1242,,,
 top-c3-eco3,rdr_top,eco (own extraction at the sign-off corners; detoured changed nets guided through their pin box; 28 antenna nets; hold fast -0.178; not signed off),a8cc05c plus the pin box guides,-1.584,,-0.178,,1643,,
+top-c4-route,rdr_top,final (sign-off figures: func setup at the slow corner; hold func fast; output hold in shift and capture -0.126 at fast; 392 antenna nets; overflow of its global route),ac9a853,-2.292,-980.1,-0.067,1242,1471,,
+top-c4-route-m4,rdr_top,route (trial: Metal4 routing obstruction over each memory from global route on; global route unchanged; Metal4 violations 655 to 316 but TopMetal1 368 to 983; not taken),ac9a853 plus the trial,,,,1242,1618,,

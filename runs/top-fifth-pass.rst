@@ -129,3 +129,18 @@ intake lanes now miss hold at the fast corner by up to 0.097 ns (u_head2;
 0.121 ns before); the quality table's B_DIN[1] misses by 0.096 ns at the
 fast corner (+0.018 ns before); clk_core setup -1.71 ns (-1.92 before);
 clk_core skew 0.88 ns and clk_div2 through the hierarchy 1.05 ns.
+
+Trial: Metal4 obstructed over the memories
+------------------------------------------
+
+Run top-c4-route-m4 took the tree of top-c4 and put a Metal4 routing
+obstruction over each memory's outline before global routing (the
+specification lets signals cross a memory on Metal5 and TopMetal1 only).
+The global route came out track for track as in top-c4-grt (1,242), so
+the global router already gave Metal4 no room there. The detailed router
+left 1,618 violations after 8 iterations (1,471 without): those on
+Metal4 fell from 655 to 316, those on TopMetal1 rose from 368 to 983. The
+wires that had squeezed between the memories' Metal4 supply columns moved
+to TopMetal1 over the same banks, so the cause is the number of wires
+that cross bank row 0 near bank 1, not the layer they take. The trial was
+not taken.
