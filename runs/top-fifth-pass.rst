@@ -109,7 +109,15 @@ antenna nets                                  410                 392
 clock pin slew, typical                       507 ps at 60 pins   497 ps at 63 pins
 shorts (routing check)                        309                 306
 LVS shorts                                    11                  22
+DRC (back-end deck; other decks clean)        282                 295
 ===========================================  ==================  ==================
+
+The verdict is SIGNOFF OPEN: 22 checks pass (gate-level simulation
+included), and routing, antennas, DRC, LVS, slack, clocks, electrical
+limits and mutants are open, each with its row in ``signoff/pending``.
+The DRC markers are TM1.b 132, M5.b 53, M4.b 40, V4.b 28, M2.b 26, M4.e
+14, M3.b 1 and M5.e 1, all at the router's violations; the run took
+7,932 s, most of it the maximal rule set in flat mode.
 
 The worst setup path is now u_frame_out's bank select: p2_bank[2] fans
 out through nine buffers to the read data multiplexers of all eight

@@ -23,20 +23,25 @@ SIGNOFF PASS, every check in every mode and corner
 
 The top has its third routed layout and GDS (run top-c4-route, commit
 ac9a853; picture above) and its third full `signoff run`
-(`runs/top-fifth-pass.rst`): SIGNOFF FAIL. This pass gave the flow's own
-session of the constraints what the test modes need: scan_clk reaches the
-divided trees once the tree is built, every output and the reset and scan
-inputs carry the tester's budget, and the partitions' early delays are
-shortened for the hold repair. The functional and test-mode constraints
-that sign-off reads are unchanged. Against the second layout (top-c3-route,
-`runs/signoff-top-second.rst`): hold from scan_in[9] (-0.45 ns) and the
-removal at the divider reset synchroniser are met, setup -2.29 ns (from
--2.50), 1,471 router violations (from 1,498), 392 antenna nets (from 410),
-49 slew and 72 capacitance pins (from 50 and 80). Hold at the fast corner
-is -0.067 ns (from -0.04), output hold in the test modes -0.126 ns at
-hrdata[4] (from -0.131 at irq), and LVS finds 22 of the router's shorts
-(from 11). The DRC of this layout had not finished when this was written; the second layout's found 282 spacing violations on the routing layers, all at the router's own violations. Every failure is listed in
-`signoff/pending` and below.
+(`runs/top-fifth-pass.rst`): SIGNOFF OPEN, not signed off. This pass
+gave the flow's own session of the constraints what the test modes need:
+scan_clk reaches the divided trees once the tree is built, every output
+and the reset and scan inputs carry the tester's budget, and the
+partitions' early delays are shortened for the hold repair. The
+functional and test-mode constraints that sign-off reads are unchanged.
+Against the second layout (top-c3-route, `runs/signoff-top-second.rst`):
+hold from scan_in[9] (-0.45 ns) and the removal at the divider reset
+synchroniser are met, setup -2.29 ns (from -2.50), 1,471 router
+violations (from 1,498), 392 antenna nets (from 410), 49 slew and 72
+capacitance pins (from 50 and 80). Hold at the fast corner is -0.067 ns
+(from -0.04), output hold in the test modes -0.126 ns at hrdata[4] (from
+-0.131 at irq), and LVS finds 22 of the router's shorts (from 11). DRC
+finds 295 spacing violations on the routing layers (282 before), all at
+the router's own violations, and every other deck is clean. The verdict
+is SIGNOFF OPEN: 22 checks pass, and routing, antennas, DRC, LVS, slack,
+clocks, electrical limits and mutants are open, each with a row in
+`signoff/pending`. Every failure is listed in `signoff/pending` and
+below.
 
 The ECO stage on the routed top (`flow/rdr_top/eco.tcl`, target
 `eco-rdr_top`) now extracts in a session of its own (extraction in the
@@ -89,7 +94,10 @@ Open (the top, run top-c4-route at ac9a853, `runs/top-fifth-pass.rst`):
   top-c3-route. Counting TopMetal1 at its real pitch at global route
   raised the overflow to 2,018 tracks, and closing Metal4 over the
   memories to global routes changed nothing (runs top-c4-grt-t, top-c4-grt).
-- DRC: not finished for run top-c4-route when this was written. On top-c3-route the back-end deck found 282 spacing and width violations on Metal2 to TopMetal1, at the router's violations, and every other deck, the whole maximal rule set in flat mode included (1 h 53 min), was clean.
+- DRC: 295 spacing violations on Metal2 to TopMetal1 in the back-end
+  deck (TM1.b 132, M5.b 53, M4.b 40, V4.b 28, M2.b 26, M4.e 14, M3.b 1,
+  M5.e 1), at the router's violations; every other deck, the whole
+  maximal rule set in flat mode included, is clean.
 - Antennas: 392 nets over the ratio; the repair is in the ECO stage (28
   left on top-c3-route, run top-c3-eco3), not yet on the signed-off layout.
 - Electrical: 49 pins over the slew limit at the slow corner (worst
@@ -147,8 +155,8 @@ Open (the top, run top-c4-route at ac9a853, `runs/top-fifth-pass.rst`):
 | rdr_head setup, every mode and corner, sign-off | 0 or better | +0.367 ns (func, slow) | signoff-head-pass | 201417d |
 | rdr_head hold, every mode and corner, sign-off | 0 or better | +0.023 ns (shift and capture, fast) | signoff-head-pass | 201417d |
 | rdr_head DRC, LVS, IR drop | no error, 1.5% | 0, pass, 0.058% | signoff-head-pass | 201417d |
-| rdr_top full sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, antenna, LVS, slack, clocks (clock pin slew), electrical and mutants open; DRC not finished when written | signoff-top-third | ac9a853 |
-| rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC not finished when written (282 on the routing layers in signoff-top-second, 1df4744); LVS 22 shorts; IR drop pass | signoff-top-third | ac9a853 |
+| rdr_top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; routing, antenna, DRC, LVS, slack, clocks (clock pin slew), electrical and mutants open | signoff-top-third | ac9a853 |
+| rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC 295 (routing layers only); LVS 22 shorts; IR drop pass | signoff-top-third | ac9a853 |
 | rdr_top setup, slow, placed | no worse than -0.42 ns | -0.197 ns (+0.044 ns at b37b381 with the timing-driven placer) | top-c2-place | 9a4aae8 |
 | Partition utilization | 54% | 54.4% at floorplan, 61.2% routed | geometry check; signoff-head-pass | 201417d |
 | Top utilization outside partitions | 50% | 50.14% at floorplan, 56.94% routed | geometry check on top-c3-route | 1df4744 |
