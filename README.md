@@ -119,8 +119,9 @@ Open (the top, run top-c4-route at ac9a853, `runs/top-fifth-pass.rst`):
 - Flat timing (own check, run top-c4-route): clk_core setup -1.71 ns; the
   partitions' outputs to the intake lanes miss hold at the fast corner by
   up to 0.097 ns (0.120 before) and the quality table's B_DIN[1] by
-  0.096 ns, which sign-off's timing by the partition's views does not
-  see; clk_core skew 0.88 ns and clk_div2 through the hierarchy 1.05 ns
+  0.096 ns, and the core reset's recovery into the partitions misses by
+  1.30 ns at the slow corner, which sign-off's timing by the partition's
+  views does not see; clk_core skew 0.88 ns and clk_div2 through the hierarchy 1.05 ns
   against 0.6 and 0.8 ns; top insertion up to 4.35 ns against 3.0 ns;
   skew at the clk_core and clk_div2 crossings up to 1.13 ns, at C2's
   clock gates. The parasitics describe every pin, since the sessions
