@@ -152,3 +152,21 @@ wires that had squeezed between the memories' Metal4 supply columns moved
 to TopMetal1 over the same banks, so the cause is the number of wires
 that cross bank row 0 near bank 1, not the layer they take. The trial was
 not taken.
+
+What crosses bank row 0
+-----------------------
+
+A count on the layout of top-c4-route (an odb query of every signal net
+with pins both south of bank row 0, below y 1,138 um, and north of it,
+above y 1,330 um; not committed) found 1,907 such nets. 1,016 of them
+join cells of one bank port of row 0 on both sides (bank ports 0 to 3,
+243 to 267 nets each), and 402 more join a bank port to buffers. Each
+bank port takes all four intake lanes' data (lane_data, 256 bits) and
+selects one lane per write; the placer, by wirelength alone, put those
+lane multiplexers in the intake band next to the lanes, so every bank
+port's 64 selected bits, and its controls, cross the memory row to its
+registers and pins in the bank channel. Carried north once, the four
+lanes would cross with 256 bits. The next placement should keep the bank
+ports' logic north of bank row 0 (a region for their cells, or a lane
+register stage in the bank channel); that removes most of the wires that
+the router fails on where the intake band meets bank 1.
