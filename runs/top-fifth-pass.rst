@@ -156,17 +156,34 @@ not taken.
 What crosses bank row 0
 -----------------------
 
-A count on the layout of top-c4-route (an odb query of every signal net
-with pins both south of bank row 0, below y 1,138 um, and north of it,
-above y 1,330 um; not committed) found 1,907 such nets. 1,016 of them
-join cells of one bank port of row 0 on both sides (bank ports 0 to 3,
-243 to 267 nets each), and 402 more join a bank port to buffers. Each
-bank port takes all four intake lanes' data (lane_data, 256 bits) and
-selects one lane per write; the placer, by wirelength alone, put those
-lane multiplexers in the intake band next to the lanes, so every bank
-port's 64 selected bits, and its controls, cross the memory row to its
-registers and pins in the bank channel. Carried north once, the four
-lanes would cross with 256 bits. The next placement should keep the bank
-ports' logic north of bank row 0 (a region for their cells, or a lane
-register stage in the bank channel); that removes most of the wires that
-the router fails on where the intake band meets bank 1.
+A first count on the layout of top-c4-route took each cell's origin as
+the position of its pins and found 1,907 nets with pins both south of
+bank row 0 (below y 1,137.78 um) and north of it (above y 1,329.12 um),
+1,016 of them on the bank ports of row 0. That count was wrong: the
+mirrored memories of row 0 have their origin on the row's south edge but
+their pins on its north edge, in the bank channel, so every net between
+a bank port and its own memory was counted as a crossing. A query of the
+same layout by pin position (the centre of each pin's box; the query
+is not committed) finds no bank port cell south of the row: at global
+placement, after placement repair and in the routed layout, all of the
+350 cells of each bank port of row 0 stand in the bank channel or in the
+gaps beside their memory. The idea of a lane register stage or a region
+for the bank ports is therefore withdrawn.
+
+By pin position, 542 nets cross bank row 0: 37, 23 and 32 in the 400 um
+columns from x 0 to 1,200 um, 92 at x 1,200 to 1,600 um (over bank 1),
+70, 93 and 54 in the three columns from 1,600 to 2,800 um, and 36 to 54
+in each column further east. Most join unnamed gates and repair buffers
+(the synthesis names carry no unit), the rest the intake lanes, the slot
+control, the frame output, the registers and the partitions.
+
+Of the 1,471 router violations, 901 lie over bank 1 between x 1,200 and
+1,600 um (Metal4 shorts 375, TopMetal1 spacing 176 and shorts 133,
+Metal5 shorts and spacing 122, Via4 cut spacing 28), on 88 nets that
+join cells on the intake band's north edge (y 1,087 to 1,124 um) to
+cells on the bank channel's south edge (y 1,343 to 1,503 um) straight
+over the memory, some with 25 to 51 violations each. Vertical wires
+cross a memory only on TopMetal1, and the platform's TopMetal1 tracks
+are 2.28 um apart against a 1.64 um line and a 1.64 um space (3.28 um),
+so the global router counts 44% more TopMetal1 tracks than the detailed
+router can fill, and wires on neighbouring tracks violate spacing.
