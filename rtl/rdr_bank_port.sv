@@ -20,7 +20,8 @@ module rdr_bank_port #(
   input  logic         out_rd_en,
   input  logic [2:0]   out_rd_bank,
   input  logic [8:0]   out_rd_addr,
-  output logic [63:0]  dout
+  output logic [63:0]  dout,
+  output logic [63:0]  out_dout
 );
 
   localparam logic [2:0] BANK_INDEX = 3'(BANK);
@@ -49,6 +50,8 @@ module rdr_bank_port #(
   logic [8:0]  sram_addr;
   logic [63:0] sram_write_data;
   logic [63:0] sram_read_data;
+  logic        out_read_pending;
+  logic        out_read_taken;
 
   // Find the lanes that target this bank
   // A lane learns of its grant a cycle later and still shows the same word
@@ -178,5 +181,21 @@ module rdr_bank_port #(
       dout <= sram_read_data;
     end
   end
+
+  // Follow the frame output's reads through the memory and the read register
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      out_read_pending <= 1'b0;
+      out_read_taken <= 1'b0;
+    end else begin
+      out_read_pending <= out_read;
+      out_read_taken <= out_read_pending;
+    end
+  end
+
+  // Pass the read data to the frame output only for its own reads
+  // The frame output ORs the eight banks' words, so its bank select does
+  // not cross the die to every bank's read register.
+  assign out_dout = out_read_taken ? dout : 64'd0;
 
 endmodule

@@ -12,7 +12,7 @@ module rdr_frame_out (
   output logic         rd_en,
   output logic [2:0]   rd_bank,
   output logic [8:0]   rd_addr,
-  input  logic [511:0] bank_dout,
+  input  logic [511:0] bank_out_dout,
   output logic [63:0]  fr_data,
   output logic         fr_valid,
   input  logic         fr_ready,
@@ -41,15 +41,11 @@ module rdr_frame_out (
 
   // Read pipeline
   logic        p1_valid;
-  logic        p1_zero;
   logic        p1_sof;
   logic        p1_eof;
-  logic [2:0]  p1_bank;
   logic        p2_valid;
-  logic        p2_zero;
   logic        p2_sof;
   logic        p2_eof;
-  logic [2:0]  p2_bank;
   logic [63:0] arrival;
 
   // Skid buffer
@@ -106,31 +102,30 @@ module rdr_frame_out (
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       p1_valid <= 1'b0;
-      p1_zero <= 1'b0;
       p1_sof <= 1'b0;
       p1_eof <= 1'b0;
-      p1_bank <= '0;
       p2_valid <= 1'b0;
-      p2_zero <= 1'b0;
       p2_sof <= 1'b0;
       p2_eof <= 1'b0;
-      p2_bank <= '0;
     end else begin
       p1_valid <= issue;
-      p1_zero <= zero;
       p1_sof <= (word_count == 11'd0);
       p1_eof <= (word_count == LAST_WORD);
-      p1_bank <= rd_bank;
       p2_valid <= p1_valid;
-      p2_zero <= p1_zero;
       p2_sof <= p1_sof;
       p2_eof <= p1_eof;
-      p2_bank <= p1_bank;
     end
   end
 
   // Take the word from its bank, or zero for an erased block
-  assign arrival = p2_zero ? 64'd0 : bank_dout[64*p2_bank +: 64];
+  // Each bank passes its read word only for this unit's own reads, and an
+  // erased block is never read, so the OR of the eight banks is the word.
+  always_comb begin
+    arrival = 64'd0;
+    for (int b = 0; b < 8; b++) begin
+      arrival = arrival | bank_out_dout[64*b +: 64];
+    end
+  end
 
   // Fill the output register from the skid buffer first
   assign out_free = !fr_valid || fr_ready;

@@ -182,6 +182,7 @@ module rdr_top (
   logic [8:0]       bank_c2_wr_addr;
   logic [63:0]      bank_c2_wr_data;
   logic [7:0][63:0] bank_dout;
+  logic [7:0][63:0] bank_out_dout;
 
   logic             send_start;
   logic             send_slot;
@@ -783,7 +784,8 @@ module rdr_top (
     .out_rd_en  (out_rd_en),
     .out_rd_bank(out_rd_bank),
     .out_rd_addr(out_rd_addr),
-    .dout       (bank_dout[0])
+    .dout       (bank_dout[0]),
+    .out_dout   (bank_out_dout[0])
   );
 
   rdr_bank_port #(
@@ -807,7 +809,8 @@ module rdr_top (
     .out_rd_en  (out_rd_en),
     .out_rd_bank(out_rd_bank),
     .out_rd_addr(out_rd_addr),
-    .dout       (bank_dout[1])
+    .dout       (bank_dout[1]),
+    .out_dout   (bank_out_dout[1])
   );
 
   rdr_bank_port #(
@@ -831,7 +834,8 @@ module rdr_top (
     .out_rd_en  (out_rd_en),
     .out_rd_bank(out_rd_bank),
     .out_rd_addr(out_rd_addr),
-    .dout       (bank_dout[2])
+    .dout       (bank_dout[2]),
+    .out_dout   (bank_out_dout[2])
   );
 
   rdr_bank_port #(
@@ -855,7 +859,8 @@ module rdr_top (
     .out_rd_en  (out_rd_en),
     .out_rd_bank(out_rd_bank),
     .out_rd_addr(out_rd_addr),
-    .dout       (bank_dout[3])
+    .dout       (bank_dout[3]),
+    .out_dout   (bank_out_dout[3])
   );
 
   rdr_bank_port #(
@@ -879,7 +884,8 @@ module rdr_top (
     .out_rd_en  (out_rd_en),
     .out_rd_bank(out_rd_bank),
     .out_rd_addr(out_rd_addr),
-    .dout       (bank_dout[4])
+    .dout       (bank_dout[4]),
+    .out_dout   (bank_out_dout[4])
   );
 
   rdr_bank_port #(
@@ -903,7 +909,8 @@ module rdr_top (
     .out_rd_en  (out_rd_en),
     .out_rd_bank(out_rd_bank),
     .out_rd_addr(out_rd_addr),
-    .dout       (bank_dout[5])
+    .dout       (bank_dout[5]),
+    .out_dout   (bank_out_dout[5])
   );
 
   rdr_bank_port #(
@@ -927,7 +934,8 @@ module rdr_top (
     .out_rd_en  (out_rd_en),
     .out_rd_bank(out_rd_bank),
     .out_rd_addr(out_rd_addr),
-    .dout       (bank_dout[6])
+    .dout       (bank_dout[6]),
+    .out_dout   (bank_out_dout[6])
   );
 
   rdr_bank_port #(
@@ -951,7 +959,8 @@ module rdr_top (
     .out_rd_en  (out_rd_en),
     .out_rd_bank(out_rd_bank),
     .out_rd_addr(out_rd_addr),
-    .dout       (bank_dout[7])
+    .dout       (bank_dout[7]),
+    .out_dout   (bank_out_dout[7])
   );
 
   // Frame output
@@ -968,7 +977,7 @@ module rdr_top (
     .rd_en        (out_rd_en),
     .rd_bank      (out_rd_bank),
     .rd_addr      (out_rd_addr),
-    .bank_dout    (bank_dout),
+    .bank_out_dout(bank_out_dout),
     .fr_data      (fr_data),
     .fr_valid     (fr_valid),
     .fr_ready     (fr_ready),

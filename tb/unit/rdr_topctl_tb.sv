@@ -135,6 +135,7 @@ module rdr_topctl_tb;
   logic [8:0]   bank_c2_wr_addr;
   logic [63:0]  bank_c2_wr_data;
   logic [511:0] bank_dout;
+  logic [511:0] bank_out_dout;
   logic         send_start;
   logic         send_slot;
   logic [15:0]  send_frame;
@@ -345,7 +346,8 @@ module rdr_topctl_tb;
       .out_rd_en  (out_rd_en),
       .out_rd_bank(out_rd_bank),
       .out_rd_addr(out_rd_addr),
-      .dout       (bank_dout[64*b +: 64])
+      .dout       (bank_dout[64*b +: 64]),
+      .out_dout   (bank_out_dout[64*b +: 64])
     );
   end
 
@@ -363,7 +365,7 @@ module rdr_topctl_tb;
     .rd_en        (out_rd_en),
     .rd_bank      (out_rd_bank),
     .rd_addr      (out_rd_addr),
-    .bank_dout    (bank_dout),
+    .bank_out_dout(bank_out_dout),
     .fr_data      (fr_data),
     .fr_valid     (fr_valid),
     .fr_ready     (fr_ready),
