@@ -186,7 +186,7 @@ ROUTE_SCRIPTS_rdr_top := flow/rdr_top/pre_route.tcl flow/rdr_top/routing.tcl flo
 # Its final stage makes the antenna diodes' names legal in a netlist.
 FINAL_SCRIPTS_rdr_top := flow/rdr_top/final_names.tcl
 FINAL_ARGS_rdr_top := PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/rdr_top/final_names.tcl
-$(eval $(call block_stages,rdr_top,$(HEAD_VIEWS)/rdr_head_slow.lib $(HEAD_VIEWS)/rdr_head_fast.lib $(HEAD_VIEWS)/rdr_head.lef))
+$(eval $(call block_stages,rdr_top,flow/rdr_top/synth.tcl $(HEAD_VIEWS)/rdr_head_slow.lib $(HEAD_VIEWS)/rdr_head_fast.lib $(HEAD_VIEWS)/rdr_head.lef))
 
 # Repair the routed top
 # The repaired database is finished again by the flow's own final stage in

@@ -62,7 +62,8 @@ module rdr_c2 (
   logic [63:0] pair_even;
   logic [63:0] pair_odd;
   logic        pair_valid;
-  logic        pair_first;
+  // Keep a copy for each lane, since the lanes are spread over the die
+  (* keep *) logic pair_first [8];
   logic        group_start;
   logic        setup_start;
   logic        setup_pending;
@@ -252,7 +253,9 @@ module rdr_c2 (
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
-      pair_first <= 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        pair_first[k] <= 1'b0;
+      end
       group_start <= 1'b0;
       setup_start <= 1'b0;
       setup_pending <= 1'b0;
@@ -267,7 +270,9 @@ module rdr_c2 (
       end
       if (!phase[0]) begin
         pair_valid <= pair_enable;
-        pair_first <= slot_first[2];
+        for (int k = 0; k < 8; k++) begin
+          pair_first[k] <= slot_first[2];
+        end
         setup_start <= setup_pending;
         group_start <= 1'b0;
         if (setup_pending) begin
@@ -343,7 +348,7 @@ module rdr_c2 (
       .rst_n       (rst_n),
       .symbol_even (pair_even[8*k +: 8]),
       .symbol_odd  (pair_odd[8*k +: 8]),
-      .pair_first  (pair_first),
+      .pair_first  (pair_first[k]),
       .coef        (coef),
       .coef_index  (coef_index),
       .coef_first  (coef_first),

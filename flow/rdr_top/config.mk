@@ -22,6 +22,7 @@ HEAD_UNITS := rdr_head rdr_rd_if rdr_cdc_fifo rdr_sync_find rdr_hdr_check rdr_c1
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/rdr_gf_pkg.sv \
   $(filter-out %/rdr_gf_pkg.sv $(HEAD_UNITS:%=\%/%.sv),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 export SYNTH_BLACKBOXES = rdr_head
+export SYNTH_CANONICALIZE_TCL = $(BLOCK_DIR)/synth.tcl
 export SDC_FILE = $(PROJECT_DIR)/constraints/rdr_top.sdc
 export RDR_SDC = $(SDC_FILE)
 export RDR_FLOW_LIB = $(LIB_DIR)
