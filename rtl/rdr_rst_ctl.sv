@@ -1,15 +1,21 @@
 // Reset control
 module rdr_rst_ctl (
-  input  logic clk_core,
-  input  logic hclk,
-  input  logic test_mode,
-  input  logic rst_core_n,
-  input  logic hresetn,
-  output logic div_rst_n,
-  output logic core_rst_n,
-  output logic ahb_rst_n,
-  output logic core_rst_ahb_n
+  input  logic       clk_core,
+  input  logic       hclk,
+  input  logic       test_mode,
+  input  logic       rst_core_n,
+  input  logic       hresetn,
+  output logic       div_rst_n,
+  output logic       core_rst_n,
+  output logic [3:0] head_rst_n,
+  output logic       ahb_rst_n,
+  output logic       core_rst_ahb_n
 );
+
+  logic core_sync_n;
+  // Keep the last stage apart for the top and for each partition, which span the die
+  (* keep *) logic core_release_n;
+  (* keep *) logic head_release_n [4];
 
   // Release the dividers first
   rdr_reset_sync #(
@@ -26,16 +32,39 @@ module rdr_rst_ctl (
   // The first core edge after the divider reset ends starts phase 0, and
   // every fourth edge after it does too. Six stages from the divider reset
   // land on the edge after the second phase-0 edge, where no divided clock
-  // rises, so no flop sees its reset removed on its own clock edge.
+  // rises, so no flop sees its reset removed on its own clock edge. The
+  // synchroniser holds five of them, and the sixth is repeated below.
   rdr_reset_sync #(
-    .STAGES      (6),
+    .STAGES      (5),
     .ASYNC_ASSERT(1'b1)
   ) u_core_sync (
     .clk      (clk_core),
     .rst_in_n (div_rst_n),
     .test_mode(test_mode),
-    .rst_out_n(core_rst_n)
+    .rst_out_n(core_sync_n)
   );
+
+  // Take the sixth stage for the top and for each partition
+  always_ff @(posedge clk_core or negedge div_rst_n) begin
+    if (!div_rst_n) begin
+      core_release_n <= 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        head_release_n[i] <= 1'b0;
+      end
+    end else begin
+      core_release_n <= core_sync_n;
+      for (int i = 0; i < 4; i++) begin
+        head_release_n[i] <= core_sync_n;
+      end
+    end
+  end
+
+  // Pass the reset pin straight through in the test modes
+  assign core_rst_n = test_mode ? div_rst_n : core_release_n;
+
+  for (genvar i = 0; i < 4; i++) begin : g_head
+    assign head_rst_n[i] = test_mode ? div_rst_n : head_release_n[i];
+  end
 
   // Release the AHB domain
   rdr_reset_sync #(

@@ -65,6 +65,7 @@ module rdr_top (
   // verilator lint_off SYNCASYNCNET
   logic             core_rst_n;
   // verilator lint_on SYNCASYNCNET
+  logic [3:0]       head_rst_n;
   logic             ahb_rst_n;
   logic             core_rst_ahb_n;
 
@@ -226,6 +227,7 @@ module rdr_top (
     .hresetn       (hresetn),
     .div_rst_n     (div_rst_n),
     .core_rst_n    (core_rst_n),
+    .head_rst_n    (head_rst_n),
     .ahb_rst_n     (ahb_rst_n),
     .core_rst_ahb_n(core_rst_ahb_n)
   );
@@ -324,7 +326,7 @@ module rdr_top (
     .rd_qual        (rd0_qual),
     .clk_div2       (clk_div2),
     .clk_div4       (clk_div4),
-    .rst_n          (core_rst_n),
+    .rst_n          (head_rst_n[0]),
     .scan_clk       (scan_clk),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
@@ -365,7 +367,7 @@ module rdr_top (
     .rd_qual        (rd1_qual),
     .clk_div2       (clk_div2),
     .clk_div4       (clk_div4),
-    .rst_n          (core_rst_n),
+    .rst_n          (head_rst_n[1]),
     .scan_clk       (scan_clk),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
@@ -406,7 +408,7 @@ module rdr_top (
     .rd_qual        (rd2_qual),
     .clk_div2       (clk_div2),
     .clk_div4       (clk_div4),
-    .rst_n          (core_rst_n),
+    .rst_n          (head_rst_n[2]),
     .scan_clk       (scan_clk),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
@@ -447,7 +449,7 @@ module rdr_top (
     .rd_qual        (rd3_qual),
     .clk_div2       (clk_div2),
     .clk_div4       (clk_div4),
-    .rst_n          (core_rst_n),
+    .rst_n          (head_rst_n[3]),
     .scan_clk       (scan_clk),
     .test_mode      (test_mode),
     .scan_en        (scan_en),

@@ -92,14 +92,14 @@ reason = "read channel reset, straight to the partition, which releases it on cl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rst_ctl.u_core_sync.stage"]
+from = ["u_rst_ctl.core_release_n"]
 to = ["u_rst_ctl.u_core_ahb_sync.stage"]
 modes = ["func"]
 reason = "core family reset seen in hclk through a two-stage rdr_reset_sync that asserts and releases on hclk, so the bridge answers ERROR (specification, Resets)"
 
 [[crossing]]
 scheme = "other"
-from = ["u_rst_ctl.u_core_sync.stage"]
+from = ["u_rst_ctl.head_release_n"]
 to = ["u_head*.rst_n"]
 modes = ["func"]
 reason = "core family reset into each partition: released at the start of core phase 1 and timed there on the divided clocks; it enters clk_rd through the partition's own rdr_reset_sync (specification, Resets)"

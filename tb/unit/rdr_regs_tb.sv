@@ -49,6 +49,7 @@ module rdr_regs_tb;
   logic [1:0] phase;
   logic       div_rst_n;
   logic       core_rst_n;
+  logic [3:0] head_rst_n;
   logic       ahb_rst_n;
   logic       core_rst_ahb_n;
 
@@ -159,6 +160,7 @@ module rdr_regs_tb;
     .hresetn       (hresetn),
     .div_rst_n     (div_rst_n),
     .core_rst_n    (core_rst_n),
+    .head_rst_n    (head_rst_n),
     .ahb_rst_n     (ahb_rst_n),
     .core_rst_ahb_n(core_rst_ahb_n)
   );
@@ -295,6 +297,9 @@ module rdr_regs_tb;
       end
       if (!div_rst_n && phase !== 2'd3) begin
         fail("phase not held during the divider reset");
+      end
+      if (head_rst_n !== {4{core_rst_n}}) begin
+        fail($sformatf("partition resets %b apart from the core family reset %b", head_rst_n, core_rst_n));
       end
       if (core_rst_n && !core_rst_before) begin
         core_releases++;
@@ -1077,7 +1082,7 @@ module rdr_regs_tb;
       if (clk_core_root !== scan_clk || clk_div2 !== scan_clk || clk_div4 !== scan_clk) begin
         fail($sformatf("clock roots %b%b%b do not follow scan_clk %b in test mode", clk_core_root, clk_div2, clk_div4, scan_clk));
       end
-      if (div_rst_n !== rst_core_n || core_rst_n !== rst_core_n || ahb_rst_n !== hresetn) begin
+      if (div_rst_n !== rst_core_n || core_rst_n !== rst_core_n || head_rst_n !== {4{rst_core_n}} || ahb_rst_n !== hresetn) begin
         fail("resets not passed through in test mode");
       end
     end
