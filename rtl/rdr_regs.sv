@@ -90,6 +90,8 @@ module rdr_regs (
   logic        mapped;
   logic [5:0]  word;
   logic [1:0]  head;
+  logic [5:0]  access_word;
+  logic        access_write;
   logic        write_enable;
   logic        slots_free;
   logic [31:0] main_data;
@@ -144,13 +146,32 @@ module rdr_regs (
     end
   end
 
-  // Decode the address
+  // Index the read data
   assign word = reg_addr[7:2];
   assign head = reg_addr[6:5];
-  assign main_area = (reg_addr[11:8] == 4'h0) & (word <= ADDR_LAST_FRAME);
-  assign head_area = (reg_addr[11:8] == 4'h1) & ~reg_addr[7];
+
+  // Sample the access while no request is seen
+  // These flops load on every core edge until req_sync rises and then hold,
+  // so the write enables start from clk_core registers. The bridge launches
+  // the address at least an hclk period before the request, and the
+  // crossing is bounded to one core period, so the last load takes the held
+  // address.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_word <= 6'd0;
+      access_write <= 1'b0;
+      main_area <= 1'b0;
+      head_area <= 1'b0;
+    end else if (!req_sync) begin
+      access_word <= word;
+      access_write <= reg_write;
+      main_area <= (reg_addr[11:8] == 4'h0) & (word <= ADDR_LAST_FRAME);
+      head_area <= (reg_addr[11:8] == 4'h1) & ~reg_addr[7];
+    end
+  end
+
   assign mapped = main_area | head_area;
-  assign write_enable = execute & reg_write & main_area;
+  assign write_enable = execute & access_write & main_area;
 
   // Select the main register
   always_comb begin
@@ -217,7 +238,7 @@ module rdr_regs (
       cfg_gap_timeout <= 16'h1000;
       irq_enable <= 5'd0;
     end else if (write_enable) begin
-      case (word)
+      case (access_word)
         ADDR_CTRL: ctrl_enable <= reg_wdata[0];
         ADDR_TRACK_BASE: track_base <= reg_wdata[15:0];
         ADDR_TRACK_SPAN: track_span <= reg_wdata[15:0];
@@ -255,10 +276,10 @@ module rdr_regs (
       cmd_next_write <= 1'b0;
       cmd_next_value <= 16'd0;
     end else begin
-      cmd_restart <= write_enable & (word == ADDR_CTRL) & reg_wdata[1] & slots_free;
-      cmd_close <= (write_enable & (word == ADDR_CTRL)) ? reg_wdata[3:2] : 2'b00;
-      cmd_next_write <= write_enable & (word == ADDR_NEXT_FRAME) & slots_free;
-      if (write_enable & (word == ADDR_NEXT_FRAME)) begin
+      cmd_restart <= write_enable & (access_word == ADDR_CTRL) & reg_wdata[1] & slots_free;
+      cmd_close <= (write_enable & (access_word == ADDR_CTRL)) ? reg_wdata[3:2] : 2'b00;
+      cmd_next_write <= write_enable & (access_word == ADDR_NEXT_FRAME) & slots_free;
+      if (write_enable & (access_word == ADDR_NEXT_FRAME)) begin
         cmd_next_value <= reg_wdata[15:0];
       end
     end
@@ -280,7 +301,7 @@ module rdr_regs (
   // Set and clear the interrupt status
   // An event wins over a write of 1 to its bit in the same cycle.
   assign irq_events = {|ev_drop_late, stage_drop, ev_skip, ev_frame_sent & sent_uncorr, ev_frame_sent};
-  assign irq_clear = (write_enable & (word == ADDR_IRQ_STATUS)) ? reg_wdata[4:0] : 5'd0;
+  assign irq_clear = (write_enable & (access_word == ADDR_IRQ_STATUS)) ? reg_wdata[4:0] : 5'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

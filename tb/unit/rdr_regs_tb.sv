@@ -265,6 +265,33 @@ module rdr_regs_tb;
     end
   end
 
+  // Check the sampled access on every execution
+  // The registers act on flops loaded on the core edge before execution.
+  // They must hold the bridge's address, which must have been stable for
+  // the crossing's bound of one core period before that edge.
+  realtime address_changed = 0.0;
+  int      access_checks = 0;
+
+  always @(u_ahb_bridge.reg_addr) begin
+    address_changed = $realtime;
+  end
+
+  always @(posedge clk_core_root) begin
+    if (u_regs.execute === 1'b1) begin
+      access_checks++;
+      if (u_regs.access_word !== u_ahb_bridge.reg_addr[7:2]
+          || u_regs.access_write !== u_ahb_bridge.reg_write
+          || u_regs.main_area !== (u_ahb_bridge.reg_addr[11:8] == 4'h0 && u_ahb_bridge.reg_addr[7:2] <= 6'h13)
+          || u_regs.head_area !== (u_ahb_bridge.reg_addr[11:8] == 4'h1 && !u_ahb_bridge.reg_addr[7])) begin
+        fail($sformatf("sampled access %b word 0x%02x main %b head %b, bridge holds %b 0x%03x", u_regs.access_write,
+                       u_regs.access_word, u_regs.main_area, u_regs.head_area, u_ahb_bridge.reg_write, u_ahb_bridge.reg_addr));
+      end
+      if ($realtime - address_changed < 2.0 * CORE_PERIOD) begin
+        fail($sformatf("address changed %0.3f ns before execution", ($realtime - address_changed) / 1000.0));
+      end
+    end
+  end
+
   always @(negedge clk_core_root) begin
     if (cmd_restart) begin
       restarts++;
@@ -1134,7 +1161,8 @@ module rdr_regs_tb;
     $display("core releases checked %0d, pass-through cycles checked %0d", core_releases, wp_checked);
     $display("core reset during an access: %0d OKAY, %0d ERROR", outcome_okay, outcome_error);
     $display("AHB reset during an access: %0d finished in the core, %0d dropped", outcome_done, outcome_dropped);
-    if (core_releases < 100 || wp_checked < 10000 || outcome_okay == 0 || outcome_error == 0 || outcome_done == 0 || outcome_dropped == 0) begin
+    $display("sampled accesses checked %0d", access_checks);
+    if (access_checks < 100 || core_releases < 100 || wp_checked < 10000 || outcome_okay == 0 || outcome_error == 0 || outcome_done == 0 || outcome_dropped == 0) begin
       fail("too few checks ran");
     end
     if (errors == 0) begin
