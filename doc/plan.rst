@@ -331,7 +331,10 @@ Each bank has its own ``rdr_bank_port``. A bank is written by the scatter
 write-back, and read by C2 or the drain. Assembly of one slot and C2 or
 drain of the other never use the same bank; C2 and drain of one slot never
 overlap. Read data is taken from the port's 64-bit output register in the
-second cycle after the request.
+second cycle after the request. Each port follows the drain's reads through
+its memory and output register and shows the drain its word only in the
+cycle that belongs to the drain's own read, and zero otherwise; the drain
+ORs the eight ports' words, so its bank select never travels to the ports.
 
 A lane word crosses the die in the cycle of its grant and is held in the
 port's write register (valid, lane, row and word); the memory writes it in
@@ -365,7 +368,10 @@ synchronously through ``rdr_reset_sync``. The dividers are released first.
 The core family (clk_core, clk_div2, clk_div4 and every partition's
 ``rst_n``) is released together at the start of a phase-1 core cycle, the
 core edge after one where both divided clocks rise, so no flop sees its
-reset removed on its own clock edge. A reset also enters every other
+reset removed on its own clock edge. The last release stage of the core
+family is repeated, once for the top's own logic and once for each
+partition, so that each partition's release starts from its own register.
+A reset also enters every other
 domain that it meets at a crossing, through a synchroniser whose assertion
 and release are both synchronous; there it blocks the crossing first and
 then clears that end, so the logic still running never sees a pointer,
