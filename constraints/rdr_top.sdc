@@ -166,13 +166,22 @@ if {$sdc_mode eq "flow"} {
 } else {
   set tester_inputs [get_ports {rst_core_n hresetn rst_rd* rd0_* rd1_* rd2_* rd3_* hsel haddr* htrans* hwrite hsize* hwdata* hready wp_in* fr_ready test_mode scan_en scan_in*}]
 }
+# The flow's session times both corners against one reference for the
+# tester's budget, and read the outputs' hold in shift and capture as met
+# where sign-off, a corner a session, found hrdata[4] 0.126 ns short at the
+# fast corner (run top-c4-route). There the outputs' hold budget is 0.25 ns
+# tighter, so that its hold repair covers the difference.
 if {$testing} {
   set tester_outputs [all_outputs]
   set outside [at_mean_arrival scan_clk]
+  set output_hold_budget 0.0
+  if {$sdc_mode eq "flow"} {
+    set output_hold_budget -0.25
+  }
   set_input_delay {*}$outside -max 16.0 $tester_inputs
   set_input_delay {*}$outside -min 0.0 $tester_inputs
   set_output_delay {*}$outside -max 16.0 -add_delay $tester_outputs
-  set_output_delay {*}$outside -min 0.0 -add_delay $tester_outputs
+  set_output_delay {*}$outside -min $output_hold_budget -add_delay $tester_outputs
 }
 
 # Asynchronous crossings

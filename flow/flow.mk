@@ -56,7 +56,7 @@ build/$(1)/results/1_synth.odb: build/$(1)/synth.digest
 build/$(1)/results/1_synth.v: build/$(1)/results/1_synth.odb
 	cp build/$(1)/results/1_2_yosys.v $$@
 
-build/$(1)/floorplan.digest: build/$(1)/results/1_synth.odb flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/lib/floorplan.tcl flow/lib/tracks.tcl flow/lib/routing.tcl flow/lib/rows.tcl flow/$(1)/config.mk FORCE
+build/$(1)/floorplan.digest: build/$(1)/results/1_synth.odb flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/lib/floorplan.tcl flow/lib/tracks.tcl flow/lib/routing.tcl flow/lib/rows.tcl $$(FLOORPLAN_SCRIPTS_$(1)) flow/$(1)/config.mk FORCE
 	$$(digest)
 
 build/$(1)/results/2_floorplan.odb: build/$(1)/floorplan.digest
@@ -177,6 +177,8 @@ $(HEAD_VIEWS)/rdr_head.lef: $(HEAD_VIEWS)/rdr_head_slow.lib
 abstract-rdr_head: $(HEAD_VIEWS)/rdr_head_slow.lib $(HEAD_VIEWS)/rdr_head_typ.lib $(HEAD_VIEWS)/rdr_head_fast.lib $(HEAD_VIEWS)/rdr_head.lef
 
 # Top rdr_top, on the partition's views
+# Its floorplan lays the TopMetal1 tracks at the layer's line and space.
+FLOORPLAN_SCRIPTS_rdr_top := flow/rdr_top/tracks.tcl
 # Its placement repair also limits slew and removes repair buffer chains.
 PLACE_SCRIPTS_rdr_top := flow/rdr_top/place_slew.tcl flow/rdr_top/place_repair.tcl flow/lib/buffer_chains.tcl
 # Its clock tree step balances the trees before the repair.

@@ -49,7 +49,7 @@ export CORE_UTILIZATION = 30
 export CORE_ASPECT_RATIO = 0.45
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
-export MAKE_TRACKS = $(LIB_DIR)/tracks.tcl
+export MAKE_TRACKS = $(BLOCK_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(LIB_DIR)/routing.tcl
 export TAPCELL_TCL = $(LIB_DIR)/rows.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
@@ -69,7 +69,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
 export PRE_RESIZE_TCL = $(BLOCK_DIR)/place_slew.tcl
 export POST_RESIZE_TCL = $(BLOCK_DIR)/place_repair.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Repair hold with a tenth of a nanosecond to spare
+# With 0.05 ns, the routed top of run top-c4-route missed hold at the fast
+# corner by 0.067 ns on 17 endpoints, where the extracted wires differ from
+# the global route's estimate.
+export HOLD_SLACK_MARGIN = 0.10
 export SETUP_SLACK_MARGIN = 0.05
 
 # Clock tree
