@@ -62,7 +62,7 @@ build/$(1)/floorplan.digest: build/$(1)/results/1_synth.odb flow/$(1)/floorplan.
 build/$(1)/results/2_floorplan.odb: build/$(1)/floorplan.digest
 	$$(call stage,$(1),floorplan,do-floorplan)
 
-build/$(1)/gplace.digest: build/$(1)/results/2_floorplan.odb flow/$(1)/scan.tcl flow/lib/scan.tcl flow/$(1)/config.mk FORCE
+build/$(1)/gplace.digest: build/$(1)/results/2_floorplan.odb flow/$(1)/scan.tcl flow/lib/scan.tcl $$(GPLACE_SCRIPTS_$(1)) flow/$(1)/config.mk FORCE
 	$$(digest)
 
 build/$(1)/results/3_3_place_gp.odb: build/$(1)/gplace.digest
@@ -179,6 +179,8 @@ abstract-rdr_head: $(HEAD_VIEWS)/rdr_head_slow.lib $(HEAD_VIEWS)/rdr_head_typ.li
 # Top rdr_top, on the partition's views
 # Its floorplan lays the TopMetal1 tracks at the layer's line and space.
 FLOORPLAN_SCRIPTS_rdr_top := flow/rdr_top/tracks.tcl
+# Its global placement starts from a seed.
+GPLACE_SCRIPTS_rdr_top := flow/rdr_top/place_seed.tcl flow/rdr_top/placement_seed.txt
 # Its placement repair also limits slew and removes repair buffer chains.
 PLACE_SCRIPTS_rdr_top := flow/rdr_top/place_slew.tcl flow/rdr_top/place_repair.tcl flow/lib/buffer_chains.tcl
 # Its clock tree step balances the trees before the repair.

@@ -66,6 +66,8 @@ export PLACE_DENSITY = 0.60
 # closes the timing afterwards.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place_seed.tcl
+export GLOBAL_PLACEMENT_ARGS = -skip_initial_place
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
 export PRE_RESIZE_TCL = $(BLOCK_DIR)/place_slew.tcl
 export POST_RESIZE_TCL = $(BLOCK_DIR)/place_repair.tcl
