@@ -33,7 +33,12 @@ top-c3-eco,rdr_top,eco (own extraction; setup and hold after routing again; 82 a
 top-c3-route-d,rdr_top,final (trial, not committed: last tree buffers moved to their registers' middle; partial sign-off figures: setup slow and hold func fast),1df4744,-3.045,-1082,-0.108,1231,1247,,
 top-c3-eco2,rdr_top,eco (own extraction at the sign-off corners; only nets with changed pins routed again; 50 antenna nets; fast setup -2.982; not signed off),dd7b156 plus the incremental route,-17.103,,-0.155,,1110,,
 top-c4-grt-t,rdr_top,grt (trial: TopMetal1 reserve 0.4 and Metal4 closed to global routes over the memories; the second had no effect; stopped before the repairs),ac9a853 plus the trial,,,,2018,,,
-top-c4-grt,rdr_top,grt (placement of top-c3 with the new flow constraints; setup -1.691 after the repair on a lockup latch's scan path that only the flow times; hold -0.173 with 432 endpoints left),ac9a853,-1.691,-201.9,-0.173,1242,,,
+top-c4-grt,rdr_top,grt (placement of top-c3 with the new flow constraints; setup -1.691 after the repair on a lockup latch's scan path; hold -0.173 with 432 endpoints left),ac9a853,-1.691,-201.9,-0.173,1242,,,
 top-c3-eco3,rdr_top,eco (own extraction at the sign-off corners; detoured changed nets guided through their pin box; 28 antenna nets; hold fast -0.178; not signed off),a8cc05c plus the pin box guides,-1.584,,-0.178,,1643,,
 top-c4-route,rdr_top,final (sign-off figures: func setup at the slow corner; hold func fast; output hold in shift and capture -0.126 at fast; 392 antenna nets; overflow of its global route),ac9a853,-2.292,-980.1,-0.067,1242,1471,,
 top-c4-route-m4,rdr_top,route (trial: Metal4 routing obstruction over each memory from global route on; global route unchanged; Metal4 violations 655 to 316 but TopMetal1 368 to 983; not taken),ac9a853 plus the trial,,,,1242,1618,,
+top-c4-grt-tm1,rdr_top,grt (trial: the tree of top-c4 with TopMetal1 tracks at 3.28 um; setup and hold not read; not routed),8e5b263,,,,1842,,,
+top-c5-grt-band40,rdr_top,grt (trial: 40 um routing band under bank row 0 at 20% density; netlist of top-c4; not committed),e9dd1db plus the trial,,,,3627,,,
+top-c5-grt-band80,rdr_top,grt (trial: 80 um routing band under bank row 0 at 20% density; netlist of top-c4; not committed),e9dd1db plus the trial,,,,2790,,,
+top-c5-grt-fresh,rdr_top,grt (new RTL placed afresh; stopped in the repairs after global routing),8e5b263,,,,9848,,,
+top-c5-grt,rdr_top,grt (new RTL; global placement from the seed; setup -2.833 on a scan path into the core reset synchroniser; hold -0.185 with the 0.10 margin),7d37f7c,-2.833,-39.3,-0.185,2622,,,

@@ -1,0 +1,128 @@
+Top, sixth pass: register stages from the sign-off report, TopMetal1 tracks and a placement seed
+==============================================================================================
+
+The third sign-off run of the top (``runs/top-fifth-pass.rst``, run
+top-c4-route at ac9a853) missed setup by up to 2.29 ns on four paths that
+cross the die in one cycle, and 901 of its 1,471 router violations lay
+over bank 1. This pass changed the RTL for the four paths, gave
+TopMetal1 tracks at its real pitch, tried a routing band under bank row
+0, and seeded the top's global placement.
+
+RTL changes, each with its reason
+---------------------------------
+
+Each reason is a path of the sign-off setup report of top-c4-route (func,
+slow corner). The unit benches and the top bench pass on the merged RTL
+(``make unit``; ``signoff run signoff/rdr_top.toml --only
+lock,design,bench``, 21 of 21 items); the partition's RTL is unchanged.
+
+=================================  =========  ===============================================
+Path                               Slack ns   Change
+=================================  =========  ===============================================
+u_frame_out/p2_bank[2] to          -2.29      Each bank port follows the frame output's reads
+u_frame_out/fr_data[21]                       through its memory and read register and shows
+(1,312 endpoints)                             the word only for those; the frame output ORs
+                                              the eight ports' words, so its bank select no
+                                              longer fans out to every port.
+u_ahb_bridge/reg_addr[5] to        -1.39      rdr_regs samples the access (word, write flag,
+u_regs/cmd_next_value[4]                      main and partition area) on clk_core while the
+(hclk to clk_core, max delay)                 synchronised request is low, and the writes,
+                                              commands and error flag start from those flops.
+u_rst_ctl/u_core_sync/stage[5]     -1.08      The core synchroniser keeps five stages and the
+to u_head3 rst_n (clk_div4)                   sixth is repeated for the top and for each
+                                              partition, each with its own test-mode bypass;
+                                              all release on the same edge as before.
+u_c2/pair_first to                 -1.01      Each C2 byte lane has its own pair_first
+u_c2/g_lane[3].u_lane/                        register. The top's synthesis setup
+syndrome[28] (clk_core to                     (``flow/rdr_top/synth.tcl``) puts keep on the
+clk_div2)                                     cells of registers that the RTL marks, since the
+                                              frontend puts it on the wire only and the copies
+                                              were merged.
+=================================  =========  ===============================================
+
+The register unit bench checks, on every executed access, that the
+sampled access equals the bridge's held address and write flag, and that
+the address last changed at least two core periods before; with the
+sampling enable changed to a wrong one it failed on 1,008 of 1,174
+accesses. The same bench checks in every core cycle that each partition's
+reset equals the core family reset and follows the pin in the test modes;
+it failed with a partition released a cycle late. The read multiplexers
+of rdr_regs still select on the bridge's address: reg_addr[5] to
+reg_rdata[14] missed by 0.95 ns in the same report and is not changed.
+
+TopMetal1 tracks
+----------------
+
+The platform's TopMetal1 tracks are 2.28 um apart, against a 1.64 um line
+and a 1.64 um space, so the global router counted 44% more TopMetal1
+tracks than the detailed router can fill without spacing violations, and
+vertical wires cross a memory only on TopMetal1. The top's tracks
+(``flow/rdr_top/tracks.tcl``) now put TopMetal1 at 3.28 um; the
+partition keeps its tracks, so its signed-off layout is unchanged.
+
+On the clock tree database of top-c4 with only the tracks changed (run
+top-c4-grt-tm1), the global route overflowed by 1,842 tracks instead of
+1,242 (Metal2 21, Metal3 410, Metal4 315, Metal5 929, TopMetal1 167):
+537 in horizontal edges of the intake band, 362 in vertical edges over
+bank row 0 (275 of them over bank 1), 349 in horizontal edges in bank row
+0's gaps and 275 in the bank channel. The overflow that the router had
+met over bank 1 now shows at global route.
+
+A routing band under bank row 0
+-------------------------------
+
+Two trials added a band between the intake band and bank row 0, held to
+20% density in global placement, on the old netlist with the new tracks:
+
+================  ==========  ========  =====================================
+Run               Band um     Channel   Overflow (tracks)
+================  ==========  ========  =====================================
+top-c5-grt-band40 40          230.24    3,627 (bank row 0 vertical 1,675,
+                                        channel horizontal 791)
+top-c5-grt-band80 80          200.00    2,790 (channel horizontal 963,
+                                        bank row 1 vertical 584)
+================  ==========  ========  =====================================
+
+The intake band's horizontal overflow went (58 and 3), but both were
+placed afresh and crossed the bank rows far more often than top-c4's
+placement (by pin position, 913 and 698 nets across row 0 and 552 and
+565 across row 1, against 553 and 252), and the die keeps its height, so
+the channel lost what the band gained. Neither was taken.
+
+A fresh placement and the seed
+------------------------------
+
+The new RTL placed afresh on the committed floorplan (run top-c5-grt,
+stopped in the repairs after global routing) overflowed by 9,848 tracks
+(Metal2 203, Metal3 2,024, Metal4 2,415, Metal5 3,869, TopMetal1 1,337),
+over bank row 0 vertically (2,675), in the channel (1,690) and under the
+partitions' top edge. Its units sat elsewhere than top-c4's: intake
+lanes 2 and 3 both over partition 3 (mean x 3,139 and 3,054 um), the
+registers and slot control east of the centre. The global placer, by
+wirelength alone, ends wherever its start leads; its own first placement
+is a quadratic one from the pins, and a small change of the netlist
+moves the result across the die.
+
+The top's global placement now starts from a seed
+(``flow/rdr_top/place_seed.tcl``): the 10,769 named cells of the global
+placement that top-c3-route and top-c4-route were built on
+(``flow/rdr_top/placement_seed.txt``, written by
+``scripts/placement_seed.tcl``) are put where that placement had them
+and held while the initial placement places the other gates, which
+synthesis numbers anew, around them; global placement then starts from
+there with every cell free. Trials at global placement alone, on the new
+netlist (figures from the placer, crossings by pin position):
+
+=====================================  ===========  ========  ========
+Start                                  HPWL um      Row 0     Row 1
+=====================================  ===========  ========  ========
+placer's own (as before)               4.883e6      500       377
+named cells put in their bands         4.853e6      526       438
+seed, other gates averaged, -incr.     6.372e6      1,352     308
+seed, initial placement around it      4.757e6      407       267
+top-c4's own placement (old netlist)   4.666e6      488       205
+=====================================  ===========  ========  ========
+
+The flow takes the fourth. Putting only the named cells of each unit in
+its band did not hold: global placement moved the intake lanes back into
+the bank channel.
