@@ -102,7 +102,7 @@ place-$(1): build/$(1)/results/3_place.odb
 cts-$(1): build/$(1)/results/4_cts.odb
 grt-$(1): build/$(1)/results/5_1_grt.odb
 route-$(1): build/$(1)/results/5_route.odb
-final-$(1): build/$(1)/results/6_final.odb
+final-$(1): build/$(1)/results/1_synth.v build/$(1)/results/6_final.odb
 endef
 
 # Partition rdr_head
