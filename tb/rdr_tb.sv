@@ -670,6 +670,17 @@ module rdr_tb;
       count++;
     end
     $display("%0d case registers checked", count);
+    check_maximum(REG_C2_CYCLES, "C2_CYCLES");
+    check_maximum(REG_SLOT_CYCLES, "SLOT_CYCLES");
+  endtask
+
+  // Check that a cycle register's maximum covers its last value
+  task automatic check_maximum(input logic [11:0] address, input string name);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if (data[31:16] < data[15:0]) begin
+      fail($sformatf("%s maximum %0d is below its last value %0d", name, data[31:16], data[15:0]));
+    end
   endtask
 
   // Print the figures from the registers
