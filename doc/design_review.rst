@@ -98,11 +98,11 @@ First review
        divider's clock-to-output; skew measured in every mode; lockup
        latches between trees.
      - skew report in func, shift and capture
-     - failed: on the third routed top (run top-c4-route, check-timing)
-       clk_core's skew among the top's sinks is 0.88 ns in func, shift
-       and capture alike at the slow corner (0.95 ns on the second, run
-       top-c3-route; 1.81 ns on the first, run signoff-top-first), over
-       the 0.6 ns goal, and clk_div2's through the hierarchy 1.05 ns (0.99
+     - failed: on the fourth routed top (run top-c5-route, check-timing)
+       clk_core's skew among the top's sinks is 0.644 ns in func, shift
+       and capture alike at the slow corner (0.88 ns on the third, run
+       top-c4-route; 1.81 ns on the first, run signoff-top-first), over
+       the 0.6 ns goal, and clk_div2's through the hierarchy 1.479 ns (1.05
        and 1.51 ns); the figures match across modes, so the test modes do
        not break the balance, routing does; sign-off's port skew items
        pass in shift and capture (2.63 ns before the AHB tree was matched
@@ -114,16 +114,18 @@ First review
        budget; SRAM hold cells counted in the top's size.
      - hold slack on those paths at both corners, from flat timing
        (``scripts/timing``, check 4)
-     - failed at the top: on the third routed top (run top-c4-route,
-       check-timing) every bank's inputs pass at both corners (+0.033 ns
-       at least, fast), the quality table's B_DIN[1] misses by 0.096 ns
-       at the fast corner (+0.018 ns on the second, run top-c3-route;
-       bank 1 missed by 1.620 ns on the first, run signoff-top-first),
-       and the partitions' inputs pass (+0.616 ns at least, fast); the
+     - failed at the top: on the fourth routed top (run top-c5-route,
+       check-timing) bank 2's address input A_ADDR[7] misses by 0.002 ns at
+       the fast corner and every other bank input passes (every bank
+       passed on the third, run top-c4-route; bank 1 missed by 1.620 ns on
+       the first, run signoff-top-first); the quality table passes
+       (+0.093 ns at fast; B_DIN[1] missed by 0.096 ns on the third); the
+       partitions' inputs pass in func and miss in shift and capture at
+       the fast corner (rst_rd0_n -0.565 ns, rd1_data[7] -0.702 ns), where
+       the flow gives those inputs only their functional budget; the
        partitions' outputs into the intake lanes pass at the slow corner
-       and miss at the fast corner by up to 0.097 ns (0.120 ns on the
-       second), with the antenna diodes in the flat netlists; the flow
-       now shortens the partitions' early delays for its hold repair
+       and miss at the fast corner by up to 0.242 ns (0.097 ns on the
+       third), with the antenna diodes in the flat netlists
 
 Second review
 -------------
@@ -249,6 +251,6 @@ Later findings
        the clock script frees them when it builds the trunks.
      - the placed and routed netlists hold ``u_clk_div/u_div2_delay`` and
        ``u_div4_delay``; skew report in shift and capture
-     - passed for the netlist; the routed top's skew (run top-c4-route)
-       is the same in func, shift and capture (clk_core 0.88 ns at slow),
+     - passed for the netlist; the routed top's skew (run top-c5-route)
+       is the same in func, shift and capture (clk_core 0.644 ns at slow),
        over the goal for reasons of routing, see DR-9

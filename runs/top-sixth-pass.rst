@@ -123,6 +123,33 @@ seed, initial placement around it      4.757e6      407       267
 top-c4's own placement (old netlist)   4.666e6      488       205
 =====================================  ===========  ========  ========
 
-The flow takes the fourth. Putting only the named cells of each unit in
-its band did not hold: global placement moved the intake lanes back into
-the bank channel.
+The flow takes the fourth. In the flow, where the ports are buffered
+before global placement, it gave 4.856e6 um, 459 and 298 crossings at
+global placement and 499 and 387 after placement repair. Putting only the
+named cells of each unit in its band did not hold: global placement moved
+the intake lanes back into the bank channel.
+
+Run top-c5-route
+----------------
+
+The seeded placement (run top-c5-grt) overflowed the global route by
+2,622 tracks (Metal2 31, Metal3 486, Metal4 391, Metal5 1,554, TopMetal1
+160): 977 in horizontal edges of the bank channel between x 1,600 and
+3,200 um, 477 in vertical edges over bank row 0 (268 beside the quality
+table) and 269 in the intake band. Its repairs after global routing left
+setup at -2.833 ns on a scan path from a lockup latch into the core reset
+synchroniser (u_rst_ctl/u_core_sync/stage[1], SCD; met by 15.6 ns in the
+shift mode's own clocks) and hold at -0.185 ns against the 0.10 ns
+margin. The detailed router left 851 violations after 8 iterations
+(76,833, 27,134, 23,706, 3,863, 1,674, 1,175, 971, 851), against 1,471 in
+top-c4-route: Metal4 379, Metal5 244, Metal2 105, TopMetal1 82 (361 in
+row 0 alone before), Metal3 31, Via4 10; 429 of them lie in bank row 0
+between x 1,600 and 2,400 um, on both sides of the quality table.
+
+The units' registers sit elsewhere than in top-c4's placement although
+global placement started from its named cells: intake lanes 2 and 3 both
+near x 3,150 um, the slot control at x 2,437 um. Global placement with
+every cell free moves the seeded cells on; the seed changes the start,
+not the result's shape. The per-partition reset release registers all
+stand at the die centre, beside the core synchroniser, since each has one
+load and wirelength does not pull it toward its partition.
