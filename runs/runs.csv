@@ -42,3 +42,4 @@ top-c5-grt-band40,rdr_top,grt (trial: 40 um routing band under bank row 0 at 20%
 top-c5-grt-band80,rdr_top,grt (trial: 80 um routing band under bank row 0 at 20% density; netlist of top-c4; not committed),e9dd1db plus the trial,,,,2790,,,
 top-c5-grt-fresh,rdr_top,grt (new RTL placed afresh; stopped in the repairs after global routing),8e5b263,,,,9848,,,
 top-c5-grt,rdr_top,grt (new RTL; global placement from the seed; setup -2.833 on a scan path into the core reset synchroniser; hold -0.185 with the 0.10 margin),7d37f7c,-2.833,-39.3,-0.185,2622,,,
+top-c5-route,rdr_top,final (sign-off figures: func setup at the slow corner; hold func fast; hold in shift and capture -0.510 at fast; 456 antenna nets; overflow of its global route),7e0cfb4,-4.513,-566.1,-0.157,2622,851,,

@@ -127,7 +127,9 @@ The flow takes the fourth. In the flow, where the ports are buffered
 before global placement, it gave 4.856e6 um, 459 and 298 crossings at
 global placement and 499 and 387 after placement repair. Putting only the
 named cells of each unit in its band did not hold: global placement moved
-the intake lanes back into the bank channel.
+the intake lanes back into the bank channel. Holding the seeded cells in
+place through global placement as well made the placer diverge
+(GPL-0305), as it did before with fixed standard cells.
 
 Run top-c5-route
 ----------------
