@@ -9,7 +9,7 @@ eight 512x64 banks, corrects missing blocks with RS(128,112) C2 erasure
 decoding and streams frames on a 64-bit valid/ready port. Registers are on
 AHB-Lite, and a 144-bit write path passes through in three clk_core stages.
 
-![rdr_top routed, from the GDS of run top-c4-route (commit ac9a853): the four partitions along the south edge, bank row 0 with the quality table at its centre, the bank channel, bank row 1 and the north band](runs/rdr_top_routed.png)
+![rdr_top routed, from the GDS of run top-c5-route (layout from commit 7e0cfb4): the four partitions along the south edge, bank row 0 with the quality table at its centre, the bank channel, bank row 1 and the north band](runs/rdr_top_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is `doc/design_review.rst`.
@@ -21,43 +21,43 @@ SIGNOFF PASS, every check in every mode and corner
 (`runs/signoff-head-pass.rst`, figures in `runs/signoff.csv`). The top
 `rdr_top` is not signed off.
 
-The top has its third routed layout and GDS (run top-c4-route, commit
-ac9a853; picture above) and its third full `signoff run`
-(`runs/top-fifth-pass.rst`): SIGNOFF OPEN, not signed off. This pass
-gave the flow's own session of the constraints what the test modes need:
-scan_clk reaches the divided trees once the tree is built, every output
-and the reset and scan inputs carry the tester's budget, and the
-partitions' early delays are shortened for the hold repair. The
-functional and test-mode constraints that sign-off reads are unchanged.
-Against the second layout (top-c3-route, `runs/signoff-top-second.rst`):
-hold from scan_in[9] (-0.45 ns) and the removal at the divider reset
-synchroniser are met, setup -2.29 ns (from -2.50), 1,471 router
-violations (from 1,498), 392 antenna nets (from 410), 49 slew and 72
-capacitance pins (from 50 and 80). Hold at the fast corner is -0.067 ns
-(from -0.04), output hold in the test modes -0.126 ns at hrdata[4] (from
--0.131 at irq), and LVS finds 22 of the router's shorts (from 11). DRC
-finds 295 spacing violations on the routing layers (282 before), all at
-the router's own violations, and every other deck is clean. The verdict
-is SIGNOFF OPEN: 22 checks pass, and routing, antennas, DRC, LVS, slack,
-clocks, electrical limits and mutants are open, each with a row in
-`signoff/pending`. Every failure is listed in `signoff/pending` and
-below.
+The top has its fourth routed layout and GDS (run top-c5-route, layout
+from commit 7e0cfb4; picture above) and its fourth full `signoff run`
+(`runs/top-sixth-pass.rst`), whose DRC decks were still running when
+these records were written: its LVS check fails, so its verdict is
+SIGNOFF FAIL whatever the DRC finds; not signed off. This pass
+changed the RTL for the four paths of the previous sign-off that crossed
+the die in one cycle (the frame output's bank select, the register write
+decode, the core reset release into the partitions and C2's pair_first),
+gave the top's TopMetal1 tracks the layer's real pitch (3.28 um, not the
+platform's 2.28 um), and seeded the top's global placement from the
+named cells of the placement that top-c3 and top-c4 were built on, since
+fresh placements of the new netlist overflowed the global route by up to
+9,848 tracks. Against top-c4-route: 851 router violations after 8
+iterations (from 1,471), 282 shorts at sign-off (306 before), global
+route overflow 2,622 tracks counted at TopMetal1's real pitch (top-c4's
+tree gave 1,842 counted the same way). The four paths are gone from the
+setup report, but the new placement made others: setup -4.51 ns at the
+slow corner (C2's coef_index to a lane's value register), -3.07 ns on
+clk_core (intake lane 3's header frame to the slot control), reset
+recovery -0.65 ns into C2; hold at the fast corner -0.157 ns, and in
+shift and capture -0.51 ns at rd1_data[7]; slew and capacitance misses
+at 91 and 132 pins (49 and 72 before); antenna nets 456 (392). LVS
+fails on four wires that touch the partition's inner Metal3 and Metal5
+at its edge, which no pending row covers, and the verdict is therefore
+FAIL, not OPEN. Every other failure has a row in `signoff/pending`.
+
+RTL freeze: the RTL was frozen at commit 146015c. The changes since
+(frame output, register access sampling, reset release stages, C2's
+pair_first copies, at 8881c20) each name their reason from the sign-off
+setup report of run top-c4-route in their commits.
 
 The ECO stage on the routed top (`flow/rdr_top/eco.tcl`, target
-`eco-rdr_top`) now extracts in a session of its own (extraction in the
-routing session had rewritten the wires into paths that the router read
-back as diagonal, DRT-1010), keeps the wires of untouched nets, routes only
-the nets whose pins changed and guides those that the incremental global
-route led round the die through their own pin box. On top-c3-route (run
+`eco-rdr_top`) was not run on top-c5-route. On top-c3-route (run
 top-c3-eco3, `runs/top-eco-incremental.rst`) it took setup from -2.50 to
--1.58 ns, antenna nets from 410 to 28 and slew and capacitance misses from
-50 and 81 to 34 and 70, but left 1,643 router violations (1,498 before)
-and -0.178 ns of hold at the fast corner, so sign-off still reads the
-flow's final layout and the stage is not part of the top's final target.
-
-RTL freeze: the RTL is frozen at commit 146015c. A later RTL change needs
-a reason from a report, a review finding or a failing test, named in its
-commit.
+-1.58 ns and antenna nets from 410 to 28, but left 1,643 router
+violations and -0.178 ns of hold at the fast corner, so sign-off reads
+the flow's final layout.
 
 Closed:
 - RTL of every unit, the reference model with its own tests, the Murphi
@@ -69,73 +69,77 @@ Closed:
 - The partition from RTL to GDS, with its hold ECO stage and its views
   from the routed layout, one corner a session; SIGNOFF PASS.
 - The top from RTL to a routed layout and GDS, with full `signoff run`s in
-  every mode and corner. Of its checks, these pass on run top-c4-route:
+  every mode and corner. Of its checks, these pass on run top-c5-route:
   lock, design, size, structure, bench, equivalence, crossings, coverage,
   placement, gate-level simulation, grid, parasitics, power, corners,
   exceptions, constraints, SDC, IR drop, macros and RTL; in the clocks
   check every skew item passes, the clock pin slew does not.
 - The top's scan chains: the scan flush passes on every chain of both
-  levels (`make scan-flush` on top-c4-route).
+  levels (`make scan-flush` on top-c5-route).
 - The project's own checks have all run on the routed top (`make
   check-geometry`, `make check-timing`, `make scan-flush`); utilization
   and TopMetal2 spacing pass, and the crossing-pair table is
-  `runs/rdr_top_handoff.rst` (run top-c4-route).
-- CI (`.ci/run`, empty HOME) passed at 7d5dd6a in 2,868 s.
+  `runs/rdr_top_handoff.rst` (run top-c5-route).
+- CI (`.ci/run`, empty HOME) ran at 5fde746 to its last step in 3,202 s,
+  every step passing (make stops at the first failing step; the exit
+  status itself was not recorded).
 
-Open (the top, run top-c4-route at ac9a853, `runs/top-fifth-pass.rst`):
-- Routing: 1,242 tracks of global route overflow, mostly horizontal in the
-  intake band between x 1,000 and 2,600 um, where the configuration
-  broadcast to the four partitions, their status outputs and the register
-  read logic run east and west; 1,471 detailed routing violations after 8
-  iterations, most on Metal4, Metal5 and TopMetal1 where the intake band
-  meets bank 1 and over bank 1, against the memories' supply pins and
-  straps (sign-off: 306 shorts). LVS finds 22 of those shorts; net14081
-  joins VDD and VSS at the cell _086611_ (2313.60, 1082.97 um), as in
-  top-c3-route. Counting TopMetal1 at its real pitch at global route
-  raised the overflow to 2,018 tracks, and closing Metal4 over the
-  memories to global routes changed nothing (runs top-c4-grt-t, top-c4-grt).
-- DRC: 295 spacing violations on Metal2 to TopMetal1 in the back-end
-  deck (TM1.b 132, M5.b 53, M4.b 40, V4.b 28, M2.b 26, M4.e 14, M3.b 1,
-  M5.e 1), at the router's violations; every other deck, the whole
-  maximal rule set in flat mode included, is clean.
-- Antennas: 392 nets over the ratio; the repair is in the ECO stage (28
-  left on top-c3-route, run top-c3-eco3), not yet on the signed-off layout.
-- Electrical: 49 pins over the slew limit at the slow corner (worst
-  4.38 ns) and 72 over the capacitance limit (worst 431 fF), on nets led
-  round the congestion after the repairs at global routing.
-- Slack (sign-off, by the partition's views): setup -2.29 ns at the slow
-  corner, 1,312 endpoints, on u_frame_out's bank select (``p2_bank`` to
-  ``fr_data``: 5.5 ns to fan the select out to all eight banks' read data
-  and 2 ns back across the die), C2's bank write path within 0.2 ns; both
-  need a register stage at the banks in the RTL. Hold -0.067 ns at the
-  fast corner (17 endpoints, the intake lanes to C2's scan inputs); in the
-  test modes output hold -0.126 ns at ``hrdata[4]`` (35 endpoints), which
-  the flow's two-corner session reads as met.
-- Clock pin slew: 63 registers of C2 over 150 ps at the typical corner,
-  worst 497 ps at ``u_c2/pair_even[17]``, whose leaf nets reach registers
-  on both sides of bank row 1. A trial that moved such buffers to their
-  registers' middle (run top-c3-route-d) left 459 ps at 15 pins but lost
-  0.5 ns of setup elsewhere, and was not taken.
-- Flat timing (own check, run top-c4-route): clk_core setup -1.71 ns; the
-  partitions' outputs to the intake lanes miss hold at the fast corner by
-  up to 0.097 ns (0.120 before) and the quality table's B_DIN[1] by
-  0.096 ns, and the core reset's recovery into the partitions misses by
-  1.30 ns at the slow corner, which sign-off's timing by the partition's
-  views does not see; clk_core skew 0.88 ns and clk_div2 through the hierarchy 1.05 ns
-  against 0.6 and 0.8 ns; top insertion up to 4.35 ns against 3.0 ns;
-  skew at the clk_core and clk_div2 crossings up to 1.13 ns, at C2's
-  clock gates. The parasitics describe every pin, since the sessions
-  read netlists that keep the antenna diodes
-  (`runs/flat-timing-antenna-diodes.rst`).
+Open (the top, run top-c5-route, layout from 7e0cfb4, `runs/top-sixth-pass.rst`):
+- Routing: 2,622 tracks of global route overflow, counted with TopMetal1
+  at its line and space (horizontal in the bank channel between x 1,600
+  and 3,200 um, vertical over bank row 0 beside the quality table); 851
+  detailed routing violations after 8 iterations (1,471 on top-c4-route),
+  most on Metal4 and Metal5 at the north edge of bank row 0 on both sides
+  of the quality table, and 33 TopMetal1 shorts inside partition 3's
+  outline by its read channel pins (sign-off: 282 shorts). LVS finds 30
+  of them; VDD and VSS meet at the cell _086227_ (1805.76, 1101.87 um).
+- LVS, new on this layout: four top wires touch the partition's own Metal3
+  and Metal5 at its edge (by u_head0's north edge pins and u_head3's read
+  channel pins); no pending row covered it, so this run's verdict is FAIL.
+  The cause is not yet examined.
+- DRC: run on the GDS of top-c5-route; when these records were written
+  the back-end deck and two parts of the maximal rule set had not
+  finished, and the front-end and wells decks and four parts of the
+  maximal rule set had found nothing. On top-c4-route the back-end deck
+  found 295 spacing violations, all at the router's own violations.
+- Antennas: 456 nets over the ratio; the repair is in the ECO stage (28
+  left on top-c3-route, run top-c3-eco3), not run on this layout.
+- Electrical: 91 pins over the slew limit at the slow corner (worst
+  5.41 ns) and 132 over the capacitance limit (worst 810 fF).
+- Slack (sign-off, by the partition's views): setup -4.51 ns at the slow
+  corner on clk_div2 (C2's coef_index to a lane's value register), -3.07
+  ns on clk_core (intake lane 3's header frame to the slot control),
+  -0.93 ns into partition 0's reset pin from its release register, which
+  stands at the die centre, and -0.45 ns on the register read path
+  (reg_addr to reg_rdata); 884 endpoints in all. Reset recovery -0.65 ns
+  into C2's lanes. Hold -0.157 ns at the fast corner (51 endpoints, C2's
+  locator); in shift and capture hold -0.51 ns at rd1_data[7] into
+  u_head1 (73 endpoints), inputs that the flow's session gives only their
+  functional budget. The four paths of top-c4-route that the RTL changes
+  addressed do not appear.
+- Clock pin slew: 48 registers of C2 over 150 ps at the typical corner,
+  worst 767 ps at ``u_c2/pair_even[52]``, whose leaf nets reach registers
+  on both sides of bank row 1.
+- Flat timing (own check, run top-c5-route): clk_core setup -2.67 ns,
+  clk_div2 setup -3.22 ns; reset recovery into the partitions -1.27 ns at
+  the slow corner (-1.30 before); hold at the fast corner -0.242 ns from
+  the partitions' outputs into the intake lanes (106 endpoints), -0.235 ns
+  in C2's locator, -0.074 ns inside partition 0 between clk_div2 and
+  clk_div4; in shift and capture, hold misses inside partition 1's FIFO
+  synchroniser on scan_clk (-1.30 ns at fast, 235 endpoints); clk_core
+  skew 0.644 ns and clk_div2 through the hierarchy 1.479 ns against 0.6
+  and 0.8 ns; top insertion up to 3.92 ns (clk_core) and 4.51 ns
+  (clk_div2) against 3.0 ns; a bank's address input misses hold by
+  0.002 ns at the fast corner.
 - Plain channels: the open core beside the partition row (390.72 um each
   side), the gaps under banks 0 and 3 beside it, and the gap east of bank
   3 (59.84 um) hold almost no logic, so the geometry check takes them as
   plain channels over 50 um and fails.
-- Top mutants: 25 of 30 caught (bar 26), the same five survivors; none
-  changes a port under the specification and the bench may not look
-  inside the design, with the reason for each in `signoff/pending`
-  (survivor 2 proved equivalent at the sync finder's outputs by a miter
-  outside the repository).
+- Top mutants: 25 of 30 caught (bar 26) with the bench of 5fde746 (24 in
+  the full sign-off run, whose bench did not yet check the cycle
+  registers' maximum), the same five survivors as before; none changes a
+  port under the specification and the bench may not look inside the
+  design, with the reason for each in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -148,24 +152,24 @@ Open (the top, run top-c4-route at ac9a853, `runs/top-fifth-pass.rst`):
 | rdr_head logic cells | plan 14,000, ceiling 28,000 | 22,269 after synthesis | head-c1s3-place | 6932882 |
 | rdr_top own logic cells | plan 17,000, ceiling 34,000 | about 46,000 | first synthesis | 780c913 |
 | C1_SYMS | 3 to 8, nearest 14,000 cells | 3 | - | ecb4e09 |
-| Coverage, lines and branches, rdr_top | 90% | 99.1%, 97.8% | signoff-top-third | ac9a853 |
+| Coverage, lines and branches, rdr_top | 90% | 99.1%, 97.8% | signoff-top-fourth; mutants_top | 7e0cfb4; 5fde746 |
 | Coverage, lines and branches, rdr_head | 90% | 98.9%, 96.9% | signoff-head-pass | 201417d |
-| Mutants caught (all, control), rdr_top | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 | signoff-top-third | ac9a853 |
+| Mutants caught (all, control), rdr_top | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 (24 of 30 in the full run, before the bench checked the cycle registers' maximum) | mutants_top; signoff-top-fourth | 5fde746; 7e0cfb4 |
 | Mutants caught (all, control), rdr_head | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | signoff-head-pass | 201417d |
 | rdr_head full sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-head-pass | 201417d |
 | rdr_head setup, every mode and corner, sign-off | 0 or better | +0.367 ns (func, slow) | signoff-head-pass | 201417d |
 | rdr_head hold, every mode and corner, sign-off | 0 or better | +0.023 ns (shift and capture, fast) | signoff-head-pass | 201417d |
 | rdr_head DRC, LVS, IR drop | no error, 1.5% | 0, pass, 0.058% | signoff-head-pass | 201417d |
-| rdr_top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; routing, antenna, DRC, LVS, slack, clocks (clock pin slew), electrical and mutants open | signoff-top-third | ac9a853 |
-| rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC 295 (routing layers only); LVS 22 shorts; IR drop pass | signoff-top-third | ac9a853 |
+| rdr_top full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (DRC still running when recorded); LVS fails (four wires touch the partition's own metal at its edge, no pending row); routing, antenna, slack, clocks (clock pin slew), electrical and mutants open; DRC not finished | signoff-top-fourth | 7e0cfb4 |
+| rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC not finished when recorded (front-end, wells and four maximal parts clean); LVS 30 shorts and 4 wires at the partition's edge; IR drop pass | signoff-top-fourth | 7e0cfb4 |
 | rdr_top setup, slow, placed | no worse than -0.42 ns | -0.197 ns (+0.044 ns at b37b381 with the timing-driven placer) | top-c2-place | 9a4aae8 |
 | Partition utilization | 54% | 54.4% at floorplan, 61.2% routed | geometry check; signoff-head-pass | 201417d |
-| Top utilization outside partitions | 50% | 50.14% at floorplan, 56.94% routed | geometry check on top-c3-route | 1df4744 |
+| Top utilization outside partitions | 50% | 50.16% at floorplan, 57.58% routed | geometry check on top-c5-route | 7e0cfb4 |
 | rdr_top setup after the clock tree, flow's report | 0 or better | +0.051 ns | top-c2-cts | 3d93697 |
-| rdr_top global route overflow | 0 | 1,242 tracks (1,209 in top-c3-grt-c, 1,652 in top-c2-grt6, about 74,000 in the first run) | top-c4-grt, top-c4-route | ac9a853 |
-| rdr_top detailed route violations | 0 | 1,471 after 8 iterations (1,498 in top-c3-route, 2,004 in top-c2-route4); 392 antenna nets | top-c4-route | ac9a853 |
-| Clock period, all setup and hold at both levels, extracted | 118 MHz | rdr_head met; rdr_top setup -2.29 ns (slow), hold -0.067 ns (func, fast) and output hold -0.126 ns (shift and capture, fast) (sign-off) | signoff-head-pass; signoff-top-third | 201417d; ac9a853 |
-| Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | clk_core top sinks 3.07 to 4.35 ns, skew 0.88 ns; clk_div2 through the hierarchy 1.05 ns; clk_div4 0.30 ns; partition sinks up to 4.05 ns (flat, func, slow) | check-timing on top-c4-route | ac9a853 |
+| rdr_top global route overflow | 0 | 2,622 tracks with TopMetal1 counted at its line and space (top-c4's tree counted the same way: 1,842; a fresh placement of the new RTL: 9,848) | top-c5-grt; top-c4-grt-tm1; top-c5-grt-fresh | 7d37f7c; 8e5b263 |
+| rdr_top detailed route violations | 0 | 851 after 8 iterations (1,471 in top-c4-route, 2,004 in top-c2-route4); 456 antenna nets | top-c5-route | 7e0cfb4 |
+| Clock period, all setup and hold at both levels, extracted | 118 MHz | rdr_head met; rdr_top setup -4.51 ns (slow), hold -0.157 ns (func, fast) and -0.51 ns (shift and capture, fast, at rd1_data[7]) (sign-off) | signoff-head-pass; signoff-top-fourth | 201417d; 7e0cfb4 |
+| Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | clk_core top sinks 2.90 to 3.92 ns, skew 0.644 ns; clk_div2 top sinks up to 4.51 ns, through the hierarchy 1.479 ns; clk_div4 through the hierarchy 0.298 ns; partition sinks up to 3.89 ns (flat, func, slow) | check-timing on top-c5-route | 7e0cfb4 |
 
 The top's figures rest on the partition's timing views: the placement at
 b37b381 on the views of the partition's clock tree stage; the run at
