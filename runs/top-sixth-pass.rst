@@ -155,3 +155,30 @@ every cell free moves the seeded cells on; the seed changes the start,
 not the result's shape. The per-partition reset release registers all
 stand at the die centre, beside the core synchroniser, since each has one
 load and wirelength does not pull it toward its partition.
+
+Sign-off of top-c5-route
+------------------------
+
+``signoff run signoff/rdr_top.toml -j 10 --record`` at 7e0cfb4, started
+08:57. Pass: lock, design, size, structure, bench, equivalence,
+crossings, placement, grid, coverage, parasitics, corners, gate-level
+simulation, constraints, exceptions, SDC, macros, power, IR drop and RTL.
+Open: antenna (456 nets), electrical (91 slew and 132 capacitance pins at
+the slow corner), slack (setup -4.51 ns, hold -0.157 ns at fast, -0.51 ns
+in shift and capture at rd1_data[7]), clocks (clock pin slew 767 ps),
+routing (282 shorts) and mutants (24 of 30 with the bench of 7e0cfb4; 25
+with the bench of 5fde746, run mutants_top). Failed: LVS, on four top
+wires that touch the partition's own Metal3 and Metal5 at its edge and
+on 30 of the router's shorts; its check inside the partition needs the
+partition's own sign-off in the run's folder, and passed in a second run
+(``--only lvs``) once it was there. DRC: the back-end deck found 117
+violations on the routing layers (295 on top-c4-route), every one at the
+router's violations' layers; the front-end and wells decks and five
+parts of the maximal rule set found nothing; its flat part was still
+running after 3 hours when this record was written, so the run's
+figures were not yet written to ``runs/signoff.csv``.
+
+Own checks on top-c5-route: scan flush pass; utilization pass (50.16% at
+floorplan, 57.58% placed); TopMetal2 spacing pass; plain channels fail
+as before; flat timing and the hand-off table fail (figures in the
+README and ``runs/rdr_top_handoff.rst``).
