@@ -172,8 +172,8 @@ wires that touch the partition's own Metal3 and Metal5 at its edge and
 on 30 of the router's shorts; its check inside the partition needs the
 partition's own sign-off in the run's folder, and passed in a second run
 (``--only lvs``) once it was there. DRC: the back-end deck found 117
-violations on the routing layers (295 on top-c4-route), every one at the
-router's violations' layers; the front-end and wells decks and five
+violations on the routing layers (295 on top-c4-route; their positions
+were not compared with the router's violations); the front-end and wells decks and five
 parts of the maximal rule set found nothing; its flat part was still
 running after 3 hours when this record was written, so the run's
 figures were not yet written to ``runs/signoff.csv``.

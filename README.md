@@ -99,8 +99,8 @@ Open (the top, run top-c5-route, layout from 7e0cfb4, `runs/top-sixth-pass.rst`)
   The cause is not yet examined.
 - DRC: the back-end deck finds 117 violations on the routing layers
   (M5.b 33, M4.b 26, M2.b 24, TM1.b 12, V4.b 7, M4.e 6, TV1.a 4, M5.a 2,
-  M3.b 1, M4.a 1, M5.e 1; 295 on top-c4-route), at the router's
-  violations; the front-end and wells decks and five parts of the
+  M3.b 1, M4.a 1, M5.e 1; 295 on top-c4-route), on the layers where the
+  router left its violations (positions not compared); the front-end and wells decks and five parts of the
   maximal rule set find nothing; the last part of the maximal rule set
   (flat) was still running 3 hours in when these records were written.
 - Antennas: 456 nets over the ratio; the repair is in the ECO stage (28
