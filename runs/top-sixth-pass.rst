@@ -175,8 +175,16 @@ partition's own sign-off in the run's folder, and passed in a second run
 violations on the routing layers (295 on top-c4-route; their positions
 were not compared with the router's violations); the front-end and wells decks and five
 parts of the maximal rule set found nothing; its flat part was still
-running after 3 hours when this record was written, so the run's
-figures were not yet written to ``runs/signoff.csv``.
+running after 3 hours when this paragraph was first written. The run
+ended at 12:53 after 13,572 s of DRC: SIGNOFF FAIL, 21 checks pass (goals
+too), LVS and levels fail; the flat maximal part found nothing and the
+sign-off counts 116 violations on the routing layers (TV1.a 3, not 4).
+Levels fails because the partition's own sign-off record predates this
+session's RTL changes (a run of the levels check alone names
+rtl/rdr_bank_port.sv, rtl/rdr_c2.sv, rtl/rdr_frame_out.sv, rtl/rdr_regs.sv,
+rtl/rdr_rst_ctl.sv and one more as changed since); the partition needs a
+sign-off run on the current RTL. The run's figures are in
+``runs/signoff.csv``.
 
 Own checks on top-c5-route: scan flush pass; utilization pass (50.16% at
 floorplan, 57.58% placed); TopMetal2 spacing pass; plain channels fail

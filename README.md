@@ -23,9 +23,11 @@ SIGNOFF PASS, every check in every mode and corner
 
 The top has its fourth routed layout and GDS (run top-c5-route, layout
 from commit 7e0cfb4; picture above) and its fourth full `signoff run`
-(`runs/top-sixth-pass.rst`), whose last DRC deck was still running when
-these records were written: its LVS check fails, so its verdict is
-SIGNOFF FAIL whatever that deck finds; not signed off. This pass
+(`runs/top-sixth-pass.rst`): SIGNOFF FAIL, 21 checks pass, LVS and levels
+fail; not signed off. Levels fails because the partition's own sign-off
+run predates this session's RTL changes (its record lists the changed
+top files), so the partition must be signed off again on the current
+RTL. This pass
 changed the RTL for the four paths of the previous sign-off that crossed
 the die in one cycle (the frame output's bank select, the register write
 decode, the core reset release into the partitions and C2's pair_first),
@@ -97,12 +99,14 @@ Open (the top, run top-c5-route, layout from 7e0cfb4, `runs/top-sixth-pass.rst`)
   and Metal5 at its edge (by u_head0's north edge pins and u_head3's read
   channel pins); no pending row covered it, so this run's verdict is FAIL.
   The cause is not yet examined.
-- DRC: the back-end deck finds 117 violations on the routing layers
-  (M5.b 33, M4.b 26, M2.b 24, TM1.b 12, V4.b 7, M4.e 6, TV1.a 4, M5.a 2,
-  M3.b 1, M4.a 1, M5.e 1; 295 on top-c4-route), on the layers where the
-  router left its violations (positions not compared); the front-end and wells decks and five parts of the
-  maximal rule set find nothing; the last part of the maximal rule set
-  (flat) was still running 3 hours in when these records were written.
+- DRC: 116 violations on the routing layers (M5.b 33, M4.b 26, M2.b 24,
+  TM1.b 12, V4.b 7, M4.e 6, TV1.a 3, M5.a 2, M3.b 1, M4.a 1, M5.e 1; 295 on
+  top-c4-route), on the layers where the router left its violations
+  (positions not compared); every other deck, the flat maximal rule set
+  included, finds nothing.
+- Levels: the partition's sign-off record predates the RTL changes of
+  this session, so the top's levels check does not take it; the
+  partition needs a sign-off run on the current RTL.
 - Antennas: 456 nets over the ratio; the repair is in the ECO stage (28
   left on top-c3-route, run top-c3-eco3), not run on this layout.
 - Electrical: 91 pins over the slew limit at the slow corner (worst
@@ -161,8 +165,8 @@ Open (the top, run top-c5-route, layout from 7e0cfb4, `runs/top-sixth-pass.rst`)
 | rdr_head setup, every mode and corner, sign-off | 0 or better | +0.367 ns (func, slow) | signoff-head-pass | 201417d |
 | rdr_head hold, every mode and corner, sign-off | 0 or better | +0.023 ns (shift and capture, fast) | signoff-head-pass | 201417d |
 | rdr_head DRC, LVS, IR drop | no error, 1.5% | 0, pass, 0.058% | signoff-head-pass | 201417d |
-| rdr_top full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (DRC's last deck still running when recorded); LVS fails (four wires touch the partition's own metal at its edge, no pending row); routing, antenna, slack, clocks (clock pin slew), electrical and mutants open; DRC 117 and not finished | signoff-top-fourth | 7e0cfb4 |
-| rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC 117 on the routing layers in the back-end deck (295 on top-c4-route), one maximal part not finished when recorded; LVS 30 shorts and 4 wires at the partition's edge; IR drop pass | signoff-top-fourth | 7e0cfb4 |
+| rdr_top full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; LVS (four wires touch the partition's own metal at its edge, no pending row) and levels (the partition's sign-off predates the RTL changes) fail; routing, antenna, DRC, slack, clocks (clock pin slew), electrical and mutants open | signoff-top-fourth | 7e0cfb4 |
+| rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC 116 on the routing layers (295 on top-c4-route), every other deck clean; LVS 30 shorts and 4 wires at the partition's edge; IR drop pass | signoff-top-fourth | 7e0cfb4 |
 | rdr_top setup, slow, placed | no worse than -0.42 ns | -0.197 ns (+0.044 ns at b37b381 with the timing-driven placer) | top-c2-place | 9a4aae8 |
 | Partition utilization | 54% | 54.4% at floorplan, 61.2% routed | geometry check; signoff-head-pass | 201417d |
 | Top utilization outside partitions | 50% | 50.16% at floorplan, 57.58% routed | geometry check on top-c5-route | 7e0cfb4 |
