@@ -331,10 +331,17 @@ Each bank has its own ``rdr_bank_port``. A bank is written by the scatter
 write-back, and read by C2 or the drain. Assembly of one slot and C2 or
 drain of the other never use the same bank; C2 and drain of one slot never
 overlap. Read data is taken from the port's 64-bit output register in the
-second cycle after the request. Each port follows the drain's reads through
-its memory and output register and shows the drain its word only in the
-cycle that belongs to the drain's own read, and zero otherwise; the drain
-ORs the eight ports' words, so its bank select never travels to the ports.
+second cycle after the request. Each port follows C2's and the drain's
+reads through its memory and output register, and adds its word to that
+reader's chain only in the cycle that belongs to the reader's own read,
+and zero otherwise. The chains run from port to port in the order in which
+the floorplan places the banks, each an OR of the word coming in and the
+port's own: the drain's one chain runs from the east end to the drain at
+the west end (banks 7, 3, 6, 2, 5, 1, 4, 0), and C2's two chains meet at the
+slot control in the channel's centre (banks 4, 0, 5, 1 from the west and
+7, 3, 6, 2 from the east), which ORs them. So one 64-bit word runs along
+the bank channel for each chain, not one for each bank, and no bank select
+travels to the ports or back.
 
 A lane word crosses the die in the cycle of its grant and is held in the
 port's write register (valid, lane, row and word); the memory writes it in

@@ -20,8 +20,10 @@ module rdr_bank_port #(
   input  logic         out_rd_en,
   input  logic [2:0]   out_rd_bank,
   input  logic [8:0]   out_rd_addr,
-  output logic [63:0]  dout,
-  output logic [63:0]  out_dout
+  input  logic [63:0]  c2_chain_in,
+  output logic [63:0]  c2_chain_out,
+  input  logic [63:0]  out_chain_in,
+  output logic [63:0]  out_chain_out
 );
 
   localparam logic [2:0] BANK_INDEX = 3'(BANK);
@@ -50,6 +52,9 @@ module rdr_bank_port #(
   logic [8:0]  sram_addr;
   logic [63:0] sram_write_data;
   logic [63:0] sram_read_data;
+  logic [63:0] read_word;
+  logic        c2_read_pending;
+  logic        c2_read_taken;
   logic        out_read_pending;
   logic        out_read_taken;
 
@@ -176,26 +181,33 @@ module rdr_bank_port #(
   // Register the read data next to the pins
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      dout <= '0;
+      read_word <= '0;
     end else begin
-      dout <= sram_read_data;
+      read_word <= sram_read_data;
     end
   end
 
-  // Follow the frame output's reads through the memory and the read register
+  // Follow the C2 and frame output reads through the memory and the read register
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
+      c2_read_pending <= 1'b0;
+      c2_read_taken <= 1'b0;
       out_read_pending <= 1'b0;
       out_read_taken <= 1'b0;
     end else begin
+      c2_read_pending <= c2_read;
+      c2_read_taken <= c2_read_pending;
       out_read_pending <= out_read;
       out_read_taken <= out_read_pending;
     end
   end
 
-  // Pass the read data to the frame output only for its own reads
-  // The frame output ORs the eight banks' words, so its bank select does
-  // not cross the die to every bank's read register.
-  assign out_dout = out_read_taken ? dout : 64'd0;
+  // Add the read word to each reader's chain only for that reader's own reads
+  // The banks' words reach C2 and the frame output through chains of OR
+  // gates from bank port to bank port, so that one 64-bit word runs along
+  // the bank channel for each chain, not one for each bank. Only the bank
+  // that a reader read two cycles before adds a word that is not zero.
+  assign c2_chain_out = c2_chain_in | (c2_read_taken ? read_word : 64'd0);
+  assign out_chain_out = out_chain_in | (out_read_taken ? read_word : 64'd0);
 
 endmodule

@@ -12,7 +12,7 @@ module rdr_frame_out (
   output logic         rd_en,
   output logic [2:0]   rd_bank,
   output logic [8:0]   rd_addr,
-  input  logic [511:0] bank_out_dout,
+  input  logic [63:0]  bank_out_chain,
   output logic [63:0]  fr_data,
   output logic         fr_valid,
   input  logic         fr_ready,
@@ -118,14 +118,10 @@ module rdr_frame_out (
   end
 
   // Take the word from its bank, or zero for an erased block
-  // Each bank passes its read word only for this unit's own reads, and an
-  // erased block is never read, so the OR of the eight banks is the word.
-  always_comb begin
-    arrival = 64'd0;
-    for (int b = 0; b < 8; b++) begin
-      arrival = arrival | bank_out_dout[64*b +: 64];
-    end
-  end
+  // Each bank adds its read word to the chain of bank ports only for this
+  // unit's own reads, and an erased block is never read, so the chain's
+  // word is the word read.
+  assign arrival = bank_out_chain;
 
   // Fill the output register from the skid buffer first
   assign out_free = !fr_valid || fr_ready;

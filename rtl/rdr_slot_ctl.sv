@@ -61,7 +61,7 @@ module rdr_slot_ctl (
   output logic [2:0]   bank_c2_wr_bank,
   output logic [8:0]   bank_c2_wr_addr,
   output logic [63:0]  bank_c2_wr_data,
-  input  logic [511:0] bank_dout,
+  input  logic [127:0] bank_c2_chain,
   output logic         send_start,
   output logic         send_slot,
   output logic [15:0]  send_frame,
@@ -110,7 +110,6 @@ module rdr_slot_ctl (
   // Decoder ownership
   logic         c2_running;
   logic         c2_slot;
-  logic [2:0]   read_bank_delay [2];
 
   // Frame output ownership
   logic         out_busy;
@@ -432,17 +431,10 @@ module rdr_slot_ctl (
   assign bank_c2_wr_data = decode_wr_data;
 
   // Return the decoder's read data two cycles after the request
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      read_bank_delay[0] <= '0;
-      read_bank_delay[1] <= '0;
-    end else begin
-      read_bank_delay[0] <= bank_c2_rd_bank;
-      read_bank_delay[1] <= read_bank_delay[0];
-    end
-  end
-
-  assign decode_rd_data = bank_dout[64*read_bank_delay[1] +: 64];
+  // The west and east chains of bank ports each bring the OR of their
+  // banks' words, and only the bank read two cycles before adds a word
+  // that is not zero, so the OR of the two chains is that word.
+  assign decode_rd_data = bank_c2_chain[63:0] | bank_c2_chain[127:64];
 
   // Own the frame output
   always_ff @(posedge clk_core or negedge rst_n) begin

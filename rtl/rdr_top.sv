@@ -182,8 +182,8 @@ module rdr_top (
   logic [2:0]       bank_c2_wr_bank;
   logic [8:0]       bank_c2_wr_addr;
   logic [63:0]      bank_c2_wr_data;
-  logic [7:0][63:0] bank_dout;
-  logic [7:0][63:0] bank_out_dout;
+  logic [7:0][63:0] bank_c2_chain;
+  logic [7:0][63:0] bank_out_chain;
 
   logic             send_start;
   logic             send_slot;
@@ -730,7 +730,7 @@ module rdr_top (
     .bank_c2_wr_bank     (bank_c2_wr_bank),
     .bank_c2_wr_addr     (bank_c2_wr_addr),
     .bank_c2_wr_data     (bank_c2_wr_data),
-    .bank_dout           (bank_dout),
+    .bank_c2_chain       ({bank_c2_chain[2], bank_c2_chain[1]}),
     .send_start          (send_start),
     .send_slot           (send_slot),
     .send_frame          (send_frame),
@@ -765,6 +765,13 @@ module rdr_top (
   );
 
   // Bank ports
+  // Each reader takes the banks' words through chains of bank ports, in the
+  // order in which the floorplan places the banks: banks 0 to 3 west to
+  // east in bank row 0, banks 4 to 7 west to east in bank row 1 across the
+  // bank channel. C2's reads come to the slot control at the channel's
+  // centre by a west chain (4, 0, 5, 1) and an east chain (7, 3, 6, 2); the
+  // frame output's reads come to its west end by one chain from the east
+  // (7, 3, 6, 2, 5, 1, 4, 0).
   rdr_bank_port #(
     .BANK(0)
   ) u_bank_port0 (
@@ -786,8 +793,10 @@ module rdr_top (
     .out_rd_en  (out_rd_en),
     .out_rd_bank(out_rd_bank),
     .out_rd_addr(out_rd_addr),
-    .dout       (bank_dout[0]),
-    .out_dout   (bank_out_dout[0])
+    .c2_chain_in  (bank_c2_chain[4]),
+    .c2_chain_out (bank_c2_chain[0]),
+    .out_chain_in (bank_out_chain[4]),
+    .out_chain_out(bank_out_chain[0])
   );
 
   rdr_bank_port #(
@@ -811,8 +820,10 @@ module rdr_top (
     .out_rd_en  (out_rd_en),
     .out_rd_bank(out_rd_bank),
     .out_rd_addr(out_rd_addr),
-    .dout       (bank_dout[1]),
-    .out_dout   (bank_out_dout[1])
+    .c2_chain_in  (bank_c2_chain[5]),
+    .c2_chain_out (bank_c2_chain[1]),
+    .out_chain_in (bank_out_chain[5]),
+    .out_chain_out(bank_out_chain[1])
   );
 
   rdr_bank_port #(
@@ -836,8 +847,10 @@ module rdr_top (
     .out_rd_en  (out_rd_en),
     .out_rd_bank(out_rd_bank),
     .out_rd_addr(out_rd_addr),
-    .dout       (bank_dout[2]),
-    .out_dout   (bank_out_dout[2])
+    .c2_chain_in  (bank_c2_chain[6]),
+    .c2_chain_out (bank_c2_chain[2]),
+    .out_chain_in (bank_out_chain[6]),
+    .out_chain_out(bank_out_chain[2])
   );
 
   rdr_bank_port #(
@@ -861,8 +874,10 @@ module rdr_top (
     .out_rd_en  (out_rd_en),
     .out_rd_bank(out_rd_bank),
     .out_rd_addr(out_rd_addr),
-    .dout       (bank_dout[3]),
-    .out_dout   (bank_out_dout[3])
+    .c2_chain_in  (bank_c2_chain[7]),
+    .c2_chain_out (bank_c2_chain[3]),
+    .out_chain_in (bank_out_chain[7]),
+    .out_chain_out(bank_out_chain[3])
   );
 
   rdr_bank_port #(
@@ -886,8 +901,10 @@ module rdr_top (
     .out_rd_en  (out_rd_en),
     .out_rd_bank(out_rd_bank),
     .out_rd_addr(out_rd_addr),
-    .dout       (bank_dout[4]),
-    .out_dout   (bank_out_dout[4])
+    .c2_chain_in  (64'd0),
+    .c2_chain_out (bank_c2_chain[4]),
+    .out_chain_in (bank_out_chain[1]),
+    .out_chain_out(bank_out_chain[4])
   );
 
   rdr_bank_port #(
@@ -911,8 +928,10 @@ module rdr_top (
     .out_rd_en  (out_rd_en),
     .out_rd_bank(out_rd_bank),
     .out_rd_addr(out_rd_addr),
-    .dout       (bank_dout[5]),
-    .out_dout   (bank_out_dout[5])
+    .c2_chain_in  (bank_c2_chain[0]),
+    .c2_chain_out (bank_c2_chain[5]),
+    .out_chain_in (bank_out_chain[2]),
+    .out_chain_out(bank_out_chain[5])
   );
 
   rdr_bank_port #(
@@ -936,8 +955,10 @@ module rdr_top (
     .out_rd_en  (out_rd_en),
     .out_rd_bank(out_rd_bank),
     .out_rd_addr(out_rd_addr),
-    .dout       (bank_dout[6]),
-    .out_dout   (bank_out_dout[6])
+    .c2_chain_in  (bank_c2_chain[3]),
+    .c2_chain_out (bank_c2_chain[6]),
+    .out_chain_in (bank_out_chain[3]),
+    .out_chain_out(bank_out_chain[6])
   );
 
   rdr_bank_port #(
@@ -961,8 +982,10 @@ module rdr_top (
     .out_rd_en  (out_rd_en),
     .out_rd_bank(out_rd_bank),
     .out_rd_addr(out_rd_addr),
-    .dout       (bank_dout[7]),
-    .out_dout   (bank_out_dout[7])
+    .c2_chain_in  (64'd0),
+    .c2_chain_out (bank_c2_chain[7]),
+    .out_chain_in (64'd0),
+    .out_chain_out(bank_out_chain[7])
   );
 
   // Frame output
@@ -979,7 +1002,7 @@ module rdr_top (
     .rd_en        (out_rd_en),
     .rd_bank      (out_rd_bank),
     .rd_addr      (out_rd_addr),
-    .bank_out_dout(bank_out_dout),
+    .bank_out_chain(bank_out_chain[0]),
     .fr_data      (fr_data),
     .fr_valid     (fr_valid),
     .fr_ready     (fr_ready),

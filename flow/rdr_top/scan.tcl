@@ -3,6 +3,10 @@
 source $::env(RDR_FLOW_LIB)/floorplan.tcl
 source $::env(RDR_FLOW_LIB)/scan.tcl
 
+# Put the partitions' reset release cells at their reset pins first, so
+# that the chains are stitched through them where they stand
+source [file join [file dirname [info script]] place_release.tcl]
+
 # Stitch the top's four chains by location
 # The top's chains are 8 to 11 of the block. The divided trees come first
 # and the AHB tree last, so that a chain changes tree only between clocks

@@ -134,8 +134,10 @@ module rdr_topctl_tb;
   logic [2:0]   bank_c2_wr_bank;
   logic [8:0]   bank_c2_wr_addr;
   logic [63:0]  bank_c2_wr_data;
-  logic [511:0] bank_dout;
-  logic [511:0] bank_out_dout;
+  logic [63:0]  bank_c2_chain [8];
+  logic [63:0]  bank_out_chain [8];
+  logic [63:0]  bank_c2_chain_in [8];
+  logic [63:0]  bank_out_chain_in [8];
   logic         send_start;
   logic         send_slot;
   logic [15:0]  send_frame;
@@ -286,7 +288,7 @@ module rdr_topctl_tb;
     .bank_c2_wr_bank     (bank_c2_wr_bank),
     .bank_c2_wr_addr     (bank_c2_wr_addr),
     .bank_c2_wr_data     (bank_c2_wr_data),
-    .bank_dout           (bank_dout),
+    .bank_c2_chain       ({bank_c2_chain[7], bank_c2_chain[3]}),
     .send_start          (send_start),
     .send_slot           (send_slot),
     .send_frame          (send_frame),
@@ -324,6 +326,21 @@ module rdr_topctl_tb;
   logic [7:0] bank_lane_write;
   logic [8:0] bank_addr [8];
 
+  // Chain the banks in index order: C2's reads in two chains (0 to 3 and
+  // 4 to 7), the frame output's in one (0 to 7)
+  for (genvar b = 0; b < 8; b++) begin : g_chain
+    if (b % 4 == 0) begin : g_c2_start
+      assign bank_c2_chain_in[b] = 64'd0;
+    end else begin : g_c2_next
+      assign bank_c2_chain_in[b] = bank_c2_chain[b - 1];
+    end
+    if (b == 0) begin : g_out_start
+      assign bank_out_chain_in[b] = 64'd0;
+    end else begin : g_out_next
+      assign bank_out_chain_in[b] = bank_out_chain[b - 1];
+    end
+  end
+
   for (genvar b = 0; b < 8; b++) begin : g_bank
     assign bank_lane_write[b] = u_bank_port.sram_write && u_bank_port.write_valid;
     assign bank_addr[b] = u_bank_port.sram_addr;
@@ -346,8 +363,10 @@ module rdr_topctl_tb;
       .out_rd_en  (out_rd_en),
       .out_rd_bank(out_rd_bank),
       .out_rd_addr(out_rd_addr),
-      .dout       (bank_dout[64*b +: 64]),
-      .out_dout   (bank_out_dout[64*b +: 64])
+      .c2_chain_in  (bank_c2_chain_in[b]),
+      .c2_chain_out (bank_c2_chain[b]),
+      .out_chain_in (bank_out_chain_in[b]),
+      .out_chain_out(bank_out_chain[b])
     );
   end
 
@@ -365,7 +384,7 @@ module rdr_topctl_tb;
     .rd_en        (out_rd_en),
     .rd_bank      (out_rd_bank),
     .rd_addr      (out_rd_addr),
-    .bank_out_dout(bank_out_dout),
+    .bank_out_chain(bank_out_chain[7]),
     .fr_data      (fr_data),
     .fr_valid     (fr_valid),
     .fr_ready     (fr_ready),
