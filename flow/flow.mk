@@ -184,9 +184,9 @@ GPLACE_SCRIPTS_rdr_top := flow/rdr_top/place_seed.tcl flow/rdr_top/placement_see
 # Its placement repair also limits slew and removes repair buffer chains.
 PLACE_SCRIPTS_rdr_top := flow/rdr_top/place_slew.tcl flow/rdr_top/place_repair.tcl flow/lib/buffer_chains.tcl
 # Its clock tree step balances the trees before the repair.
-CTS_SCRIPTS_rdr_top := flow/rdr_top/post_cts.tcl
+CTS_SCRIPTS_rdr_top := flow/rdr_top/post_cts.tcl flow/rdr_top/legalizer_reach.tcl
 # Its global routing puts antenna diodes at the partitions' edges.
-ROUTE_SCRIPTS_rdr_top := flow/rdr_top/pre_route.tcl flow/rdr_top/routing.tcl flow/lib/partition_antennas.tcl
+ROUTE_SCRIPTS_rdr_top := flow/rdr_top/pre_route.tcl flow/rdr_top/legalizer_reach.tcl flow/rdr_top/routing.tcl flow/lib/partition_antennas.tcl
 # Its final stage makes the antenna diodes' names legal in a netlist.
 FINAL_SCRIPTS_rdr_top := flow/rdr_top/final_names.tcl
 FINAL_ARGS_rdr_top := PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/rdr_top/final_names.tcl

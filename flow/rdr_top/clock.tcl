@@ -830,3 +830,6 @@ proc clock_partition_insertion {} {
   puts "clock: partition insertion [dict get $found clk_div2] ns on clk_div2, [dict get $found clk_div4] ns on clk_div4"
   return $found
 }
+
+# Let the legalizer reach farther after the hold repair of this stage
+source [file join [file dirname [info script]] legalizer_reach.tcl]

@@ -1,0 +1,16 @@
+# Legalizer reach for repair buffers at the partitions
+
+# Let the legalizer reach farther after a stage's repairs
+# A repair buffer on a net that enters a partition is put where the net
+# crosses the partition's outline, and such a buffer lies farther from a
+# free row than the legalizer's default reach of 500 sites and 100 rows:
+# two buffers of the repair after global routing in the first run, and 35
+# hold buffers on the read channel inputs after the clock tree in run
+# top-c6-grt (DPL-0036), whose pins face the die's south edge outside the
+# core rows.
+if {[info commands rdr_detailed_placement] eq ""} {
+  rename detailed_placement rdr_detailed_placement
+  proc detailed_placement {args} {
+    rdr_detailed_placement -max_displacement {1000 600} {*}$args
+  }
+}
