@@ -78,6 +78,8 @@ module rdr_c2 (
   logic [3:0]  coef_index;
   logic        coef_first;
   logic        coef_valid;
+  logic        round_done;
+  logic        mac_valid;
   logic        result_valid;
   logic [127:0] block_list;
   logic [31:0] lane_value [8];
@@ -97,6 +99,7 @@ module rdr_c2 (
   // Gated clocks
   logic        clk_syndrome;
   logic        clk_hold;
+  logic        clk_coef;
   logic        clk_mac;
   logic        clk_even;
   logic        clk_pair;
@@ -315,9 +318,16 @@ module rdr_c2 (
     .gated_clk  (clk_hold)
   );
 
-  rdr_clk_gate u_gate_mac (
+  rdr_clk_gate u_gate_coef (
     .clk        (clk_div2),
     .enable     (coef_valid),
+    .test_enable(scan_en),
+    .gated_clk  (clk_coef)
+  );
+
+  rdr_clk_gate u_gate_mac (
+    .clk        (clk_div2),
+    .enable     (mac_valid),
     .test_enable(scan_en),
     .gated_clk  (clk_mac)
   );
@@ -335,15 +345,38 @@ module rdr_c2 (
     .coef_index  (coef_index),
     .coef_first  (coef_first),
     .coef_valid  (coef_valid),
-    .result_valid(result_valid),
+    .round_done  (round_done),
     .block_list  (block_list)
   );
+
+  // Follow the lanes' coefficient registers by one cycle
+  // The locator's ready is not delayed. It rises at the edge of the lanes'
+  // last accumulate, and the hold registers take the next group's syndromes
+  // two clk_div2 edges after it at the earliest.
+  always_ff @(posedge clk_div2 or negedge rst_n) begin
+    if (!rst_n) begin
+      mac_valid <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      mac_valid <= coef_valid;
+      result_valid <= round_done;
+    end
+  end
+
+  // Check that no accumulate reads the hold registers after the next group loads them
+  // verilator lint_off SYNCASYNCNET
+  assert property (
+    @(posedge clk_div2) disable iff (!rst_n)
+    !(mac_valid && ($past(group_start) || $past(group_start, 2)))
+  );
+  // verilator lint_on SYNCASYNCNET
 
   // Byte lanes
   for (genvar k = 0; k < 8; k++) begin : g_lane
     rdr_c2_lane u_lane (
       .clk_syndrome(clk_syndrome),
       .clk_hold    (clk_hold),
+      .clk_coef    (clk_coef),
       .clk_mac     (clk_mac),
       .rst_n       (rst_n),
       .symbol_even (pair_even[8*k +: 8]),

@@ -4,6 +4,7 @@ module rdr_c2_lane
 (
   input  logic        clk_syndrome,
   input  logic        clk_hold,
+  input  logic        clk_coef,
   input  logic        clk_mac,
   input  logic        rst_n,
   input  logic [7:0]  symbol_even,
@@ -19,6 +20,10 @@ module rdr_c2_lane
   logic [7:0] syndrome_next [16];
   logic [7:0] hold          [16];
   logic [7:0] hold_tap;
+  // Keep each lane's copy, which synthesis would otherwise merge with the others
+  (* keep *) logic [31:0] local_coef;
+  (* keep *) logic [3:0]  local_index;
+  (* keep *) logic        local_first;
   logic [7:0] product       [4];
   logic [7:0] value_next    [4];
 
@@ -63,14 +68,29 @@ module rdr_c2_lane
     end
   end
 
+  // Register the broadcast coefficients beside the lane
+  // The lanes are spread over the die, so the coefficients take a clk_div2
+  // cycle of their own to reach each lane, and the multiply starts here.
+  always_ff @(posedge clk_coef or negedge rst_n) begin
+    if (!rst_n) begin
+      local_coef <= '0;
+      local_index <= 4'd0;
+      local_first <= 1'b0;
+    end else begin
+      local_coef <= coef;
+      local_index <= coef_index;
+      local_first <= coef_first;
+    end
+  end
+
   // Select S(15 - index)
-  assign hold_tap = hold[4'd15 - coef_index];
+  assign hold_tap = hold[4'd15 - local_index];
 
   // Multiply and accumulate for four points
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      product[p] = gf_mul(coef[8*p +: 8], hold_tap);
-      if (coef_first) begin
+      product[p] = gf_mul(local_coef[8*p +: 8], hold_tap);
+      if (local_first) begin
         value_next[p] = product[p];
       end else begin
         value_next[p] = value[8*p +: 8] ^ product[p];

@@ -13,7 +13,7 @@ module rdr_c2_locator
   output logic [3:0]   coef_index,
   output logic         coef_first,
   output logic         coef_valid,
-  output logic         result_valid,
+  output logic         round_done,
   output logic [127:0] block_list
 );
 
@@ -316,7 +316,7 @@ module rdr_c2_locator
       coef_valid <= 1'b0;
       coef_index <= 4'd0;
       coef_first <= 1'b0;
-      result_valid <= 1'b0;
+      round_done <= 1'b0;
       ready <= 1'b0;
     end else begin
       if (group_start) begin
@@ -331,7 +331,7 @@ module rdr_c2_locator
       coef_valid <= gen_valid;
       coef_index <= gen_index;
       coef_first <= gen_index == 4'd0;
-      result_valid <= coef_valid && coef_index == 4'd15;
+      round_done <= coef_valid && coef_index == 4'd15;
       ready <= (state == READY) && !setup_start && !group_start && !gen_valid && !coef_valid;
     end
   end
