@@ -116,22 +116,12 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Read channels
-# The flow's session gives the channel inputs 0.6 ns less hold budget than
-# the functional one, so that its hold repair also covers shift and
-# capture, where the tester's budget counts from scan_clk's mean arrival:
-# sign-off of run top-c5-route found rd1_data[7] 0.51 ns short of hold
-# there at the fast corner, and the flow's session cannot give an input a
-# second reference-pin budget (see the test ports below).
 if {$functional} {
-  set channel_hold_budget 0.0
-  if {$sdc_mode eq "flow"} {
-    set channel_hold_budget -0.6
-  }
   foreach channel {0 1 2 3} {
     set outside [at_mean_arrival clk_rd$channel]
     set channel_inputs [get_ports "rd${channel}_data* rd${channel}_valid rd${channel}_qual*"]
     set_input_delay {*}$outside -max 5.6 $channel_inputs
-    set_input_delay {*}$outside -min $channel_hold_budget $channel_inputs
+    set_input_delay {*}$outside -min 0.0 $channel_inputs
   }
 }
 

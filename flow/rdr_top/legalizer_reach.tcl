@@ -5,9 +5,9 @@
 # crosses the partition's outline, and such a buffer lies farther from a
 # free row than the legalizer's default reach of 500 sites and 100 rows:
 # two buffers of the repair after global routing in the first run, and 35
-# hold buffers on the read channel inputs after the clock tree in run
-# top-c6-grt (DPL-0036), whose pins face the die's south edge outside the
-# core rows.
+# hold buffers and 35 antenna diodes on the read channel inputs in run
+# top-c6-grt (DPL-0036), where only the channels beside the partitions
+# have rows near those pins.
 if {[info commands rdr_detailed_placement] eq ""} {
   rename detailed_placement rdr_detailed_placement
   proc detailed_placement {args} {
