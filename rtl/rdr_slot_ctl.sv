@@ -84,6 +84,7 @@ module rdr_slot_ctl (
   logic [127:0] good_map [2];
   logic [1:0]   timer_running;
   logic [15:0]  close_timer [2];
+  logic [1:0]   close_timer_zero;
   logic [15:0]  busy_cycles [2];
   logic [7:0]   erasures [2];
   logic [1:0]   uncorrectable;
@@ -130,14 +131,24 @@ module rdr_slot_ctl (
   logic [1:0]   oldest_head;
 
   // Next frame
+  logic         binding;
+  logic         gap_waiting;
   logic         gap_active;
   logic         gap_running;
   logic [15:0]  gap_timer;
+  logic         gap_timer_zero;
+  logic         gap_ready;
   logic         gap_load;
   logic         command_ok;
+  logic         write_ok;
   logic         step;
   logic         load;
+  logic [15:0]  oldest_frame;
+  logic [15:0]  oldest_frame_plus_one;
+  logic [15:0]  command_plus_one;
+  logic [15:0]  next_after_plus_one;
   logic [15:0]  load_value;
+  logic [15:0]  load_value_after;
 
   // Mark the clk_div2 period
   assign div2_edge = (phase == 2'd1) || (phase == 2'd3);
@@ -244,7 +255,7 @@ module rdr_slot_ctl (
         newer_seen[s] = newer_header || (|newer_than_next);
         full_close[s] = |(full_seen & newer_than_next);
       end
-      close[s] = (state[s] == OPEN) && (all_good[s] || (timer_running[s] && (close_timer[s] == 16'd0)) || full_close[s] || cmd_close[s]);
+      close[s] = (state[s] == OPEN) && (all_good[s] || (timer_running[s] && close_timer_zero[s]) || full_close[s] || cmd_close[s]);
     end
   end
 
@@ -268,9 +279,13 @@ module rdr_slot_ctl (
   end
 
   // Step the slots
+  // Each close timer keeps its zero in a register of its own, because a zero
+  // decoded from the count would share the decrement's borrow chain and lie
+  // in series with the close.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       after <= '0;
+      close_timer_zero <= '1;
       uncorrectable <= '0;
       sending <= '0;
       sent <= '0;
@@ -304,8 +319,10 @@ module rdr_slot_ctl (
             end else if (!timer_running[s] && newer_seen[s]) begin
               timer_running[s] <= 1'b1;
               close_timer[s] <= cfg_close_timeout;
-            end else if (timer_running[s] && (close_timer[s] != 16'd0)) begin
+              close_timer_zero[s] <= (cfg_close_timeout == 16'd0);
+            end else if (timer_running[s] && !close_timer_zero[s]) begin
               close_timer[s] <= close_timer[s] - 16'd1;
+              close_timer_zero[s] <= (close_timer[s] == 16'd1);
             end
           end
           CLOSING: begin
@@ -379,7 +396,9 @@ module rdr_slot_ctl (
     end
   end
 
-  // Keep the good map of each slot, cleared when the slot is bound
+  // Keep the good map of each slot, cleared while the slot is free
+  // A free slot has no copy in flight and no reader, so clearing it there
+  // rather than at the bind keeps the bind off these 256 registers.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 2; s++) begin
@@ -387,7 +406,7 @@ module rdr_slot_ctl (
       end
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (bind_valid[s] && (state[s] == FREE)) begin
+        if (state[s] == FREE) begin
           good_map[s] <= '0;
         end else begin
           good_map[s] <= good_map[s] | mark[s];
@@ -472,39 +491,63 @@ module rdr_slot_ctl (
   end
 
   // Run the gap timer while heads wait and no slot holds the next frame
-  assign gap_active = !(|holds_next) && ((|wait_ahead) || (|holds_after)) && !(|bind_valid);
-  assign command_ok = !any_bound && !(|bind_valid);
-  assign gap_load = gap_active && gap_running && (gap_timer == 16'd0) && ((|holds_after) || oldest_valid) && !(cmd_next_write && command_ok);
+  assign binding = |bind_valid;
+  assign gap_waiting = !(|holds_next) && ((|wait_ahead) || (|holds_after));
+  assign gap_active = gap_waiting && !binding;
+  assign command_ok = !any_bound && !binding;
 
+  // Count the gap, with the count's zero in a register of its own
+  // A zero decoded from the count would share the decrement's borrow chain
+  // and lie in series with the load decision.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       gap_running <= 1'b0;
       gap_timer <= '0;
+      gap_timer_zero <= 1'b1;
     end else begin
       if (!gap_active || gap_load) begin
         gap_running <= 1'b0;
       end else if (!gap_running) begin
         gap_running <= 1'b1;
         gap_timer <= cfg_gap_timeout;
-      end else if (gap_timer != 16'd0) begin
+        gap_timer_zero <= (cfg_gap_timeout == 16'd0);
+      end else if (!gap_timer_zero) begin
         gap_timer <= gap_timer - 16'd1;
+        gap_timer_zero <= (gap_timer == 16'd1);
       end
     end
   end
 
-  // Choose the new next frame
+  // Decide the load from registers, and let a bind in this cycle hold it off
+  // A bind arrives late, after the quality check's arbitration and frame
+  // compares, so it only gates the update. With a bind only a step can update
+  // the next frame, and a step takes next_after, so the value needs no bind.
+  assign gap_ready = gap_waiting && gap_running && gap_timer_zero && ((|holds_after) || oldest_valid);
+  assign write_ok = cmd_next_write && !any_bound;
+  assign gap_load = gap_ready && !write_ok && !binding;
   assign step = |release_slot;
-  assign load = gap_load || (cmd_next_write && command_ok);
+  assign load = (gap_ready || write_ok) && !binding;
 
+  // Add one to every candidate ahead of the choice
+  assign oldest_frame = wait_frame[oldest_head];
+  assign oldest_frame_plus_one = oldest_frame + 16'd1;
+  assign command_plus_one = cmd_next_value + 16'd1;
+  assign next_after_plus_one = next_after + 16'd1;
+
+  // Choose the new next frame and its successor
   always_comb begin
     if (step) begin
       load_value = next_after;
-    end else if (cmd_next_write && command_ok) begin
+      load_value_after = next_after_plus_one;
+    end else if (write_ok) begin
       load_value = cmd_next_value;
+      load_value_after = command_plus_one;
     end else if (|holds_after) begin
       load_value = next_after;
+      load_value_after = next_after_plus_one;
     end else begin
-      load_value = wait_frame[oldest_head];
+      load_value = oldest_frame;
+      load_value_after = oldest_frame_plus_one;
     end
   end
 
@@ -520,7 +563,7 @@ module rdr_slot_ctl (
       ev_skip <= gap_load && next_valid;
       if (step || load) begin
         next_frame <= load_value;
-        next_after <= load_value + 16'd1;
+        next_after <= load_value_after;
         next_valid <= 1'b1;
       end else if (cmd_restart && command_ok) begin
         next_valid <= 1'b0;

@@ -632,6 +632,9 @@ module rdr_topctl_tb;
   endtask
 
   int slot_of_100;
+  int slot_of_105;
+  int wait_start;
+  int timeout_cycles;
 
   // Stop a run that hangs
   initial begin
@@ -858,15 +861,24 @@ module rdr_topctl_tb;
     end
 
     // Skip to a waiting frame after the gap timeout
+    // The wait is captured at the end of its phase, measured a cycle later and
+    // starts the timer a cycle after that, and the skip event is registered,
+    // so the skip is seen GAP_TIMEOUT + 4 core cycles after the wait rises.
     $display("%0t gap timeout with frame 105 waiting", $time);
     cfg_gap_timeout <= 16'd50;
     @(posedge clk_div2);
     st_wait <= 4'b0100;
     st_wait_frame <= {16'd0, 16'd105, 16'd0, 16'd0};
+    wait_start = cycle;
     fork
       begin
         wait (ev_skip);
         @(negedge clk_core);
+        timeout_cycles = cycle - wait_start;
+        $display("%0t skip %0d core cycles after the wait", $time, timeout_cycles);
+        if (timeout_cycles != 54) begin
+          fail($sformatf("skip %0d core cycles after the wait, expected 54 for GAP_TIMEOUT 50", timeout_cycles));
+        end
         if (skip_count != 16'd3) begin
           fail($sformatf("skip_count %0d, expected 3", skip_count));
         end
@@ -882,6 +894,37 @@ module rdr_topctl_tb;
       fail($sformatf("next frame %0d after the skip", next_frame));
     end
     st_wait <= 4'b0000;
+
+    // Close the slot of frame 105 by the close timeout while frame 107 waits
+    // The close timer starts as the gap timer does, and the state changes at
+    // the edge after it reaches zero: CLOSE_TIMEOUT + 4 core cycles.
+    $display("%0t close timeout with frame 107 waiting", $time);
+    cfg_close_timeout <= 16'd40;
+    offer(0, 105, 7, 8'h88, taken[0]);
+    if (!taken[0]) begin
+      fail("frame 105 block 7 not taken");
+    end
+    slot_of_105 = (slot1_state == 3'd1) ? 1 : 0;
+    @(posedge clk_div2);
+    st_wait <= 4'b0100;
+    st_wait_frame <= {16'd0, 16'd107, 16'd0, 16'd0};
+    wait_start = cycle;
+    fork
+      begin
+        wait ((slot_of_105 == 0 ? slot0_state : slot1_state) != 3'd1);
+        @(negedge clk_core);
+        timeout_cycles = cycle - wait_start;
+        $display("%0t frame 105 closed %0d core cycles after the wait", $time, timeout_cycles);
+        if (timeout_cycles != 44) begin
+          fail($sformatf("close %0d core cycles after the wait, expected 44 for CLOSE_TIMEOUT 40", timeout_cycles));
+        end
+      end
+      begin
+        repeat (200) @(posedge clk_core);
+        fail("frame 105 not closed by the close timeout");
+      end
+    join_any
+    disable fork;
 
     $display("%0t commits %0d, drops worse %0d, drops late %0d, largest commit_cycles %0d",
              $time, commits, drops_worse, drops_late, largest_commit_cycles);
