@@ -316,8 +316,11 @@ C2 runs on one slot at a time. For each of the 16 column groups ``j``, it
 reads row ``j`` of blocks 0 to 127 in block order (one bank word a core
 cycle, erasures read as zero), so lane ``k`` gets C2 codeword ``8j+k`` at two
 symbols a clk_div2 cycle. The erasure locator and the Forney denominators
-are computed once a frame from the good map. The Forney step of group ``j``
-(4 GF multipliers a lane) overlaps the syndromes of group ``j+1``, and the
+are computed once a frame from the good map. Each lane registers the
+locator's coefficients beside itself, so that they cross the die in a
+clk_div2 cycle of their own before the lane's multiply-accumulate. The
+Forney step of group ``j`` (4 GF multipliers a lane) overlaps the syndromes
+of group ``j+1``, and the
 corrected bytes of erased data blocks are written back as bank words in
 cycles when their bank is not read. The figure ``c2_cycles`` is the number
 of clk_div2 cycles from the start to the end of DECODE at 16 erasures, at
