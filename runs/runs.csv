@@ -43,3 +43,4 @@ top-c5-grt-band80,rdr_top,grt (trial: 80 um routing band under bank row 0 at 20%
 top-c5-grt-fresh,rdr_top,grt (new RTL placed afresh; stopped in the repairs after global routing),8e5b263,,,,9848,,,
 top-c5-grt,rdr_top,grt (new RTL; global placement from the seed; setup -2.833 on a scan path into the core reset synchroniser; hold -0.185 with the 0.10 margin),7d37f7c,-2.833,-39.3,-0.185,2622,,,
 top-c5-route,rdr_top,final (sign-off figures: func setup at the slow corner; hold func fast; hold in shift and capture -0.510 at fast; 456 antenna nets; overflow of its global route),7e0cfb4,-4.513,-566.1,-0.157,2622,851,,
+top-c6-grt,rdr_top,cts (trial: bank read chains; the read channel inputs with 0.6 ns less hold budget in the flow session; 35 hold buffers at the clock tree and then 3 partition antenna diodes at the read channel pins could not be legalized (DPL-0036) even with the wider reach; stopped before global route; the hold budget change was taken back),e1b6f10,,,,,,,

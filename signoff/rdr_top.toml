@@ -13,6 +13,13 @@ synth = "build/rdr_top/results/1_synth.v"
 odb = "build/rdr_top/results/6_final.odb"
 gds = "build/rdr_top/results/6_final.gds"
 
+# Run the kit's main DRC rules, as a release run does above 10,000 cells
+# The kit's extra rules took 3.7 of the 4 hours of the top's sign-off of
+# run top-c5-route and found nothing there; the main rules found every
+# violation of that run. The partition's sign-off runs the extra rules.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
