@@ -180,7 +180,7 @@ abstract-rdr_head: $(HEAD_VIEWS)/rdr_head_slow.lib $(HEAD_VIEWS)/rdr_head_typ.li
 # Its floorplan lays the TopMetal1 tracks at the layer's line and space.
 FLOORPLAN_SCRIPTS_rdr_top := flow/rdr_top/tracks.tcl
 # Its global placement starts from a seed.
-GPLACE_SCRIPTS_rdr_top := flow/rdr_top/place_seed.tcl flow/rdr_top/placement_seed.txt flow/rdr_top/place_release.tcl
+GPLACE_SCRIPTS_rdr_top := flow/rdr_top/place_seed.tcl flow/rdr_top/placement_seed.txt flow/rdr_top/place_release.tcl flow/rdr_top/place_read_registers.tcl
 # Its placement repair also limits slew and removes repair buffer chains.
 PLACE_SCRIPTS_rdr_top := flow/rdr_top/place_slew.tcl flow/rdr_top/place_repair.tcl flow/lib/buffer_chains.tcl
 # Its clock tree step balances the trees before the repair.

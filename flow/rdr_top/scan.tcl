@@ -7,6 +7,9 @@ source $::env(RDR_FLOW_LIB)/scan.tcl
 # that the chains are stitched through them where they stand
 source [file join [file dirname [info script]] place_release.tcl]
 
+# Put the banks' read registers at their memories' data output pins
+source [file join [file dirname [info script]] place_read_registers.tcl]
+
 # Stitch the top's four chains by location
 # The top's chains are 8 to 11 of the block. The divided trees come first
 # and the AHB tree last, so that a chain changes tree only between clocks
