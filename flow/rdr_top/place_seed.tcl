@@ -44,3 +44,17 @@ global_placement -density $::env(PLACE_DENSITY) -pad_left 0 -pad_right 0 -skip_n
 foreach inst $seeded {
   $inst setPlacementStatus PLACED
 }
+
+# Keep the seed through global placement
+# The flow's global placement script passes -force_center_initial_place,
+# which puts every cell at the die centre before the Nesterov placement
+# and so throws the seed away: two runs of the same netlist from
+# different seeds gave the same placement to the last database unit.
+rename global_placement rdr_global_placement
+proc global_placement {args} {
+  set index [lsearch -exact $args -force_center_initial_place]
+  if {$index >= 0} {
+    set args [lreplace $args $index $index]
+  }
+  rdr_global_placement {*}$args
+}
