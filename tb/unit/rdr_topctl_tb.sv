@@ -134,8 +134,10 @@ module rdr_topctl_tb;
   logic [2:0]   bank_c2_wr_bank;
   logic [8:0]   bank_c2_wr_addr;
   logic [63:0]  bank_c2_wr_data;
-  logic [511:0] bank_dout;
-  logic [511:0] bank_out_dout;
+  logic [63:0]  bank_c2_chain [8];
+  logic [63:0]  bank_out_chain [8];
+  logic [63:0]  bank_c2_chain_in [8];
+  logic [63:0]  bank_out_chain_in [8];
   logic         send_start;
   logic         send_slot;
   logic [15:0]  send_frame;
@@ -286,7 +288,7 @@ module rdr_topctl_tb;
     .bank_c2_wr_bank     (bank_c2_wr_bank),
     .bank_c2_wr_addr     (bank_c2_wr_addr),
     .bank_c2_wr_data     (bank_c2_wr_data),
-    .bank_dout           (bank_dout),
+    .bank_c2_chain       ({bank_c2_chain[7], bank_c2_chain[3]}),
     .send_start          (send_start),
     .send_slot           (send_slot),
     .send_frame          (send_frame),
@@ -324,6 +326,21 @@ module rdr_topctl_tb;
   logic [7:0] bank_lane_write;
   logic [8:0] bank_addr [8];
 
+  // Chain the banks in index order: C2's reads in two chains (0 to 3 and
+  // 4 to 7), the frame output's in one (0 to 7)
+  for (genvar b = 0; b < 8; b++) begin : g_chain
+    if (b % 4 == 0) begin : g_c2_start
+      assign bank_c2_chain_in[b] = 64'd0;
+    end else begin : g_c2_next
+      assign bank_c2_chain_in[b] = bank_c2_chain[b - 1];
+    end
+    if (b == 0) begin : g_out_start
+      assign bank_out_chain_in[b] = 64'd0;
+    end else begin : g_out_next
+      assign bank_out_chain_in[b] = bank_out_chain[b - 1];
+    end
+  end
+
   for (genvar b = 0; b < 8; b++) begin : g_bank
     assign bank_lane_write[b] = u_bank_port.sram_write && u_bank_port.write_valid;
     assign bank_addr[b] = u_bank_port.sram_addr;
@@ -346,8 +363,10 @@ module rdr_topctl_tb;
       .out_rd_en  (out_rd_en),
       .out_rd_bank(out_rd_bank),
       .out_rd_addr(out_rd_addr),
-      .dout       (bank_dout[64*b +: 64]),
-      .out_dout   (bank_out_dout[64*b +: 64])
+      .c2_chain_in  (bank_c2_chain_in[b]),
+      .c2_chain_out (bank_c2_chain[b]),
+      .out_chain_in (bank_out_chain_in[b]),
+      .out_chain_out(bank_out_chain[b])
     );
   end
 
@@ -365,7 +384,7 @@ module rdr_topctl_tb;
     .rd_en        (out_rd_en),
     .rd_bank      (out_rd_bank),
     .rd_addr      (out_rd_addr),
-    .bank_out_dout(bank_out_dout),
+    .bank_out_chain(bank_out_chain[7]),
     .fr_data      (fr_data),
     .fr_valid     (fr_valid),
     .fr_ready     (fr_ready),
@@ -613,6 +632,9 @@ module rdr_topctl_tb;
   endtask
 
   int slot_of_100;
+  int slot_of_105;
+  int wait_start;
+  int timeout_cycles;
 
   // Stop a run that hangs
   initial begin
@@ -839,15 +861,24 @@ module rdr_topctl_tb;
     end
 
     // Skip to a waiting frame after the gap timeout
+    // The wait is captured at the end of its phase, measured a cycle later and
+    // starts the timer a cycle after that, and the skip event is registered,
+    // so the skip is seen GAP_TIMEOUT + 4 core cycles after the wait rises.
     $display("%0t gap timeout with frame 105 waiting", $time);
     cfg_gap_timeout <= 16'd50;
     @(posedge clk_div2);
     st_wait <= 4'b0100;
     st_wait_frame <= {16'd0, 16'd105, 16'd0, 16'd0};
+    wait_start = cycle;
     fork
       begin
         wait (ev_skip);
         @(negedge clk_core);
+        timeout_cycles = cycle - wait_start;
+        $display("%0t skip %0d core cycles after the wait", $time, timeout_cycles);
+        if (timeout_cycles != 54) begin
+          fail($sformatf("skip %0d core cycles after the wait, expected 54 for GAP_TIMEOUT 50", timeout_cycles));
+        end
         if (skip_count != 16'd3) begin
           fail($sformatf("skip_count %0d, expected 3", skip_count));
         end
@@ -863,6 +894,37 @@ module rdr_topctl_tb;
       fail($sformatf("next frame %0d after the skip", next_frame));
     end
     st_wait <= 4'b0000;
+
+    // Close the slot of frame 105 by the close timeout while frame 107 waits
+    // The close timer starts as the gap timer does, and the state changes at
+    // the edge after it reaches zero: CLOSE_TIMEOUT + 4 core cycles.
+    $display("%0t close timeout with frame 107 waiting", $time);
+    cfg_close_timeout <= 16'd40;
+    offer(0, 105, 7, 8'h88, taken[0]);
+    if (!taken[0]) begin
+      fail("frame 105 block 7 not taken");
+    end
+    slot_of_105 = (slot1_state == 3'd1) ? 1 : 0;
+    @(posedge clk_div2);
+    st_wait <= 4'b0100;
+    st_wait_frame <= {16'd0, 16'd107, 16'd0, 16'd0};
+    wait_start = cycle;
+    fork
+      begin
+        wait ((slot_of_105 == 0 ? slot0_state : slot1_state) != 3'd1);
+        @(negedge clk_core);
+        timeout_cycles = cycle - wait_start;
+        $display("%0t frame 105 closed %0d core cycles after the wait", $time, timeout_cycles);
+        if (timeout_cycles != 44) begin
+          fail($sformatf("close %0d core cycles after the wait, expected 44 for CLOSE_TIMEOUT 40", timeout_cycles));
+        end
+      end
+      begin
+        repeat (200) @(posedge clk_core);
+        fail("frame 105 not closed by the close timeout");
+      end
+    join_any
+    disable fork;
 
     $display("%0t commits %0d, drops worse %0d, drops late %0d, largest commit_cycles %0d",
              $time, commits, drops_worse, drops_late, largest_commit_cycles);
