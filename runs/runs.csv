@@ -44,3 +44,6 @@ top-c5-grt-fresh,rdr_top,grt (new RTL placed afresh; stopped in the repairs afte
 top-c5-grt,rdr_top,grt (new RTL; global placement from the seed; setup -2.833 on a scan path into the core reset synchroniser; hold -0.185 with the 0.10 margin),7d37f7c,-2.833,-39.3,-0.185,2622,,,
 top-c5-route,rdr_top,final (sign-off figures: func setup at the slow corner; hold func fast; hold in shift and capture -0.510 at fast; 456 antenna nets; overflow of its global route),7e0cfb4,-4.513,-566.1,-0.157,2622,851,,
 top-c6-grt,rdr_top,cts (trial: bank read chains; the read channel inputs with 0.6 ns less hold budget in the flow session; 35 hold buffers at the clock tree and then 3 partition antenna diodes at the read channel pins could not be legalized (DPL-0036) even with the wider reach; stopped before global route; the hold budget change was taken back),e1b6f10,,,,,,,
+top-c7-grt,rdr_top,grt (bank read chains, C2 lane coefficient registers, slot control; global placement from every cell at the centre, the seed discarded by the flow; the repairs after global routing stopped on one hold buffer (DPL-0036); not routed),1207cc4,,,,5081,,,
+top-c7-grt-fresh,rdr_top,grt (trial: as top-c7-grt from the placer's own initial placement; the repairs stopped (DPL-0036); not routed),1207cc4 plus the trial,,,,6835,,,
+top-c8-grt-seed4,rdr_top,grt (trial: seed of top-c3 and top-c4 kept through global placement; read registers at their pins; stopped after global routing; not taken),e8dde2f plus the trial,,,,7476,,,
