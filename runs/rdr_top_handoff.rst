@@ -1,6 +1,6 @@
 .. Written by scripts/timing/check_handoff.py (make check-timing) from the flat timing
-   sessions of run top-c5-route (commit 7e0cfb4) and the partition at 201417d, with
-   netlists that keep the antenna diodes.
+   sessions of run top-c8-route (layout from commit e8dde2f) and the partition at 201417d,
+   with netlists that keep the antenna diodes.
 
 Timing between the synchronous clocks
 =====================================
@@ -13,18 +13,17 @@ and parasitics. A negative figure is a miss.
 ========  ========  ==========  =========  ==========  =========
 Launch    Capture   Setup slow  Hold slow  Setup fast  Hold fast
 ========  ========  ==========  =========  ==========  =========
-clk_core  clk_div2  -0.459      1.734      3.569       0.520
-clk_core  clk_div4  -1.271      1.516      2.998       0.705
-clk_div2  clk_core  -0.512      0.447      4.612       -0.242
-clk_div2  clk_div4  13.758      0.110      15.010      -0.074
-clk_div4  clk_core  1.205       0.672      5.237       0.004
-clk_div4  clk_div2  4.703       0.772      11.466      0.265
+clk_core  clk_div2  -3.072      1.446      3.592       0.476
+clk_core  clk_div4  0.175       0.849      3.644       0.324
+clk_div2  clk_core  -0.033      0.568      4.797       -0.011
+clk_div2  clk_div4  13.670      0.248      14.978      0.015
+clk_div4  clk_core  -0.163      0.838      4.788       0.166
+clk_div4  clk_div2  4.840       0.684      11.555      0.233
 ========  ========  ==========  =========  ==========  =========
 
 Not met:
 
-* clk_core to clk_div2 setup at slow: -0.459 ns at u_head0/u_frag_port/wait_mask[3]$_DFF_PN0_/RESET_B
-* clk_core to clk_div4 setup at slow: -1.271 ns at u_head0/u_stage/u_fix/head[3]$_DFF_PN0_/RESET_B
-* clk_div2 to clk_core setup at slow: -0.512 ns at u_intake3/copy_block[4]$_DFFE_PN0P_/D
-* clk_div2 to clk_core hold at fast: -0.242 ns at u_intake2/word_data[4]$_DFF_PN0_/D
-* clk_div2 to clk_div4 hold at fast: -0.074 ns at u_head0/u_stage/busy[3]$_DFF_PN0_/D
+* clk_core to clk_div2 setup at slow: -3.072 ns at u_c2/g_lane[6].u_lane/syndrome[11]$_DFF_PN0_/D
+* clk_div2 to clk_core setup at slow: -0.033 ns at u_intake0/copy_block[6]$_DFFE_PN0P_/D
+* clk_div2 to clk_core hold at fast: -0.011 ns at u_intake2/word_data[23]$_DFF_PN0_/D
+* clk_div4 to clk_core setup at slow: -0.163 ns at u_regs/reg_rdata[7]$_DFFE_PP_/D

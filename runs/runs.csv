@@ -47,3 +47,6 @@ top-c6-grt,rdr_top,cts (trial: bank read chains; the read channel inputs with 0.
 top-c7-grt,rdr_top,grt (bank read chains, C2 lane coefficient registers, slot control; global placement from every cell at the centre, the seed discarded by the flow; the repairs after global routing stopped on one hold buffer (DPL-0036); not routed),1207cc4,,,,5081,,,
 top-c7-grt-fresh,rdr_top,grt (trial: as top-c7-grt from the placer's own initial placement; the repairs stopped (DPL-0036); not routed),1207cc4 plus the trial,,,,6835,,,
 top-c8-grt-seed4,rdr_top,grt (trial: seed of top-c3 and top-c4 kept through global placement; read registers at their pins; stopped after global routing; not taken),e8dde2f plus the trial,,,,7476,,,
+top-c5-eco,rdr_top,eco (trial: the ECO stage on top-c5-route; its antenna repair placed 255 diodes and 25 of them failed legalization (DPL-0036); stopped),e4f3bc2,,,,,,,
+top-c8-grt,rdr_top,grt (seed of top-c5 kept through global placement; read registers and reset release at their pins; setup after the repairs -3.183 on one scan path into u_slot_ctl/wait_ahead[1] SCD timed on the functional clocks in the flow session),e8dde2f,-3.183,,,1794,,,
+top-c8-route,rdr_top,final (sign-off figures: func setup at the slow corner; hold func fast; hold in shift and capture -0.096 at fast; 321 antenna nets; overflow of its global route),e8dde2f,-3.745,-485.3,-0.040,1794,157,1.303e6,
