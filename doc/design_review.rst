@@ -98,15 +98,16 @@ First review
        divider's clock-to-output; skew measured in every mode; lockup
        latches between trees.
      - skew report in func, shift and capture
-     - failed: on the fourth routed top (run top-c5-route, check-timing)
-       clk_core's skew among the top's sinks is 0.644 ns in func, shift
-       and capture alike at the slow corner (0.88 ns on the third, run
-       top-c4-route; 1.81 ns on the first, run signoff-top-first), over
-       the 0.6 ns goal, and clk_div2's through the hierarchy 1.479 ns (1.05
-       and 1.51 ns); the figures match across modes, so the test modes do
-       not break the balance, routing does; sign-off's port skew items
-       pass in shift and capture (2.63 ns before the AHB tree was matched
-       to the core tree in the test modes)
+     - failed: on the fifth routed top (run top-c8-route, check-timing)
+       clk_core's skew among the top's sinks is 0.700 ns in func, shift
+       and capture alike at the slow corner (0.644 ns on the fourth, run
+       top-c5-route; 1.81 ns on the first, run signoff-top-first), over
+       the 0.6 ns goal, and clk_div2's through the hierarchy 1.769 ns (1.479
+       ns on the fourth), led by C2's new coefficient registers on a gated
+       tree that spans the lanes; the figures match across modes, so the
+       test modes do not break the balance, routing does; sign-off's port
+       skew on scan_clk is 1.256 ns against 1.2 ns at 32 of those registers
+       in shift and capture
    * - DR-10
      - Hold at the partition boundary and at SRAM inputs was not budgeted.
      - medium
@@ -114,18 +115,16 @@ First review
        budget; SRAM hold cells counted in the top's size.
      - hold slack on those paths at both corners, from flat timing
        (``scripts/timing``, check 4)
-     - failed at the top: on the fourth routed top (run top-c5-route,
-       check-timing) bank 2's address input A_ADDR[7] misses by 0.002 ns at
-       the fast corner and every other bank input passes (every bank
-       passed on the third, run top-c4-route; bank 1 missed by 1.620 ns on
-       the first, run signoff-top-first); the quality table passes
-       (+0.093 ns at fast; B_DIN[1] missed by 0.096 ns on the third); the
-       partitions' inputs pass in func and miss in shift and capture at
-       the fast corner (rst_rd0_n -0.565 ns, rd1_data[7] -0.702 ns), where
-       the flow gives those inputs only their functional budget; the
-       partitions' outputs into the intake lanes pass at the slow corner
-       and miss at the fast corner by up to 0.242 ns (0.097 ns on the
-       third), with the antenna diodes in the flat netlists
+     - failed at the top: on the fifth routed top (run top-c8-route,
+       check-timing) every bank input and the quality table pass at both
+       corners (bank 2's A_ADDR[7] missed by 0.002 ns on the fourth, run
+       top-c5-route; bank 1 by 1.620 ns on the first, run
+       signoff-top-first); the partitions' outputs into the intake lanes
+       miss at the fast corner by up to 0.014 ns (0.242 ns on the fourth);
+       the partitions' inputs pass in func and miss in shift and capture
+       at the fast corner only at the read channel resets (rst_rd0_n
+       -0.184 ns, rst_rd1_n -0.155 ns; rd1_data[7] -0.702 ns on the
+       fourth), with the antenna diodes in the flat netlists
 
 Second review
 -------------
@@ -251,6 +250,6 @@ Later findings
        the clock script frees them when it builds the trunks.
      - the placed and routed netlists hold ``u_clk_div/u_div2_delay`` and
        ``u_div4_delay``; skew report in shift and capture
-     - passed for the netlist; the routed top's skew (run top-c5-route)
-       is the same in func, shift and capture (clk_core 0.644 ns at slow),
+     - passed for the netlist; the routed top's skew (run top-c8-route)
+       is the same in func, shift and capture (clk_core 0.700 ns at slow),
        over the goal for reasons of routing, see DR-9
