@@ -142,8 +142,10 @@ exceptions, constraints, SDC, macros, IR drop, RTL, levels, goals).
 
 * LVS failed on one item only: the pending row for the partition's edge
   had no failure under it, since no top wire touches the partition's
-  metal on this layout. The row is removed. The shorts item finds 7
-  shorts (VDD and VSS at the cell _088634_), under the pending row.
+  metal on this layout. The row is removed, and ``signoff run
+  signoff/rdr_top.toml --only lvs`` on the same layout (in 16 minutes)
+  then says OPEN, 11 of 12 items: the shorts item finds 7 shorts (VDD and
+  VSS at the cell _088634_), under the pending row.
 * Routing: 50 shorts and the router's spacing violations, gathered at
   the quality table's north edge near x 2,000 um, y 1,329 um, at bank
   row 1's south edge near x 1,980 um, at x 1,461 um by bank row 0, and on

@@ -77,7 +77,8 @@ Closed:
   exceptions, constraints, SDC, IR drop, macros, RTL, levels and goals.
   LVS failed only on a pending row that no longer had a failure under it
   (the partition's edge, which passes on this layout); the row is
-  removed, and @LVSRERUN@.
+  removed, and `signoff run signoff/rdr_top.toml --only lvs` on the same
+  layout then says OPEN: only the shorts are left, under their row.
 - The top's scan chains: the scan flush passes on every chain of both
   levels (`make scan-flush` on top-c8-route).
 - The project's own checks have all run on the routed top (`make
