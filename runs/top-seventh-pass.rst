@@ -193,3 +193,19 @@ What is left and why
   the eight lanes: insertion up to 5.29 ns on clk_div2.
 * The ECO stage was not run on this layout; on top-c5-route its antenna
   diodes found no free site within the legalizer's reach.
+
+ECO stage on top-c8-route (trial, top-c8-eco)
+----------------------------------------------
+
+On top-c5-route the ECO stage's antenna repair placed 255 diodes and 25
+of them found no free site within its own legalizer reach (DPL-0036),
+and the stage stopped (run top-c5-eco). ``flow/rdr_top/eco.tcl`` now
+legalizes the diodes with a reach of 1,000 by 600 um when the repair's
+own pass fails. On top-c8-route the stage then ran to its end (8
+threads, about 45 minutes): from 321 to 22 antenna nets after its routing,
+slew and capacitance misses from 94 and 28 to 45 and 16 at the slow
+corner, hold met at both corners by its own timing, setup -3.39 ns by
+its own estimate; but the detailed router, routing the 1,632 changed and
+898 new nets among the kept wires, left 796 violations after its 8
+iterations (38,863, 4,057, 3,471, 1,155, 1,012, 936, 845, 796), against the
+flow's 157. The layout was not taken and not signed off.

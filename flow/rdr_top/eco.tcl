@@ -80,7 +80,14 @@ set antenna_margin 10
 set violations [check_antennas]
 puts "eco: $violations nets break the antenna rules"
 if {$violations > 0} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $antenna_margin -allow_congestion
+  # Legalize the diodes with a farther reach if the repair's own pass fails
+  # On top-c5-route, 25 of 255 diodes found no free site within the
+  # repair's own legalizer reach of 500 sites and 100 rows (DPL-0036), by
+  # nets that enter a partition, and the stage stopped (run top-c5-eco).
+  if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $antenna_margin -allow_congestion} message]} {
+    puts "eco: antenna repair stopped: $message"
+    detailed_placement -max_displacement {1000 600}
+  }
 }
 report_step "antenna repair"
 

@@ -52,13 +52,14 @@ coefficient registers, the slot control's next-frame choice, the bank
 read chains) from top-c5-route's.
 
 The ECO stage on the routed top (`flow/rdr_top/eco.tcl`, target
-`eco-rdr_top`) was not run on top-c8-route. On top-c5-route its antenna
-repair stopped when 25 of 255 diodes found no free site within the
-legalizer's reach (run top-c5-eco); on top-c3-route (run top-c3-eco3,
-`runs/top-eco-incremental.rst`) it took setup from -2.50 to -1.58 ns and
-antenna nets from 410 to 28, but left 1,643 router violations and
--0.178 ns of hold at the fast corner. Sign-off reads the flow's final
-layout.
+`eco-rdr_top`) ran on top-c8-route as a trial (run top-c8-eco): its
+antenna repair now legalizes its diodes with the farther reach when its
+own pass fails (on top-c5-route 25 of 255 diodes found no site and the
+stage stopped). It left 22 antenna nets (321), slew and capacitance
+misses 45 and 16 (94 and 28), hold met and setup -3.39 ns by its own
+estimate, but 796 router violations after its 8 iterations against the
+flow's 157, so sign-off reads the flow's final layout and the ECO's was
+not signed off.
 
 Closed:
 - RTL of every unit, the reference model with its own tests, the Murphi
@@ -85,7 +86,8 @@ Closed:
   check-geometry`, `make check-timing`, `make scan-flush`); TopMetal2
   spacing and the top's utilization at floorplan (50.19%) pass, and the
   crossing-pair table is `runs/rdr_top_handoff.rst` (run top-c8-route).
-- CI: @CI@.
+- CI (`.ci/run`, empty HOME, SIGNOFF_CORES=3) ran at f720f80 to its end
+  in about 3,240 s with exit status 0.
 
 Open (the top, run top-c8-route, layout from e8dde2f, `runs/top-seventh-pass.rst`):
 - Routing: 1,794 tracks of global route overflow (Metal5 944, Metal3 375,
@@ -140,7 +142,8 @@ Open (the top, run top-c8-route, layout from e8dde2f, `runs/top-seventh-pass.rst
   before; none changes a port under the specification and the bench may
   not look inside the design, with the reason for each in
   `signoff/pending`.
-- The ECO stage on the routed top has not run on this layout.
+- The ECO stage's layout (run top-c8-eco) repairs antennas, slew,
+  capacitance and hold but leaves 796 router violations; not signed off.
 
 ## Targets and measured results
 
