@@ -202,7 +202,7 @@ of them found no free site within its own legalizer reach (DPL-0036),
 and the stage stopped (run top-c5-eco). ``flow/rdr_top/eco.tcl`` now
 legalizes the diodes with a reach of 1,000 by 600 um when the repair's
 own pass fails. On top-c8-route the stage then ran to its end (8
-threads, about 45 minutes): from 321 to 22 antenna nets after its routing,
+threads, about 32 minutes): from 321 to 22 antenna nets after its routing,
 slew and capacitance misses from 94 and 28 to 45 and 16 at the slow
 corner, hold met at both corners by its own timing, setup -3.39 ns by
 its own estimate; but the detailed router, routing the 1,632 changed and
