@@ -19,7 +19,8 @@ tested where it stands, by the top's bench). ``signoff run
 signoff/rdr_head.toml`` on the current files said SIGNOFF PASS, 29 checks
 (figures in ``runs/signoff.csv``), and ``signoff run signoff/rdr_top.toml
 --only levels`` then passed on the layout of top-c5-route. It was run
-again on the RTL of this pass: SIGNOFF PASS, 29 checks.
+again on the RTL of this pass (run signoff-head-renewed, at b2569e0):
+SIGNOFF PASS, 29 checks.
 
 The four wires that touch the partition's edge in LVS
 ------------------------------------------------------

@@ -148,6 +148,14 @@ top-c4-route: Metal4 379, Metal5 244, Metal2 105, TopMetal1 82 (361 in
 row 0 alone before), Metal3 31, Via4 10; 429 of them lie in bank row 0
 between x 1,600 and 2,400 um, on both sides of the quality table.
 
+Correction (seventh pass, ``runs/top-seventh-pass.rst``): the flow's
+global placement script adds -force_center_initial_place, which gathers
+every cell at the die centre before the Nesterov placement, so the seed
+had no effect on this run; the trials in the table above were run
+outside the flow's script. The paragraph below is kept as it was
+written; its reading that global placement moved the seeded cells on is
+wrong.
+
 The units' registers sit elsewhere than in top-c4's placement although
 global placement started from its named cells: intake lanes 2 and 3 both
 near x 3,150 um, the slot control at x 2,437 um. Global placement with
