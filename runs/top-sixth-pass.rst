@@ -151,8 +151,9 @@ between x 1,600 and 2,400 um, on both sides of the quality table.
 Correction (seventh pass, ``runs/top-seventh-pass.rst``): the flow's
 global placement script adds -force_center_initial_place, which gathers
 every cell at the die centre before the Nesterov placement, so the seed
-had no effect on this run; the trials in the table above were run
-outside the flow's script. The paragraph below is kept as it was
+had no effect on this run; the trials in the table above were run by
+a script of their own, which left that option out for the seeded
+starts. The paragraph below is kept as it was
 written; its reading that global placement moved the seeded cells on is
 wrong.
 
