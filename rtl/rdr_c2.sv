@@ -56,14 +56,9 @@ module rdr_c2 (
   logic        slot_first  [3];
   logic        slot_last   [3];
   logic [63:0] read_word;
-  logic [63:0] even_word;
 
   // Commands to the clk_div2 side
-  logic [63:0] pair_even;
-  logic [63:0] pair_odd;
   logic        pair_valid;
-  // Keep a copy for each lane, since the lanes are spread over the die
-  (* keep *) logic pair_first [8];
   logic        group_start;
   logic        setup_start;
   logic        setup_pending;
@@ -96,13 +91,7 @@ module rdr_c2 (
   logic        write_next;
   logic [3:0]  pending_data;
 
-  // Gated clocks
-  logic        clk_syndrome;
-  logic        clk_hold;
-  logic        clk_coef;
-  logic        clk_mac;
-  logic        clk_even;
-  logic        clk_pair;
+  // Gated clock of the results
   logic        clk_result;
   logic [127:0] good_map_held;
   logic        start_held;
@@ -217,48 +206,12 @@ module rdr_c2 (
   assign even_enable = slot_valid[2] && !slot_odd[2];
   assign pair_enable = slot_valid[2] && slot_odd[2];
 
-  rdr_clk_gate u_gate_even (
-    .clk        (clk_core),
-    .enable     (even_enable),
-    .test_enable(scan_en),
-    .gated_clk  (clk_even)
-  );
-
-  rdr_clk_gate u_gate_pair (
-    .clk        (clk_core),
-    .enable     (pair_enable),
-    .test_enable(scan_en),
-    .gated_clk  (clk_pair)
-  );
-
-  always_ff @(posedge clk_even or negedge rst_n) begin
-    if (!rst_n) begin
-      even_word <= 64'd0;
-    end else begin
-      even_word <= read_word;
-    end
-  end
-
-  // Odd data arrives in phase 0 or 2, so the pair changes only as phase 1 or 3 starts
-  always_ff @(posedge clk_pair or negedge rst_n) begin
-    if (!rst_n) begin
-      pair_even <= 64'd0;
-      pair_odd <= 64'd0;
-    end else begin
-      pair_even <= even_word;
-      pair_odd <= read_word;
-    end
-  end
-
   // Issue the clk_div2 commands as phase 1 or 3 starts
   // A value for clk_div2 never changes on a clk_div2 edge, so zero-delay
   // simulation of a netlist samples it as silicon does.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
-      for (int k = 0; k < 8; k++) begin
-        pair_first[k] <= 1'b0;
-      end
       group_start <= 1'b0;
       setup_start <= 1'b0;
       setup_pending <= 1'b0;
@@ -273,9 +226,6 @@ module rdr_c2 (
       end
       if (!phase[0]) begin
         pair_valid <= pair_enable;
-        for (int k = 0; k < 8; k++) begin
-          pair_first[k] <= slot_first[2];
-        end
         setup_start <= setup_pending;
         group_start <= 1'b0;
         if (setup_pending) begin
@@ -302,35 +252,6 @@ module rdr_c2 (
       ready_seen <= ready;
     end
   end
-
-  // Gate the lane registers
-  rdr_clk_gate u_gate_syndrome (
-    .clk        (clk_div2),
-    .enable     (pair_valid),
-    .test_enable(scan_en),
-    .gated_clk  (clk_syndrome)
-  );
-
-  rdr_clk_gate u_gate_hold (
-    .clk        (clk_div2),
-    .enable     (group_start),
-    .test_enable(scan_en),
-    .gated_clk  (clk_hold)
-  );
-
-  rdr_clk_gate u_gate_coef (
-    .clk        (clk_div2),
-    .enable     (coef_valid),
-    .test_enable(scan_en),
-    .gated_clk  (clk_coef)
-  );
-
-  rdr_clk_gate u_gate_mac (
-    .clk        (clk_div2),
-    .enable     (mac_valid),
-    .test_enable(scan_en),
-    .gated_clk  (clk_mac)
-  );
 
   // Locator and Forney coefficients
   rdr_c2_locator u_locator (
@@ -374,18 +295,22 @@ module rdr_c2 (
   // Byte lanes
   for (genvar k = 0; k < 8; k++) begin : g_lane
     rdr_c2_lane u_lane (
-      .clk_syndrome(clk_syndrome),
-      .clk_hold    (clk_hold),
-      .clk_coef    (clk_coef),
-      .clk_mac     (clk_mac),
-      .rst_n       (rst_n),
-      .symbol_even (pair_even[8*k +: 8]),
-      .symbol_odd  (pair_odd[8*k +: 8]),
-      .pair_first  (pair_first[k]),
-      .coef        (coef),
-      .coef_index  (coef_index),
-      .coef_first  (coef_first),
-      .value       (lane_value[k])
+      .clk_core       (clk_core),
+      .clk_div2       (clk_div2),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .even_enable    (even_enable),
+      .pair_enable    (pair_enable),
+      .syndrome_enable(pair_valid),
+      .hold_enable    (group_start),
+      .coef_enable    (coef_valid),
+      .mac_enable     (mac_valid),
+      .read_symbol    (read_word[8*k +: 8]),
+      .slot_first     (slot_first[2]),
+      .coef           (coef),
+      .coef_index     (coef_index),
+      .coef_first     (coef_first),
+      .value          (lane_value[k])
     );
   end
 

@@ -2,30 +2,114 @@
 module rdr_c2_lane
   import rdr_gf_pkg::*;
 (
-  input  logic        clk_syndrome,
-  input  logic        clk_hold,
-  input  logic        clk_coef,
-  input  logic        clk_mac,
+  input  logic        clk_core,
+  input  logic        clk_div2,
   input  logic        rst_n,
-  input  logic [7:0]  symbol_even,
-  input  logic [7:0]  symbol_odd,
-  input  logic        pair_first,
+  input  logic        scan_en,
+  input  logic        even_enable,
+  input  logic        pair_enable,
+  input  logic        syndrome_enable,
+  input  logic        hold_enable,
+  input  logic        coef_enable,
+  input  logic        mac_enable,
+  input  logic [7:0]  read_symbol,
+  input  logic        slot_first,
   input  logic [31:0] coef,
   input  logic [3:0]  coef_index,
   input  logic        coef_first,
   output logic [31:0] value
 );
 
+  logic       clk_even;
+  logic       clk_pair;
+  logic       clk_syndrome;
+  logic       clk_hold;
+  logic       clk_coef;
+  logic       clk_mac;
+  logic [7:0] even_symbol;
+  logic [7:0] symbol_even;
+  logic [7:0] symbol_odd;
+  logic       pair_first;
   logic [7:0] syndrome      [16];
   logic [7:0] syndrome_next [16];
   logic [7:0] hold          [16];
   logic [7:0] hold_tap;
-  // Keep each lane's copy, which synthesis would otherwise merge with the others
-  (* keep *) logic [31:0] local_coef;
-  (* keep *) logic [3:0]  local_index;
-  (* keep *) logic        local_first;
+  logic [31:0] local_coef;
+  logic [3:0]  local_index;
+  logic        local_first;
   logic [7:0] product       [4];
   logic [7:0] value_next    [4];
+
+  // Gate the lane's clocks beside its registers
+  // Each lane has its own gates, so every gated tree stays within the lane
+  // and starts from the ungated trees that the rest of the die shares.
+  rdr_clk_gate u_gate_even (
+    .clk        (clk_core),
+    .enable     (even_enable),
+    .test_enable(scan_en),
+    .gated_clk  (clk_even)
+  );
+
+  rdr_clk_gate u_gate_pair (
+    .clk        (clk_core),
+    .enable     (pair_enable),
+    .test_enable(scan_en),
+    .gated_clk  (clk_pair)
+  );
+
+  rdr_clk_gate u_gate_syndrome (
+    .clk        (clk_div2),
+    .enable     (syndrome_enable),
+    .test_enable(scan_en),
+    .gated_clk  (clk_syndrome)
+  );
+
+  rdr_clk_gate u_gate_hold (
+    .clk        (clk_div2),
+    .enable     (hold_enable),
+    .test_enable(scan_en),
+    .gated_clk  (clk_hold)
+  );
+
+  rdr_clk_gate u_gate_coef (
+    .clk        (clk_div2),
+    .enable     (coef_enable),
+    .test_enable(scan_en),
+    .gated_clk  (clk_coef)
+  );
+
+  rdr_clk_gate u_gate_mac (
+    .clk        (clk_div2),
+    .enable     (mac_enable),
+    .test_enable(scan_en),
+    .gated_clk  (clk_mac)
+  );
+
+  // Hold the even symbol until its odd partner arrives
+  always_ff @(posedge clk_even or negedge rst_n) begin
+    if (!rst_n) begin
+      even_symbol <= 8'h00;
+    end else begin
+      even_symbol <= read_symbol;
+    end
+  end
+
+  // Pair the symbols beside the syndromes
+  // The odd symbol arrives in phase 0 or 2, so the pair changes only as
+  // phase 1 or 3 starts, and the syndromes take it at the next clk_div2
+  // edge. The first-pair flag is needed only when the syndromes take a
+  // pair, so it loads with the pair.
+  always_ff @(posedge clk_pair or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_even <= 8'h00;
+      symbol_odd <= 8'h00;
+      pair_first <= 1'b0;
+    end else begin
+      symbol_even <= even_symbol;
+      symbol_odd <= read_symbol;
+      pair_first <= slot_first;
+    end
+  end
 
   // Add two symbols to each syndrome
   for (genvar j = 0; j < 16; j++) begin : g_syndrome

@@ -1,5 +1,7 @@
 // Reset control
-module rdr_rst_ctl (
+module rdr_rst_ctl #(
+  parameter int UNITS = 16
+) (
   input  logic       clk_core,
   input  logic       hclk,
   input  logic       test_mode,
@@ -8,13 +10,17 @@ module rdr_rst_ctl (
   output logic       div_rst_n,
   output logic       core_rst_n,
   output logic [3:0] head_rst_n,
+  output logic [UNITS-1:0] unit_rst_n,
   output logic       ahb_rst_n,
   output logic       core_rst_ahb_n
 );
 
   logic core_sync_n;
-  // Keep the last stage apart for the top and for each partition, which span the die
+  // Keep the last stage apart for the reset control, each unit and each partition
+  // One register for the whole top reached every unit of the die through a
+  // tree that missed recovery by 2.9 ns. Each copy is placed at its unit.
   (* keep *) logic core_release_n;
+  (* keep *) logic unit_release_n [UNITS];
   (* keep *) logic head_release_n [4];
 
   // Release the dividers first
@@ -44,15 +50,21 @@ module rdr_rst_ctl (
     .rst_out_n(core_sync_n)
   );
 
-  // Take the sixth stage for the top and for each partition
+  // Take the sixth stage for the reset control, each unit and each partition
   always_ff @(posedge clk_core or negedge div_rst_n) begin
     if (!div_rst_n) begin
       core_release_n <= 1'b0;
+      for (int i = 0; i < UNITS; i++) begin
+        unit_release_n[i] <= 1'b0;
+      end
       for (int i = 0; i < 4; i++) begin
         head_release_n[i] <= 1'b0;
       end
     end else begin
       core_release_n <= core_sync_n;
+      for (int i = 0; i < UNITS; i++) begin
+        unit_release_n[i] <= core_sync_n;
+      end
       for (int i = 0; i < 4; i++) begin
         head_release_n[i] <= core_sync_n;
       end
@@ -61,6 +73,10 @@ module rdr_rst_ctl (
 
   // Pass the reset pin straight through in the test modes
   assign core_rst_n = test_mode ? div_rst_n : core_release_n;
+
+  for (genvar i = 0; i < UNITS; i++) begin : g_unit
+    assign unit_rst_n[i] = test_mode ? div_rst_n : unit_release_n[i];
+  end
 
   for (genvar i = 0; i < 4; i++) begin : g_head
     assign head_rst_n[i] = test_mode ? div_rst_n : head_release_n[i];

@@ -66,6 +66,15 @@ module rdr_top (
   logic             core_rst_n;
   // verilator lint_on SYNCASYNCNET
   logic [3:0]       head_rst_n;
+  // Release each unit from a register of its own, placed at the unit
+  localparam int RESET_INTAKE = 0;
+  localparam int RESET_QCHECK = 4;
+  localparam int RESET_SLOT_CTL = 5;
+  localparam int RESET_C2 = 6;
+  localparam int RESET_BANK_PORT = 7;
+  localparam int RESET_FRAME_OUT = 15;
+  localparam int RESET_UNITS = 16;
+  logic [RESET_UNITS-1:0] unit_rst_n;
   logic             ahb_rst_n;
   logic             core_rst_ahb_n;
 
@@ -220,7 +229,9 @@ module rdr_top (
   );
 
   // Resets
-  rdr_rst_ctl u_rst_ctl (
+  rdr_rst_ctl #(
+    .UNITS(RESET_UNITS)
+  ) u_rst_ctl (
     .clk_core      (clk_core_root),
     .hclk          (hclk_root),
     .test_mode     (test_mode),
@@ -229,6 +240,7 @@ module rdr_top (
     .div_rst_n     (div_rst_n),
     .core_rst_n    (core_rst_n),
     .head_rst_n    (head_rst_n),
+    .unit_rst_n    (unit_rst_n),
     .ahb_rst_n     (ahb_rst_n),
     .core_rst_ahb_n(core_rst_ahb_n)
   );
@@ -498,7 +510,7 @@ module rdr_top (
   // Intake lanes
   rdr_intake u_intake0 (
     .clk_core  (clk_core_root),
-    .rst_n     (core_rst_n),
+    .rst_n     (unit_rst_n[RESET_INTAKE + 0]),
     .phase     (phase),
     .frag_offer(frag_offer[0]),
     .frag_frame(frag_frame[0]),
@@ -532,7 +544,7 @@ module rdr_top (
 
   rdr_intake u_intake1 (
     .clk_core  (clk_core_root),
-    .rst_n     (core_rst_n),
+    .rst_n     (unit_rst_n[RESET_INTAKE + 1]),
     .phase     (phase),
     .frag_offer(frag_offer[1]),
     .frag_frame(frag_frame[1]),
@@ -566,7 +578,7 @@ module rdr_top (
 
   rdr_intake u_intake2 (
     .clk_core  (clk_core_root),
-    .rst_n     (core_rst_n),
+    .rst_n     (unit_rst_n[RESET_INTAKE + 2]),
     .phase     (phase),
     .frag_offer(frag_offer[2]),
     .frag_frame(frag_frame[2]),
@@ -600,7 +612,7 @@ module rdr_top (
 
   rdr_intake u_intake3 (
     .clk_core  (clk_core_root),
-    .rst_n     (core_rst_n),
+    .rst_n     (unit_rst_n[RESET_INTAKE + 3]),
     .phase     (phase),
     .frag_offer(frag_offer[3]),
     .frag_frame(frag_frame[3]),
@@ -635,7 +647,7 @@ module rdr_top (
   // Quality check
   rdr_qcheck u_qcheck (
     .clk_core      (clk_core_root),
-    .rst_n         (core_rst_n),
+    .rst_n         (unit_rst_n[RESET_QCHECK]),
     .hdr_wait      (hdr_wait),
     .hdr_frame     (hdr_frame),
     .hdr_block     (hdr_block),
@@ -670,7 +682,7 @@ module rdr_top (
   // Frame slots
   rdr_slot_ctl u_slot_ctl (
     .clk_core            (clk_core_root),
-    .rst_n               (core_rst_n),
+    .rst_n               (unit_rst_n[RESET_SLOT_CTL]),
     .phase               (phase),
     .cfg_open_frame      (cfg_open_frame),
     .cfg_open_valid      (cfg_open_valid),
@@ -744,7 +756,7 @@ module rdr_top (
   rdr_c2 u_c2 (
     .clk_core     (clk_core_root),
     .clk_div2     (clk_div2),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n[RESET_C2]),
     .scan_en      (scan_en),
     .phase        (phase),
     .start        (decode_start),
@@ -776,7 +788,7 @@ module rdr_top (
     .BANK(0)
   ) u_bank_port0 (
     .clk_core   (clk_core_root),
-    .rst_n      (core_rst_n),
+    .rst_n      (unit_rst_n[RESET_BANK_PORT + 0]),
     .lane_valid (wr_valid),
     .lane_bank  (wr_bank),
     .lane_row   (wr_row),
@@ -803,7 +815,7 @@ module rdr_top (
     .BANK(1)
   ) u_bank_port1 (
     .clk_core   (clk_core_root),
-    .rst_n      (core_rst_n),
+    .rst_n      (unit_rst_n[RESET_BANK_PORT + 1]),
     .lane_valid (wr_valid),
     .lane_bank  (wr_bank),
     .lane_row   (wr_row),
@@ -830,7 +842,7 @@ module rdr_top (
     .BANK(2)
   ) u_bank_port2 (
     .clk_core   (clk_core_root),
-    .rst_n      (core_rst_n),
+    .rst_n      (unit_rst_n[RESET_BANK_PORT + 2]),
     .lane_valid (wr_valid),
     .lane_bank  (wr_bank),
     .lane_row   (wr_row),
@@ -857,7 +869,7 @@ module rdr_top (
     .BANK(3)
   ) u_bank_port3 (
     .clk_core   (clk_core_root),
-    .rst_n      (core_rst_n),
+    .rst_n      (unit_rst_n[RESET_BANK_PORT + 3]),
     .lane_valid (wr_valid),
     .lane_bank  (wr_bank),
     .lane_row   (wr_row),
@@ -884,7 +896,7 @@ module rdr_top (
     .BANK(4)
   ) u_bank_port4 (
     .clk_core   (clk_core_root),
-    .rst_n      (core_rst_n),
+    .rst_n      (unit_rst_n[RESET_BANK_PORT + 4]),
     .lane_valid (wr_valid),
     .lane_bank  (wr_bank),
     .lane_row   (wr_row),
@@ -911,7 +923,7 @@ module rdr_top (
     .BANK(5)
   ) u_bank_port5 (
     .clk_core   (clk_core_root),
-    .rst_n      (core_rst_n),
+    .rst_n      (unit_rst_n[RESET_BANK_PORT + 5]),
     .lane_valid (wr_valid),
     .lane_bank  (wr_bank),
     .lane_row   (wr_row),
@@ -938,7 +950,7 @@ module rdr_top (
     .BANK(6)
   ) u_bank_port6 (
     .clk_core   (clk_core_root),
-    .rst_n      (core_rst_n),
+    .rst_n      (unit_rst_n[RESET_BANK_PORT + 6]),
     .lane_valid (wr_valid),
     .lane_bank  (wr_bank),
     .lane_row   (wr_row),
@@ -965,7 +977,7 @@ module rdr_top (
     .BANK(7)
   ) u_bank_port7 (
     .clk_core   (clk_core_root),
-    .rst_n      (core_rst_n),
+    .rst_n      (unit_rst_n[RESET_BANK_PORT + 7]),
     .lane_valid (wr_valid),
     .lane_bank  (wr_bank),
     .lane_row   (wr_row),
@@ -991,7 +1003,7 @@ module rdr_top (
   // Frame output
   rdr_frame_out u_frame_out (
     .clk_core     (clk_core_root),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n[RESET_FRAME_OUT]),
     .send_start   (send_start),
     .send_slot    (send_slot),
     .send_frame   (send_frame),

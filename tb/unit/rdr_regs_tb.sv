@@ -50,6 +50,7 @@ module rdr_regs_tb;
   logic       div_rst_n;
   logic       core_rst_n;
   logic [3:0] head_rst_n;
+  logic [15:0] unit_rst_n;
   logic       ahb_rst_n;
   logic       core_rst_ahb_n;
 
@@ -161,6 +162,7 @@ module rdr_regs_tb;
     .div_rst_n     (div_rst_n),
     .core_rst_n    (core_rst_n),
     .head_rst_n    (head_rst_n),
+    .unit_rst_n    (unit_rst_n),
     .ahb_rst_n     (ahb_rst_n),
     .core_rst_ahb_n(core_rst_ahb_n)
   );
@@ -327,6 +329,9 @@ module rdr_regs_tb;
       end
       if (head_rst_n !== {4{core_rst_n}}) begin
         fail($sformatf("partition resets %b apart from the core family reset %b", head_rst_n, core_rst_n));
+      end
+      if (unit_rst_n !== {16{core_rst_n}}) begin
+        fail($sformatf("unit resets %b apart from the core family reset %b", unit_rst_n, core_rst_n));
       end
       if (core_rst_n && !core_rst_before) begin
         core_releases++;
@@ -1109,7 +1114,7 @@ module rdr_regs_tb;
       if (clk_core_root !== scan_clk || clk_div2 !== scan_clk || clk_div4 !== scan_clk) begin
         fail($sformatf("clock roots %b%b%b do not follow scan_clk %b in test mode", clk_core_root, clk_div2, clk_div4, scan_clk));
       end
-      if (div_rst_n !== rst_core_n || core_rst_n !== rst_core_n || head_rst_n !== {4{rst_core_n}} || ahb_rst_n !== hresetn) begin
+      if (div_rst_n !== rst_core_n || core_rst_n !== rst_core_n || head_rst_n !== {4{rst_core_n}} || unit_rst_n !== {16{rst_core_n}} || ahb_rst_n !== hresetn) begin
         fail("resets not passed through in test mode");
       end
     end
