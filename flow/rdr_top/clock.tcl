@@ -182,7 +182,10 @@ puts [format "clock: dividers at %.1f %.1f um" $centre_x $centre_y]
 
 # Run a trunk from a port down to the centre
 # Repeaters stand every trunk_step um on the straight line from the pin.
-set trunk_step 300.0
+# At 300 um the clk_div2 feed to the outer partitions took seven buffers
+# and 0.94 ns after routing in run top-c8-route, about 0.13 ns a buffer
+# of which the wire took little, so the step is 450 um.
+set trunk_step 450.0
 proc clock_trunk {port name centre_x centre_y step} {
   set net [$port getNet]
   set pin [lindex [$port getBPins] 0]
@@ -208,18 +211,30 @@ proc clock_trunk {port name centre_x centre_y step} {
 set core_trunk [clock_trunk $core_port clk_core_trunk $centre_x $centre_y $trunk_step]
 set scan_trunk [clock_trunk $scan_port scan_clk_trunk $centre_x $centre_y $trunk_step]
 
+# Find the branch point of a set of partition pins
+# It sits at the middle of the span of the pins, the given height above them.
+proc clock_feed_point {pins height} {
+  set xs [lmap pin $pins {lindex [clock_pin_xy $pin] 0}]
+  set y [lindex [clock_pin_xy [lindex $pins 0]] 1]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] [expr {$y + $height}]]
+}
+
 # Feed a set of partition pins by a matched binary tree
 # Each branch point sits at the middle of the span of the pins it feeds,
 # so the two branches below it are equally long. A branch longer than the
 # trunk step gets repeaters at equal spacing: in run top-c2-route4 the
 # scan feed's first branches ran about 830 um from one buffer each and
-# reached the next buffers with slews of 2.7 and 2.9 ns.
-proc clock_feed {name net pins height from_x from_y step} {
+# reached the next buffers with slews of 2.7 and 2.9 ns. The first branch
+# point is the feed's root buffer itself, so it gets no buffer here.
+proc clock_feed {name net pins height from_x from_y step {root 0}} {
   set pins [lmap entry [lsort -real -index 0 [lmap pin $pins {list [lindex [clock_pin_xy $pin] 0] $pin}]] {lindex $entry 1}]
-  set first [clock_pin_xy [lindex $pins 0]]
-  set last [clock_pin_xy [lindex $pins end]]
-  set x [expr {([lindex $first 0] + [lindex $last 0]) / 2}]
-  set y [expr {[lindex $first 1] + $height}]
+  lassign [clock_feed_point $pins $height] x y
+  if {$root} {
+    set half [expr {[llength $pins] / 2}]
+    clock_feed ${name}_0 $net [lrange $pins 0 $half-1] $height $x $y $step
+    clock_feed ${name}_1 $net [lrange $pins $half end] $height $x $y $step
+    return
+  }
   set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
   set repeaters [expr {max(0, int(ceil($length / $step)) - 1)}]
   for {set stage 1} {$stage <= $repeaters} {incr stage} {
@@ -268,11 +283,12 @@ dict for {clock mux} $divided_muxes {
     lappend tree_nets $top
     dict set ::clock_tree_roots $clock [[$top getFirstOutput] getInst]
   }
-  set start [clock_buffer "${clock}_feed" sg13g2_buf_16 $root $centre_x [expr {$centre_y + 4}]]
+  lassign [clock_feed_point $pins $feed_height] x y
+  set start [clock_buffer "${clock}_feed" sg13g2_buf_16 $root $x $y]
   foreach pin $pins {
     $pin disconnect
   }
-  clock_feed "${clock}_feed_tree" $start $pins $feed_height $centre_x [expr {$centre_y + 4}] $trunk_step
+  clock_feed "${clock}_feed_tree" $start $pins $feed_height $x $y $trunk_step 1
   dict set ::clock_feed_roots $clock [[$start getFirstOutput] getInst]
   puts "clock: $clock feeds [llength $pins] partition pins and $top_loads top sinks"
 }
@@ -282,8 +298,9 @@ set scan_pins [clock_partition_pins $scan_trunk]
 foreach pin $scan_pins {
   $pin disconnect
 }
-set scan_start [clock_buffer scan_clk_feed sg13g2_buf_16 $scan_trunk $centre_x [expr {$centre_y + 4}]]
-clock_feed scan_clk_feed_tree $scan_start $scan_pins $feed_height $centre_x [expr {$centre_y + 4}] $trunk_step
+lassign [clock_feed_point $scan_pins $feed_height] x y
+set scan_start [clock_buffer scan_clk_feed sg13g2_buf_16 $scan_trunk $x $y]
+clock_feed scan_clk_feed_tree $scan_start $scan_pins $feed_height $x $y $trunk_step 1
 dict set ::clock_feed_roots scan_clk [[$scan_start getFirstOutput] getInst]
 puts "clock: scan_clk feeds [llength $scan_pins] partition pins"
 
@@ -527,7 +544,11 @@ proc clock_split_fanout {} {
 # corner and added as delay cells in front of each branch. The delay cells
 # do not give their nominal delays under every load, so the balance runs
 # three rounds: after two, the clk_core branches still spread from 2.26 to
-# 2.80 ns in a trial on the placement of run top-c2-route4.
+# 2.80 ns in a trial on the placement of run top-c2-route4. The common
+# arrival is fixed in the first round, and the later rounds only raise the
+# branches still short of it. A cell that overshoots would otherwise set
+# a later target for every other branch: the target rose from 2.957 to
+# 3.021 ns over three rounds on the placement of run top-c8-route.
 proc clock_arrival {pin clock} {
   sta::find_timing
   set vertex [lindex [$pin vertices] 0]
@@ -682,6 +703,7 @@ proc clock_balance {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set internal [clock_partition_insertion]
+  set common ""
   foreach round {1 2 3} {
     # Balance the branches of each top root
     set root_arrivals {}
@@ -701,6 +723,9 @@ proc clock_balance {} {
       }
       set branches $measured
       set target [tcl::mathfunc::max {*}$times]
+      if {$common ne ""} {
+        set target $common
+      }
       foreach branch $branches time $times {
         foreach pin [lindex $branch 0] {
           clock_pad $pin [expr {$target - $time}]
@@ -724,6 +749,10 @@ proc clock_balance {} {
     }
     set offset [expr {([dict get $internal clk_div2] + [dict get $internal clk_div4]) / 2}]
     set target [tcl::mathfunc::max {*}[dict values $root_arrivals] [expr {[tcl::mathfunc::max {*}[dict values $pin_arrivals]] + $offset}]]
+    if {$common eq ""} {
+      set common $target
+    }
+    set target $common
     dict for {clock time} $root_arrivals {
       clock_pad [[dict get $::clock_tree_roots $clock] findITerm A] [expr {$target - $time}]
     }
