@@ -70,7 +70,9 @@ A byte is taken at each rising ``clk_rdN`` edge with ``rdN_valid`` high. The
 channel may leave gaps anywhere. The last fragment of a burst is complete as
 soon as its last bit has arrived, however the burst ends. Data is ignored
 while ``CTRL.ENABLE`` is 0 and while the partition or the core family is in
-reset.
+reset. In the functional mode a write that sets ``CTRL.ENABLE`` applies to
+every byte taken 100 ns or more after its transfer ends. A byte taken
+earlier may be ignored.
 
 AHB-Lite slave
 --------------

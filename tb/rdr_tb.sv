@@ -7,6 +7,7 @@ module rdr_tb;
   localparam int CHANNEL_DEPTH = 65536;
   localparam int FRAME_DEPTH = 64;
   localparam logic [31:0] END_MARK = 32'hFFFF_FFFF;
+  localparam real ENABLE_DELAY_NS = 100.0;
 
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -655,10 +656,13 @@ module rdr_tb;
   endtask
 
   // Write the case's setup registers
+  // Every case sets CTRL.ENABLE last, and a byte sent within 100 ns of that
+  // write's end may be ignored, so wait before any channel starts.
   task automatic do_setup();
     for (int i = 0; i + 1 < 512 && setup_mem[i] != END_MARK; i += 2) begin
       ahb_write(setup_mem[i][11:0], setup_mem[i + 1]);
     end
+    #(ENABLE_DELAY_NS);
   endtask
 
   // Check the case's registers
