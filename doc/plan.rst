@@ -320,8 +320,10 @@ are computed once a frame from the good map. Each lane registers the
 locator's coefficients beside itself, so that they cross the die in a
 clk_div2 cycle of their own before the lane's multiply-accumulate. Each
 lane also pairs its even and odd symbols in registers of its own, loaded
-from the read word as the pair completes, and gates its own clocks, so
-that every gated clock tree of C2's lanes stays within its lane. The
+from the read word as the pair completes, holds its bytes of the four
+corrected words of a Forney round, of which only the byte of the word
+being written goes back to C2's write register, and gates its own clocks,
+so that every gated clock tree of C2's lanes stays within its lane. The
 Forney step of group ``j`` (4 GF multipliers a lane) overlaps the syndromes
 of group ``j+1``, and the
 corrected bytes of erased data blocks are written back as bank words in

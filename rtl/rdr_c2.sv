@@ -77,8 +77,7 @@ module rdr_c2 (
   logic        mac_valid;
   logic        result_valid;
   logic [127:0] block_list;
-  logic [31:0] lane_value [8];
-  logic [63:0] result     [4];
+  logic [7:0]  write_byte [8];
   logic        result_take;
   logic [6:0]  results;
   logic [1:0]  result_round;
@@ -91,8 +90,6 @@ module rdr_c2 (
   logic        write_next;
   logic [3:0]  pending_data;
 
-  // Gated clock of the results
-  logic        clk_result;
   logic [127:0] good_map_held;
   logic        start_held;
   logic        even_enable;
@@ -310,33 +307,16 @@ module rdr_c2 (
       .coef           (coef),
       .coef_index     (coef_index),
       .coef_first     (coef_first),
-      .value          (lane_value[k])
+      .result_enable  (result_take),
+      .write_point    (write_point),
+      .write_byte     (write_byte[k])
     );
   end
 
   // Capture four corrected words at the end of phase 0 or 2
+  // Each lane holds its bytes of the four words beside itself, so only the
+  // bytes of the word being written come back across the die.
   assign result_take = result_valid && !phase[0];
-
-  rdr_clk_gate u_gate_result (
-    .clk        (clk_core),
-    .enable     (result_take),
-    .test_enable(scan_en),
-    .gated_clk  (clk_result)
-  );
-
-  always_ff @(posedge clk_result or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int p = 0; p < 4; p++) begin
-        result[p] <= 64'd0;
-      end
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        for (int k = 0; k < 8; k++) begin
-          result[p][8*k +: 8] <= lane_value[k][8*p +: 8];
-        end
-      end
-    end
-  end
 
   // Mark the points of this round that are erased data blocks
   always_comb begin
@@ -371,7 +351,9 @@ module rdr_c2 (
       if (write_next) begin
         wr_bank <= write_entry[1:0];
         wr_addr <= {write_entry[6:2], write_group};
-        wr_data <= result[write_point];
+        for (int k = 0; k < 8; k++) begin
+          wr_data[8*k +: 8] <= write_byte[k];
+        end
         pending[write_point] <= 1'b0;
       end
       if (state == COUNT) begin

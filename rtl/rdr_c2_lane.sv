@@ -17,7 +17,9 @@ module rdr_c2_lane
   input  logic [31:0] coef,
   input  logic [3:0]  coef_index,
   input  logic        coef_first,
-  output logic [31:0] value
+  input  logic        result_enable,
+  input  logic [1:0]  write_point,
+  output logic [7:0]  write_byte
 );
 
   logic       clk_even;
@@ -26,6 +28,7 @@ module rdr_c2_lane
   logic       clk_hold;
   logic       clk_coef;
   logic       clk_mac;
+  logic       clk_result;
   logic [7:0] even_symbol;
   logic [7:0] symbol_even;
   logic [7:0] symbol_odd;
@@ -39,6 +42,8 @@ module rdr_c2_lane
   logic        local_first;
   logic [7:0] product       [4];
   logic [7:0] value_next    [4];
+  logic [31:0] value;
+  logic [31:0] result;
 
   // Gate the lane's clocks beside its registers
   // Each lane has its own gates, so every gated tree stays within the lane
@@ -83,6 +88,13 @@ module rdr_c2_lane
     .enable     (mac_enable),
     .test_enable(scan_en),
     .gated_clk  (clk_mac)
+  );
+
+  rdr_clk_gate u_gate_result (
+    .clk        (clk_core),
+    .enable     (result_enable),
+    .test_enable(scan_en),
+    .gated_clk  (clk_result)
   );
 
   // Hold the even symbol until its odd partner arrives
@@ -191,5 +203,17 @@ module rdr_c2_lane
       end
     end
   end
+
+  // Hold the lane's bytes of the four corrected words
+  always_ff @(posedge clk_result or negedge rst_n) begin
+    if (!rst_n) begin
+      result <= '0;
+    end else begin
+      result <= value;
+    end
+  end
+
+  // Give the byte of the word being written
+  assign write_byte = result[8*write_point +: 8];
 
 endmodule
