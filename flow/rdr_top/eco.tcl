@@ -48,9 +48,10 @@ proc report_step {step} {
     [expr {[clock seconds] - $::step_start}]]
   set ::step_start [clock seconds]
 }
+
 report_step "routed database"
 
-# Note the pins of every net
+# Note the pins of every net, and every cell's master and place
 proc pin_list {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -65,6 +66,33 @@ proc pin_list {net} {
 set start_pins {}
 foreach net [$block getNets] {
   dict set start_pins [$net getName] [pin_list $net]
+}
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Keep the flow's global routes of every signal net
+# A net that loses its wires is routed again inside the guides that the
+# flow's detailed router filled, where its own wires leave room, and not
+# on a fresh global route among the kept wires. On top-c8-route the fresh
+# routes of 298 nets with new diodes, some over 1 mm long, carried 489 of
+# the 796 violations that the router left.
+set flow_guides {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[llength $guides] > 0} {
+    dict set flow_guides [$net getName] $guides
+  }
 }
 
 # Set the top's routing layers and reserve for the repairs' global routes
@@ -81,21 +109,48 @@ set violations [check_antennas]
 puts "eco: $violations nets break the antenna rules"
 if {$violations > 0} {
   # Legalize the diodes with a farther reach if the repair's own pass fails
-  # On top-c5-route, 25 of 255 diodes found no free site within the
-  # repair's own legalizer reach of 500 sites and 100 rows (DPL-0036), by
-  # nets that enter a partition, and the stage stopped (run top-c5-eco).
+  # On top-c5-route and top-c8-route up to 25 diodes found no free site
+  # within the repair's own legalizer reach (DPL-0036), by nets that enter
+  # a partition, and the stage stopped.
   if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $antenna_margin -allow_congestion} message]} {
     puts "eco: antenna repair stopped: $message"
     detailed_placement -max_displacement {1000 600}
   }
 }
-report_step "antenna repair"
 
-# Note every cell's master before the timing repairs
-set start_master {}
+# Remove the diodes that ended far from every gate of their net
+# Such a diode protects nothing on the lower layers, and its net would be
+# routed again over hundreds of microns: on top-c8-route ANTENNA_366 lay
+# 852 um from its gate, and its net alone left 67 router violations.
+set diode_reach [expr {25 * [$block getDbUnitsPerMicron]}]
+set diodes 0
+set removed 0
 foreach inst [$block getInsts] {
-  dict set start_master [$inst getName] [[$inst getMaster] getName]
+  if {[dict exists $start_cells [$inst getName]] || [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+    continue
+  }
+  incr diodes
+  set diode_box [$inst getBBox]
+  set net [[$inst findITerm A] getNet]
+  set nearest {}
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$gate getMaster] getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    lappend nearest [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - ([$diode_box xMin] + [$diode_box xMax]) / 2) \
+      + abs(([$pin yMin] + [$pin yMax]) / 2 - ([$diode_box yMin] + [$diode_box yMax]) / 2)}]
+  }
+  if {[llength $nearest] > 0 && [tcl::mathfunc::min {*}$nearest] <= $diode_reach} {
+    continue
+  }
+  [$inst findITerm A] disconnect
+  odb::dbInst_destroy $inst
+  incr removed
 }
+puts "eco: $diodes diodes placed, $removed of them removed as over 25 um from every gate of their net"
+report_step "antenna repair"
 
 # Let the repairs estimate the wires of the nets that they change
 # Without an estimate they take no wire there (EST-0027). The extracted
@@ -104,39 +159,86 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 read_corner_parasitics $::env(RDR_SPEF)
 
-# Repair slew, capacitance and fanout, then setup and hold
-# A buffer removal stopped the incremental session once (GRT-0013), so
-# setup repair keeps every buffer.
+# Repair slew and capacitance, then hold
+# Setup is left to the flow. On top-c8-route its repair here gained 0.34
+# ns of 3.7, but resized 230 cells in place over their neighbours and
+# changed 550 routed nets.
 global_route -start_incremental
+
+# Keep the new diodes' nets out of the design repair
+# Sign-off counts no diode in a fanout, but the timer does, and the repair
+# would split those nets with buffers (31 nets on top-c8-route).
+set diode_nets {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+    set net [[$inst findITerm A] getNet]
+    $net setDoNotTouch 1
+    lappend diode_nets $net
+  }
+}
 repair_design
+foreach net $diode_nets {
+  $net setDoNotTouch 0
+}
 report_step "repair_design"
-repair_timing -setup -skip_buffer_removal -setup_margin $::env(SETUP_SLACK_MARGIN)
-report_step "repair_timing -setup"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Repair hold against the extracted wires
+# The kept nets carry their extracted parasitics here, so the repair takes
+# the partition's ECO margin and not the flow's, which covers the estimate
+# of unrouted nets: 2,020 endpoints at the fast corner lay within the
+# flow's 0.10 ns on top-c8-route, 734 within 0.05 ns.
+set hold_margin 0.03
+repair_timing -hold -hold_margin $hold_margin
 report_step "repair_timing -hold"
 
-# Legalise only the new and resized cells
-# A repair buffer on a net that crosses a partition can lie farther from a
-# free row than the legalizer's default reach, as at global route.
-set locked {}
-set free 0
+# Legalize only the new and resized cells
+# Every other cell is locked whatever its status, so no routed cell moves.
+# The legalizer's own reach is tried first, and a farther one when a
+# buffer on a net that crosses a partition finds no free site near.
+set free {}
+set status {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
   set name [$inst getName]
-  if {![dict exists $start_master $name] || [dict get $start_master $name] ne [[$inst getMaster] getName]} {
-    incr free
+  set master [[$inst getMaster] getName]
+  if {![dict exists $start_cells $name] || [lindex [dict get $start_cells $name] 0] ne $master} {
+    lappend free [list $inst {*}[$inst getLocation]]
+    $inst setPlacementStatus PLACED
     continue
   }
+  lappend status [list $inst [$inst getPlacementStatus]]
   $inst setPlacementStatus LOCKED
-  lappend locked $inst
 }
-puts "eco: $free new or resized cells free to move, [llength $locked] locked"
-detailed_placement -max_displacement {1000 600}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+puts "eco: [llength $free] new or resized cells free to move, [llength $status] locked"
+if {[catch {detailed_placement} message]} {
+  puts "eco: legalization at the default reach stopped: $message"
+  detailed_placement -max_displacement {1000 600}
 }
+foreach item $status {
+  lassign $item inst placement
+  $inst setPlacementStatus $placement
+}
+
+# Count the moves
+set far 0
+set largest 0
+foreach item $free {
+  lassign $item inst x y
+  lassign [$inst getLocation] new_x new_y
+  set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double([$block getDbUnitsPerMicron])}]
+  if {$distance > 10} {
+    incr far
+  }
+  set largest [expr {max($largest, $distance)}]
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [lrange [dict get $start_cells $name] 1 2] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+puts [format "eco: %d cells of the routed layout moved; %d new or resized cells placed over 10 um from where the repair put them, largest %.1f um" \
+  $moved $far $largest]
 report_step "legalisation"
 
 # Remove the wires of the nets whose pins changed
@@ -196,24 +298,82 @@ proc grid_box {x_min y_min x_max y_max tile die} {
   return $box
 }
 
-# Guide detoured nets through their own pin box
-# The incremental route counts the kept wires as obstructions and finds no
-# free capacity in the intake band, where the flow's route already
-# overflowed. It then leads nets out to the die edge and back: on this
-# database 124 changed nets got guide boxes over 200 um wider than their
-# pins, _063958_ 10 mm of guides for pins 321 um apart, and after detailed
-# routing such nets carried up to 1.8 pF. Each of them gets its pin box,
-# plus two routing tiles, on every signal layer, and Metal1 round each
-# pin, so that the detailed router takes a direct path among the kept
-# wires. After routing, 2 nets carried over 0.5 pF against 64 without
-# these guides, and the router left 1,643 violations against 1,110.
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
-set detour_limit [expr {200 * $dbu}]
 set grid_x [[$block getGCellGrid] getGridX]
 set tile [expr {[lindex $grid_x 2] - [lindex $grid_x 1]}]
-set margin [expr {2 * $tile}]
 set die [$block getDieArea]
+set pin_layer [$tech findRoutingLayer 1]
+
+# Give each changed net its flow guides back
+# A pin that the flow's guides do not reach, such as a diode or a hold
+# buffer's input, is joined to the nearest guide by a box on every layer
+# from Metal1 up to that guide's layer.
+set restored 0
+set joined 0
+foreach net $unrouted {
+  set name [$net getName]
+  if {![dict exists $flow_guides $name]} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set boxes {}
+  foreach guide [dict get $flow_guides $name] {
+    lassign $guide layer_name via_name x0 y0 x1 y1
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    set layer [$tech findLayer $layer_name]
+    set via [expr {$via_name eq "" ? "NULL" : [$tech findLayer $via_name]}]
+    odb::dbGuide_create $net $layer $via $box 0
+    lappend boxes [list [$layer getRoutingLevel] $x0 $y0 $x1 $y1]
+  }
+  set pin_boxes {}
+  foreach iterm [$net getITerms] {
+    lappend pin_boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pin_boxes [$bterm getBBox]
+  }
+  foreach pin $pin_boxes {
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set best {}
+    foreach box $boxes {
+      lassign $box level x0 y0 x1 y1
+      set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $level [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]
+      }
+    }
+    lassign $best distance level near_x near_y
+    if {$distance == 0} {
+      continue
+    }
+    set area [grid_box [expr {min($x, $near_x)}] [expr {min($y, $near_y)}] [expr {max($x, $near_x)}] [expr {max($y, $near_y)}] $tile $die]
+    for {set routing 1} {$routing <= max($level, 3)} {incr routing} {
+      set layer [$tech findRoutingLayer $routing]
+      odb::dbGuide_create $net $layer $layer $area 0
+    }
+    incr joined
+  }
+  incr restored
+}
+puts "eco: $restored changed nets routed in their flow guides, $joined pins joined to them"
+
+# Guide detoured new nets through their own pin box
+# The incremental route counts the kept wires as obstructions and finds no
+# free capacity in the intake band, where the flow's route already
+# overflowed. It then leads nets out to the die edge and back: on
+# top-c3-route 124 changed nets got guide boxes over 200 um wider than
+# their pins, _063958_ 10 mm of guides for pins 321 um apart, and after
+# detailed routing such nets carried up to 1.8 pF. Each of them gets its
+# pin box, plus two routing tiles, on every signal layer, and Metal1 round
+# each pin, so that the detailed router takes a direct path among the kept
+# wires.
+set detour_limit [expr {200 * $dbu}]
+set margin [expr {2 * $tile}]
 set signal_layers {}
 foreach layer [$tech getLayers] {
   set level [$layer getRoutingLevel]
@@ -222,10 +382,9 @@ foreach layer [$tech getLayers] {
     lappend signal_layers $layer
   }
 }
-set pin_layer [$tech findRoutingLayer 1]
 set guided 0
 foreach net $unrouted {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getGuides]] == 0} {
+  if {[$net getSigType] ne "SIGNAL" || [dict exists $flow_guides [$net getName]] || [llength [$net getGuides]] == 0} {
     continue
   }
   set pin_boxes {}
@@ -257,16 +416,15 @@ foreach net $unrouted {
   }
   incr guided
 }
-puts "eco: $guided detoured nets guided through their pin box"
+puts "eco: $guided detoured new nets guided through their pin box"
 
 # Route the changed nets among the kept wires
 # With wires present, the router's first three iterations route only the
 # nets without wires and leave the others in place. Later iterations rip
-# up any net at a violation, kept ones too. On run top-c3-route, with 1,130
-# changed and 738 new nets and 124 of them on pin box guides, the
-# violations went from 33,257 after the first iteration to 1,643 after the
-# eighth (1,498 in the flow's route), in 37 minutes on 5 threads.
-detailed_route -droute_end_iter 7 -verbose 1 \
+# up any net at a violation, kept ones too, so the stage runs four more
+# than the flow's route: on top-c8-route they took the violations from
+# 145 to 81 in 16 minutes on 4 threads.
+detailed_route -droute_end_iter 11 -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log
 report_step "detailed route"
 
@@ -274,9 +432,14 @@ report_step "detailed route"
 puts "eco: [check_antennas] nets break the antenna rules after routing"
 
 # Fill the rows again and join the supplies
+# A database that fails the placement check is kept apart from the
+# stage's result, for its own inspection.
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement
+if {[catch {check_placement} message]} {
+  write_db $::env(OBJECTS_DIR)/eco_unplaced.odb
+  error "eco: placement check failed: $message"
+}
 write_db $::env(RDR_RESULT)
 
 # Time the repaired layout
