@@ -65,22 +65,21 @@ for the stage (38 of them in detailed routing) and 4 for the final stage.
 The figures come from the stage's own timing, in the flow's constraints at
 the slow and fast corners, with the stage's extraction at the end:
 
-=========================  ==================  ==============  ===============
-Figure                     Routed top-c8-route top-c8-eco      top-c8-eco2
-=========================  ==================  ==============  ===============
-Antenna nets               321                 22              27
-Slew misses                94                  45 (estimate)   74
-Capacitance misses         30                  16 (estimate)   25
-Hold slow / fast (ns)      -0.351 / -0.199     0.100 / 0.100   0.022 / 0.023
-                                               (estimate)
-Setup slow (ns)            -4.489              -3.388          -3.950
-                                               (estimate)
-Hold buffers               -                   770             248
-Nets routed again          -                   2,530           799
-Routed cells moved         -                   0               3 (resized only)
-Router violations          157 (flow)          796             81
-Database written           yes                 no (DPL-0033)   yes
-=========================  ==================  ==============  ===============
+=====================  ===================  =================  ================
+Figure                 Routed top-c8-route  top-c8-eco         top-c8-eco2
+=====================  ===================  =================  ================
+Antenna nets           321                  22                 27
+Slew misses            94                   45 (estimate)      74
+Capacitance misses     30                   16 (estimate)      25
+Hold slow / fast (ns)  -0.351 / -0.199      0.100 / 0.100      0.022 / 0.023
+                                            (estimate)
+Setup slow (ns)        -4.489               -3.388 (estimate)  -3.950
+Hold buffers           -                    770                248
+Nets routed again      -                    2,530              799
+Routed cells moved     -                    0                  3 (resized only)
+Router violations      157 (flow)           796                81
+Database written       yes                  no (DPL-0033)      yes
+=====================  ===================  =================  ================
 
 The router's violations after each iteration: 11,140, 1,052, 855, 185,
 162, 156, 145, 145, 117, 111, 89 and 81. After the last one: Metal4 35
