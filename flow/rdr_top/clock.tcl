@@ -310,6 +310,77 @@ set top [clock_split clk_core_top $core_root $centre_x [expr {$centre_y + 8}]]
 lappend tree_nets $top
 dict set ::clock_tree_roots clk_core [[$top getFirstOutput] getInst]
 
+# Give each distant group of a gate's registers a gate of its own
+# The placement put the coefficient copies of C2's lanes near the locator
+# at the die's centre, while their local_index registers stay in the lane,
+# 1,000 to 1,500 um away. The tree builder then either drove both groups
+# from one leaf (355 ps of slew at the typical corner in run top-c9's
+# clock stage) or cloned the gate with its clock pin left unconnected. A
+# group that lies more than clock_gate_gap um from the rest of the gate's
+# registers gets a copy of the gate at its centre, on the same clock,
+# enable and test enable, so the tree builder reaches both gates.
+set ::clock_gate_gap 400.0
+proc clock_distant_groups {pins gap} {
+  set points [lmap pin $pins {concat [clock_pin_xy $pin] [list $pin]}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set index [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 1 : 0}]
+  set points [lsort -real -index $index $points]
+  set cut 0
+  set widest 0.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    set distance [expr {[lindex $points $i $index] - [lindex $points $i-1 $index]}]
+    if {$distance > $widest} {
+      set widest $distance
+      set cut $i
+    }
+  }
+  set sorted [lmap point $points {lindex $point 2}]
+  if {$widest < $gap} {
+    return [list $sorted]
+  }
+  return [concat [clock_distant_groups [lrange $sorted 0 $cut-1] $gap] [clock_distant_groups [lrange $sorted $cut end] $gap]]
+}
+
+set gate_copies 0
+foreach gate [$block getInsts] {
+  set output [$gate findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$gate findITerm CLK] getNet] eq "NULL"} {
+    continue
+  }
+  set gated [$output getNet]
+  set loads {}
+  foreach pin [$gated getITerms] {
+    if {![$pin isOutputSignal]} {
+      lappend loads $pin
+    }
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [clock_distant_groups $loads $::clock_gate_gap]]
+  set copy 0
+  foreach group [lrange $groups 1 end] {
+    incr copy
+    set name "[$gate getName]_group$copy"
+    set inst [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK GATE SCE} {
+      [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set copied [odb::dbNet_create $block "[$gated getName]_group$copy"]
+    [$inst findITerm GCLK] connect $copied
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $copied
+    }
+    lassign [clock_pin_xy [lindex $group 0]] x y
+    clock_place $inst $x $y
+    incr gate_copies
+    puts "clock: [$gate getName] keeps [llength [lindex $groups 0]] registers, $name takes [llength $group]"
+  }
+}
+puts "clock: $gate_copies gate copies for distant register groups"
+
 # Add the AHB root and every gated net below the roots
 foreach clock {hclk} {
   set port [$block findBTerm [get_full_name [get_property [get_clocks $clock] sources]]]
@@ -536,6 +607,178 @@ proc clock_split_fanout {} {
   puts "clock: $count group buffers added under the fanout limit"
 }
 
+# Join the tree builder's gate clones to their gate's clock
+# The tree builder clones a clock gate whose registers lie in distant
+# groups, but leaves the clone's clock pin unconnected: the clock stage of
+# run top-c9 left the four local_index registers of five C2 lanes with no
+# clock. A clone shares its gate's enable and test enable, and its name
+# ends with the gate's name.
+proc clock_join_clones {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      lappend gates $inst
+    }
+  }
+  foreach clone $gates {
+    set clock_pin [$clone findITerm CLK]
+    if {[$clock_pin getNet] ne "NULL" || [[$clone findITerm GCLK] getNet] eq "NULL"} {
+      continue
+    }
+    set match ""
+    foreach gate $gates {
+      set net [[$gate findITerm CLK] getNet]
+      if {$net eq "NULL" || [[$gate findITerm GATE] getNet] ne [[$clone findITerm GATE] getNet] || [[$gate findITerm SCE] getNet] ne [[$clone findITerm SCE] getNet]} {
+        continue
+      }
+      set name [$gate getName]
+      if {$match eq "" || [string range [$clone getName] end-[expr {[string length $name] - 1}] end] eq $name} {
+        set match $gate
+      }
+    }
+    if {$match eq ""} {
+      puts "clock: [$clone getName] has no clock and no gate like it"
+      continue
+    }
+    $clock_pin connect [[$match findITerm CLK] getNet]
+    puts "clock: [$clone getName] takes the clock of [$match getName]"
+  }
+}
+
+# Give the distant loads of each tree net a buffer of their own
+# In the clock stage of run top-c9 the tree builder's leaf buffers drove
+# registers and clock gates up to 1,580 um away, which saw 250 to 355 ps
+# of slew at the typical corner. The loads of a net that reach farther
+# than clock_reach um from its driver are cut into groups at most
+# clock_group_span um across, and each group out of reach gets a buffer at
+# its centre, with a repeater every clock_repeater_step um on the way.
+# Each stage adds about 0.1 ns, so the partition feeds' 450 um step would
+# lengthen these branches. With 800 um the repeaters' inputs saw at most
+# 125 ps at the typical corner in trial clk-s2. Only the sinks
+# move (registers, clock gates and memory buffers), so the tree's own
+# levels keep their depth.
+set ::clock_reach 200.0
+set ::clock_group_span 150.0
+set ::clock_repeater_step 800.0
+
+# Cut pins into groups across the widest gap of their longer side
+proc clock_near_groups {pins span} {
+  set points [lmap pin $pins {concat [clock_pin_xy $pin] [list $pin]}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= 8 && $width + $height <= $span} {
+    return [list $pins]
+  }
+  set index [expr {$height > $width ? 1 : 0}]
+  set points [lsort -real -index $index $points]
+  set cut 1
+  set widest -1.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    set gap [expr {[lindex $points $i $index] - [lindex $points $i-1 $index]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set sorted [lmap point $points {lindex $point 2}]
+  return [concat [clock_near_groups [lrange $sorted 0 $cut-1] $span] [clock_near_groups [lrange $sorted $cut end] $span]]
+}
+
+# Collect the nets of a tree, through buffers and clock gates
+proc clock_tree_nets {net} {
+  set nets [list $net]
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm GCLK]
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && ([clock_is_buffer $inst] || [[$pin getMTerm] getName] eq "CLK")} {
+      set nets [concat $nets [clock_tree_nets [$output getNet]]]
+    }
+  }
+  return $nets
+}
+
+proc clock_split_far {} {
+  set roots [lmap inst [dict values $::clock_tree_roots] {[$inst findITerm X] getNet}]
+  lappend roots [[$::clock_hclk_mux findITerm X] getNet]
+  set nets {}
+  foreach root $roots {
+    set nets [concat $nets [clock_tree_nets $root]]
+  }
+  set count 0
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [clock_pin_xy $driver] driver_x driver_y
+    set loads {}
+    set far 0
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      if {[clock_is_buffer $inst] && [clock_memory_load [[$inst findITerm X] getNet]] eq ""} {
+        continue
+      }
+      lappend loads $pin
+      lassign [clock_pin_xy $pin] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $::clock_reach} {
+        set far 1
+      }
+    }
+    if {!$far} {
+      continue
+    }
+    set added 0
+    foreach group [clock_near_groups $loads $::clock_group_span] {
+      set reach 0.0
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $group {
+        lassign [clock_pin_xy $pin] x y
+        set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      if {$reach <= $::clock_reach} {
+        continue
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+
+      # Add repeaters on the way to the group
+      set length [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      set repeaters [expr {max(0, int(ceil($length / $::clock_repeater_step)) - 1)}]
+      set driven $net
+      for {set stage 1} {$stage <= $repeaters} {incr stage} {
+        set fraction [expr {double($stage) / ($repeaters + 1)}]
+        set driven [clock_buffer "clock_reach_${count}_r$stage" sg13g2_buf_16 $driven \
+          [expr {$driver_x + $fraction * ($x - $driver_x)}] [expr {$driver_y + $fraction * ($y - $driver_y)}]]
+      }
+      set driven [clock_buffer "clock_reach_$count" sg13g2_buf_8 $driven $x $y]
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $driven
+      }
+      incr count
+      incr added
+    }
+    if {$added} {
+      puts [format "clock: %s reached %d loads from %s, now %d group buffers" [$net getName] [llength $loads] [[$driver getInst] getName] $added]
+    }
+  }
+  puts "clock: $count group buffers added for distant loads"
+}
+
 # Balance the built trees
 # The tree builder balances each net on its own. After it, each branch of
 # a root (free registers, each clock gate's registers, each memory clock
@@ -661,6 +904,16 @@ proc clock_memory_load {net} {
   return ""
 }
 
+# Tell whether a branch is a memory pin behind its own buffer
+proc clock_memory_branch {branch} {
+  set pins [lindex $branch 0]
+  if {[llength $pins] != 1} {
+    return 0
+  }
+  set output [[[lindex $pins 0] getInst] findITerm X]
+  return [expr {$output ne "NULL" && [clock_memory_load [$output getNet]] ne ""}]
+}
+
 # Mean arrival over a branch's sinks
 proc clock_branch_arrival {sinks clock} {
   sta::find_timing
@@ -698,8 +951,10 @@ proc clock_pad {pin delay} {
 }
 
 proc clock_balance {} {
+  clock_join_clones
   clock_split_fanout
   clock_attach_memories
+  clock_split_far
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set internal [clock_partition_insertion]
@@ -726,10 +981,26 @@ proc clock_balance {} {
       if {$common ne ""} {
         set target $common
       }
+      set memory_branches {}
       foreach branch $branches time $times {
+        if {[clock_memory_branch $branch]} {
+          lappend memory_branches $branch
+          continue
+        }
         foreach pin [lindex $branch 0] {
           clock_pad $pin [expr {$target - $time}]
         }
+      }
+
+      # Measure the memory branches again after the others
+      # A memory buffer hangs inside the free registers' tree, so the delay
+      # just put in front of those registers reaches it too. Padded from
+      # the first measurement, the memory pins of run top-c9 arrived 0.25
+      # to 0.6 ns after the registers.
+      estimate_parasitics -placement
+      foreach branch $memory_branches {
+        set time [clock_branch_arrival [lindex $branch 1] $clock]
+        clock_pad [lindex $branch 0 0] [expr {$target - $time}]
       }
       dict set root_arrivals $clock $target
       puts [format "clock: round %d, %s top branches %d, latest %.3f ns, earliest %.3f ns" $round $clock [llength $branches] $target [tcl::mathfunc::min {*}$times]]
