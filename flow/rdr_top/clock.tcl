@@ -645,6 +645,68 @@ proc clock_join_clones {} {
   }
 }
 
+# Move each distant clock gate to the earliest tree buffer near it
+# The tree builder's leaf for C2's result gate stood 1,580 um from it, and
+# the repeaters on that wire made the gate's branch the latest of
+# clk_core, which set the common arrival at 3.109 ns in trial clk-s2
+# (2.945 ns without them). Moved to the nearest buffer of the register
+# tree instead, a leaf six levels down, it set 3.168 ns (trial clk-s3). A
+# gate out of reach of its driver now takes the tree buffer of the same
+# root, with room for one more load and no farther than its driver, that
+# reaches it first: the buffer's own arrival plus 0.1 ns for each 800 um
+# to the gate. The balance then delays its branch like any other. Without
+# the distance bound, lane gates 200 to 350 um from their leaves moved to
+# the root nets across the die, whose longer wires delayed every branch
+# of clk_div2 (common arrival 3.076 ns in trial clk-s4).
+set ::clock_wire_delay [expr {0.1 / 800.0}]
+proc clock_attach_far_gates {} {
+  dict for {clock root} $::clock_tree_roots {
+    set nets [clock_tree_below [[$root findITerm X] getNet]]
+    set far {}
+    set arrivals {}
+    foreach net $nets {
+      set driver [$net getFirstOutput]
+      lassign [clock_pin_xy $driver] driver_x driver_y
+      dict set arrivals $net [clock_arrival [clock_sta_pin $driver] $clock]
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] || [[$pin getInst] findITerm GCLK] eq "NULL"} {
+          continue
+        }
+        lassign [clock_pin_xy $pin] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $::clock_reach} {
+          lappend far $pin
+        }
+      }
+    }
+    foreach pin $far {
+      lassign [clock_pin_xy $pin] x y
+      set current [$pin getNet]
+      lassign [clock_pin_xy [$current getFirstOutput]] driver_x driver_y
+      set best ""
+      set reach [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      set best_time [expr {[dict get $arrivals $current] + $::clock_wire_delay * $reach}]
+      foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {![clock_is_buffer [$driver getInst]] || [clock_memory_load $net] ne "" || [llength [$net getITerms]] > 8 || [dict get $arrivals $net] eq ""} {
+          continue
+        }
+        lassign [clock_pin_xy $driver] net_x net_y
+        set distance [expr {abs($x - $net_x) + abs($y - $net_y)}]
+        set time [expr {[dict get $arrivals $net] + $::clock_wire_delay * $distance}]
+        if {$distance <= $reach && $time < $best_time} {
+          set best $net
+          set best_time $time
+        }
+      }
+      if {$best ne ""} {
+        $pin disconnect
+        $pin connect $best
+        puts [format "clock: %s moved to %s, reached at about %.3f ns" [[$pin getInst] getName] [$best getName] $best_time]
+      }
+    }
+  }
+}
+
 # Give the distant loads of each tree net a buffer of their own
 # In the clock stage of run top-c9 the tree builder's leaf buffers drove
 # registers and clock gates up to 1,580 um away, which saw 250 to 355 ps
@@ -954,8 +1016,10 @@ proc clock_balance {} {
   clock_join_clones
   clock_split_fanout
   clock_attach_memories
-  clock_split_far
   set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  clock_attach_far_gates
+  clock_split_far
   estimate_parasitics -placement
   set internal [clock_partition_insertion]
   set common ""
