@@ -647,17 +647,15 @@ proc clock_join_clones {} {
 
 # Move each distant clock gate to the earliest tree buffer near it
 # The tree builder's leaf for C2's result gate stood 1,580 um from it, and
-# the repeaters on that wire made the gate's branch the latest of
-# clk_core, which set the common arrival at 3.109 ns in trial clk-s2
-# (2.945 ns without them). Moved to the nearest buffer of the register
-# tree instead, a leaf six levels down, it set 3.168 ns (trial clk-s3). A
-# gate out of reach of its driver now takes the tree buffer of the same
-# root, with room for one more load and no farther than its driver, that
-# reaches it first: the buffer's own arrival plus 0.1 ns for each 800 um
-# to the gate. The balance then delays its branch like any other. Without
-# the distance bound, lane gates 200 to 350 um from their leaves moved to
-# the root nets across the die, whose longer wires delayed every branch
-# of clk_div2 (common arrival 3.076 ns in trial clk-s4).
+# repeaters on that wire made the gate's branch the latest of clk_core,
+# which set the common arrival at 3.109 ns in trial clk-s2 (2.945 ns
+# without them). A gate out of reach of its driver takes the tree buffer
+# of the same root, with room for one more load and no farther than its
+# driver, that reaches it first, counting the buffer's own arrival and
+# 0.1 ns for each 800 um to the gate. The balance then delays its branch
+# like any other. Without the distance bound, lane gates moved to the
+# root nets across the die, whose longer wires delayed every branch of
+# clk_div2 (3.076 ns in trial clk-s4).
 set ::clock_wire_delay [expr {0.1 / 800.0}]
 proc clock_attach_far_gates {} {
   dict for {clock root} $::clock_tree_roots {
@@ -707,18 +705,17 @@ proc clock_attach_far_gates {} {
   }
 }
 
-# Give the distant loads of each tree net a buffer of their own
+# Give the distant sinks of each tree net a buffer of their own
 # In the clock stage of run top-c9 the tree builder's leaf buffers drove
 # registers and clock gates up to 1,580 um away, which saw 250 to 355 ps
-# of slew at the typical corner. The loads of a net that reach farther
-# than clock_reach um from its driver are cut into groups at most
-# clock_group_span um across, and each group out of reach gets a buffer at
-# its centre, with a repeater every clock_repeater_step um on the way.
-# Each stage adds about 0.1 ns, so the partition feeds' 450 um step would
-# lengthen these branches. With 800 um the repeaters' inputs saw at most
-# 125 ps at the typical corner in trial clk-s2. Only the sinks
-# move (registers, clock gates and memory buffers), so the tree's own
-# levels keep their depth.
+# of slew at the typical corner. The sinks of a net (registers, clock
+# gates and memory buffers) are cut into groups at most clock_group_span
+# um across, and each group out of clock_reach of the driver gets a buffer
+# at its centre, with a repeater every clock_repeater_step um on the way.
+# The tree's own buffers stay where they are, so its levels keep their
+# depth. Each stage adds about 0.1 ns, so the partition feeds' 450 um
+# step would lengthen these branches, while with 800 um the repeaters'
+# inputs saw at most 125 ps at the typical corner in trial clk-s2.
 set ::clock_reach 200.0
 set ::clock_group_span 150.0
 set ::clock_repeater_step 800.0
@@ -767,9 +764,11 @@ proc clock_tree_nets {net} {
   return $nets
 }
 
+# The AHB tree is left as built. Its sinks lie within 80 by 300 um and saw
+# at most 67 ps, while group buffers there raised its skew from 0.07 to
+# 0.16 ns in trial clk-s2, since the balance does not cover it.
 proc clock_split_far {} {
   set roots [lmap inst [dict values $::clock_tree_roots] {[$inst findITerm X] getNet}]
-  lappend roots [[$::clock_hclk_mux findITerm X] getNet]
   set nets {}
   foreach root $roots {
     set nets [concat $nets [clock_tree_nets $root]]
