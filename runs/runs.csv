@@ -52,3 +52,6 @@ top-c8-grt,rdr_top,grt (seed of top-c5 kept through global placement; read regis
 top-c8-route,rdr_top,final (sign-off figures: func setup at the slow corner; hold func fast; hold in shift and capture -0.096 at fast; 321 antenna nets; overflow of its global route),e8dde2f,-3.745,-485.3,-0.040,1794,157,1.303e6,
 top-c8-eco,rdr_top,eco (trial: the ECO stage on top-c8-route with the antenna diodes legalized at the farther reach after its own pass failed (DPL-0036); 22 antenna nets, slew 45 and capacitance 16 misses, hold met and setup -3.388 by its own estimate after routing; 796 router violations after 8 iterations; not taken),e8dde2f with flow/rdr_top/eco.tcl of the commit that records this run,-3.388,,0.100,,796,,
 top-c8-eco2,rdr_top,eco (trial: the ECO stage on top-c8-route repairing antennas, slew and capacitance and hold without setup repair; diodes over 25 um from their gates removed; changed nets routed again in the flow's own guides; 12 router iterations; 27 antenna nets; slew 74 and capacitance 25 misses; hold met and setup -3.950 by its own extraction; not signed off),e8dde2f with flow/rdr_top/eco.tcl of the commit that records this run,-3.950,,0.022,,81,,
+top-c9-clk-s2,rdr_top,cts (trial: the clock stage alone from top-c9's placement; gate copies for distant register groups and group buffers for distant sinks; worst clock pin slew 119 ps at the typical corner by the placement estimate; common arrival 3.109 ns; 2316 hold buffers),0b06627,-2.057,-187.2,0.100,,,,
+top-c9-clk-s5,rdr_top,cts (trial: as clk-s2 with distant clock gates moved to the earliest tree buffer no farther than their leaf; worst clock pin slew 119 ps; common arrival 2.728 ns; 2256 hold buffers),21eb86c,-2.161,-187.3,0.100,,,,
+top-c9-clk-s6,rdr_top,cts (trial: as clk-s5 with the AHB tree left as built; worst clock pin slew 119 ps; common arrival 2.728 ns; clk_core skew 0.345 ns with the memories; 2219 hold buffers),2091e8f,-2.161,-187.1,0.100,,,,
