@@ -60,8 +60,9 @@ set table_height [rdr_um [[$table getMaster] getHeight]]
 # Stack the bands from south to north
 # The intake band holds the four capture lanes and the boundary hold
 # delays. The bank channel holds the quality check, the bank ports, C2
-# and the frame output. The north band holds the AHB bridge, the registers
-# and the write path's middle stage.
+# and the frame output. The north band holds the escape of the north pins;
+# the AHB bridge, the registers and the write path's middle stage stand in
+# the gaps of bank row 1 and the channel.
 set margin_x 9.6
 set margin_y 7.56
 
@@ -75,7 +76,14 @@ set margin_south 15.12
 set site_width 0.48
 set row_height 3.78
 set intake_band 80.0
-set north_band 80.0
+# Keep the north band narrow and give its height to the bank channel
+# The channel's horizontal tracks are the top's bottleneck: in run
+# top-c9b-grt its horizontal edges overflowed by 1,021 of 2,808 tracks,
+# with 1,548 mm of global route on Metal3 and Metal5 between x 1,600 and
+# 2,800 um, mostly the intake lanes' words to all eight bank ports and the
+# bank read chains, while the north band overflowed by 71. The band keeps
+# 24 um for the north pins' escape.
+set north_band 24.0
 
 # Size the bank channel for 50% utilization outside the partitions
 # The channel starts at 200 um and grows until cells and memories fill half
