@@ -159,34 +159,173 @@ report_step "antenna repair"
 estimate_parasitics -placement
 read_corner_parasitics $::env(RDR_SPEF)
 
-# Repair slew and capacitance, then hold
-# Setup is left to the flow. On top-c8-route its repair here gained 0.34
-# ns of 3.7, but resized 230 cells in place over their neighbours and
-# changed 550 routed nets.
+# Repair slew and capacitance on the extracted wires
+# The design repair finds these misses on the extracted wires but plans
+# its buffers on a Steiner estimate of each net, which is short where the
+# router led the net round congestion: on top-c8-route it inserted one
+# buffer for 48 slew and 17 capacitance violations. It also resized three
+# hold delay cells into buffers, which took fast hold from -0.199 to
+# -0.775 ns. Each miss is therefore repaired here from the pins that miss.
 global_route -start_incremental
 
-# Keep the new diodes' nets out of the design repair
-# Sign-off counts no diode in a fanout, but the timer does, and the repair
-# would split those nets with buffers (31 nets on top-c8-route).
-set diode_nets {}
-foreach inst [$block getInsts] {
-  if {![dict exists $start_cells [$inst getName]] && [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-    set net [[$inst findITerm A] getNet]
-    $net setDoNotTouch 1
-    lappend diode_nets $net
+# Return the timer's pin and its name for a pin of the database
+proc timer_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc timer_name {iterm} {
+  return [get_full_name [timer_pin $iterm]]
+}
+
+# Collect the nets with a pin over a slew or capacitance limit
+proc electrical_misses {} {
+  set misses {}
+  foreach check {-max_slew -max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    set report [sta::redirect_string_end]
+    foreach line [split $report \n] {
+      if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+      dict set misses $net $name 1
+    }
   }
+  return $misses
 }
-repair_design
-foreach net $diode_nets {
-  $net setDoNotTouch 0
+
+# Return the masters of a cell's family that drive more, weakest first
+proc stronger_masters {master} {
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> stem drive]} {
+    return {}
+  }
+  set sizes {}
+  foreach cell [get_lib_cells -quiet */${stem}_*] {
+    set name [get_name $cell]
+    if {[regexp "^${stem}_(\[0-9\]+)\$" $name -> size] && $size > $drive} {
+      lappend sizes [list $size $name]
+    }
+  }
+  return [lmap item [lsort -integer -index 0 -unique $sizes] {lindex $item 1}]
 }
-report_step "repair_design"
+
+# Repair each net by the pins that miss
+# A driver that misses its own limit is the cause of its net's misses: a
+# cell with a stronger size takes it, up to four times its drive, and any
+# other driver gets a buffer right behind it that takes every load. Delay
+# cells are never resized, since each size is a different delay, and a
+# hold delay cell cannot drive more than 300 fF in any size. A net whose
+# driver meets its limits misses at loads far along its wire, and a buffer
+# halfway to those loads takes them and the cells within 50 um of them,
+# so that a diode stays with its gate. Both nets of a buffer keep the
+# flow's guides of the net that they split.
+set dbu [$block getDbUnitsPerMicron]
+set repair_buffer sg13g2_buf_4
+set neighbour_reach [expr {50 * $dbu}]
+set resized 0
+set driven 0
+set split 0
+set skipped 0
+dict for {net pins} [electrical_misses] {
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [sta::is_clock [timer_pin $driver]]} {
+    puts "eco: [$net getName] left to the clock tree or a port: [dict keys $pins]"
+    incr skipped
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set name [$net getName]
+
+  # Resize or buffer a driver that misses its own limit
+  if {[dict exists $pins [timer_name $driver]]} {
+    set sizes [expr {[string match *dlygate* [$master getName]] ? {} : [stronger_masters $master]}]
+    if {[llength $sizes] > 0 && [$master getType] eq "CORE"} {
+      regexp {_([0-9]+)$} [$master getName] -> drive
+      set choice [lindex $sizes 0]
+      foreach size $sizes {
+        regexp {_([0-9]+)$} $size -> strength
+        if {$strength <= 4 * $drive} {
+          set choice $size
+        }
+      }
+      puts "eco: $name: [$inst getName] [$master getName] resized to $choice"
+      $inst swapMaster [[ord::get_db] findMaster $choice]
+      incr resized
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    insert_buffer -buffer_cell $repair_buffer -load_pins [lmap iterm $loads {timer_pin $iterm}] \
+      -location $location -buffer_name "eco_drive_$driven"
+    set load_net [[lindex $loads 0] getNet]
+    if {[dict exists $flow_guides $name]} {
+      dict set flow_guides [$load_net getName] [dict get $flow_guides $name]
+      dict unset flow_guides $name
+    }
+    puts "eco: $name: buffer behind [$inst getName] [$master getName] for [llength $loads] loads on [$load_net getName]"
+    incr driven
+    continue
+  }
+
+  # Split a long wire halfway to its far loads
+  set far {}
+  foreach iterm $loads {
+    if {[dict exists $pins [timer_name $iterm]]} {
+      lappend far $iterm
+    }
+  }
+  set moved $far
+  foreach iterm $loads {
+    if {$iterm in $moved} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    foreach other $far {
+      lassign [$other getAvgXY] found far_x far_y
+      if {abs($x - $far_x) + abs($y - $far_y) <= $neighbour_reach} {
+        lappend moved $iterm
+        break
+      }
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $moved {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set x [expr {($driver_x + $sum_x / [llength $moved]) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $sum_y / [llength $moved]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell $repair_buffer -load_pins [lmap iterm $moved {timer_pin $iterm}] \
+    -location [list $x $y] -buffer_name "eco_split_$split"
+  set load_net [[lindex $moved 0] getNet]
+  if {[dict exists $flow_guides $name]} {
+    dict set flow_guides [$load_net getName] [dict get $flow_guides $name]
+  }
+  puts [format "eco: %s: buffer at %.1f %.1f for %d of %d loads on %s" $name $x $y [llength $moved] [llength $loads] [$load_net getName]]
+  incr split
+}
+puts "eco: $resized drivers resized, $driven buffers behind drivers, $split buffers halfway to far loads, $skipped nets left"
+report_step "electrical repair"
 
 # Repair hold against the extracted wires
 # The kept nets carry their extracted parasitics here, so the repair takes
 # the partition's ECO margin and not the flow's, which covers the estimate
 # of unrouted nets: 2,020 endpoints at the fast corner lay within the
-# flow's 0.10 ns on top-c8-route, 734 within 0.05 ns.
+# flow's 0.10 ns on top-c8-route, 734 within 0.05 ns. Setup is left to the
+# flow. On top-c8-route its repair here gained 0.34 ns of 3.7, but resized
+# 230 cells in place over their neighbours and changed 550 routed nets.
 set hold_margin 0.03
 repair_timing -hold -hold_margin $hold_margin
 report_step "repair_timing -hold"
@@ -299,7 +438,6 @@ proc grid_box {x_min y_min x_max y_max tile die} {
 }
 
 set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
 set grid_x [[$block getGCellGrid] getGridX]
 set tile [expr {[lindex $grid_x 2] - [lindex $grid_x 1]}]
 set die [$block getDieArea]
