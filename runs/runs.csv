@@ -52,3 +52,4 @@ top-c8-grt,rdr_top,grt (seed of top-c5 kept through global placement; read regis
 top-c8-route,rdr_top,final (sign-off figures: func setup at the slow corner; hold func fast; hold in shift and capture -0.096 at fast; 321 antenna nets; overflow of its global route),e8dde2f,-3.745,-485.3,-0.040,1794,157,1.303e6,
 top-c8-eco,rdr_top,eco (trial: the ECO stage on top-c8-route with the antenna diodes legalized at the farther reach after its own pass failed (DPL-0036); 22 antenna nets, slew 45 and capacitance 16 misses, hold met and setup -3.388 by its own estimate after routing; 796 router violations after 8 iterations; not taken),e8dde2f with flow/rdr_top/eco.tcl of the commit that records this run,-3.388,,0.100,,796,,
 top-c8-eco2,rdr_top,eco (trial: the ECO stage on top-c8-route repairing antennas, slew and capacitance and hold without setup repair; diodes over 25 um from their gates removed; changed nets routed again in the flow's own guides; 12 router iterations; 27 antenna nets; slew 74 and capacitance 25 misses; hold met and setup -3.950 by its own extraction; not signed off),e8dde2f with flow/rdr_top/eco.tcl of the commit that records this run,-3.950,,0.022,,81,,
+top-c8-eco3,rdr_top,eco (trial: the ECO stage on top-c8-route repairing slew and capacitance from the pins that miss in place of the design repair: 17 drivers resized and 57 buffers; slew misses 6/5/4 and capacitance 2/1/0 at slow/typ/fast by its own extraction and by sign-off's electrical check on a copy of the configuration; 28 antenna nets; hold met and setup -3.626 by its own extraction; not signed off),e8dde2f with flow/rdr_top/eco.tcl of 5845326,-3.626,,0.022,,87,,
