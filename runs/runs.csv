@@ -55,3 +55,4 @@ top-c8-eco2,rdr_top,eco (trial: the ECO stage on top-c8-route repairing antennas
 top-c9-clk-s2,rdr_top,cts (trial: the clock stage alone from top-c9's placement; gate copies for distant register groups and group buffers for distant sinks; worst clock pin slew 119 ps at the typical corner by the placement estimate; common arrival 3.109 ns; 2316 hold buffers),0b06627,-2.057,-187.2,0.100,,,,
 top-c9-clk-s5,rdr_top,cts (trial: as clk-s2 with distant clock gates moved to the earliest tree buffer no farther than their leaf; worst clock pin slew 119 ps; common arrival 2.728 ns; 2256 hold buffers),21eb86c,-2.161,-187.3,0.100,,,,
 top-c9-clk-s6,rdr_top,cts (trial: as clk-s5 with the AHB tree left as built; worst clock pin slew 119 ps; common arrival 2.728 ns; clk_core skew 0.345 ns with the memories; 2219 hold buffers),2091e8f,-2.161,-187.1,0.100,,,,
+top-c8-eco3,rdr_top,eco (trial: the ECO stage on top-c8-route repairing slew and capacitance from the pins that miss in place of the design repair: 17 drivers resized and 57 buffers; slew misses 6/5/4 and capacitance 2/1/0 at slow/typ/fast by its own extraction and by sign-off's electrical check on a copy of the configuration; 28 antenna nets; hold met and setup -3.626 by its own extraction; not signed off),e8dde2f with flow/rdr_top/eco.tcl of 5845326,-3.626,,0.022,,87,,
