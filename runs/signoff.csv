@@ -12,7 +12,7 @@ rdr_head,exceptions,16
 rdr_head,hold_slack_ns,0.022967
 rdr_head,max_delays_ns,17.674
 rdr_head,period_ns,16.948
-rdr_head,power_mw,9.38488
+rdr_head,power_mw,9.38345
 rdr_head,setup_slack_ns,0.366977
 rdr_head,synth_cells,22268
 rdr_head,timed_endpoints,23958
