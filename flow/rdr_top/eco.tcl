@@ -111,10 +111,12 @@ if {$violations > 0} {
   # Legalize the diodes with a farther reach if the repair's own pass fails
   # On top-c5-route and top-c8-route up to 25 diodes found no free site
   # within the repair's own legalizer reach (DPL-0036), by nets that enter
-  # a partition, and the stage stopped.
+  # a partition, and the stage stopped. On top-c9e-route one diode found
+  # no site within 1,000 by 600 um either, so the reach is the one the
+  # flow's stages use after their repairs (legalizer_reach.tcl).
   if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $antenna_margin -allow_congestion} message]} {
     puts "eco: antenna repair stopped: $message"
-    detailed_placement -max_displacement {1000 600}
+    detailed_placement -max_displacement {2000 1100}
   }
 }
 
@@ -350,7 +352,7 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $free] new or resized cells free to move, [llength $status] locked"
 if {[catch {detailed_placement} message]} {
   puts "eco: legalization at the default reach stopped: $message"
-  detailed_placement -max_displacement {1000 600}
+  detailed_placement -max_displacement {2000 1100}
 }
 foreach item $status {
   lassign $item inst placement
