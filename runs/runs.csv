@@ -10,7 +10,7 @@ top-c1s3-place3,rdr_top,place,b37b381,0.044,0.000,-0.552,,,5677454,
 top-c1s3-place4,rdr_top,place,e383466,-0.414,-3.639,-0.543,,,5677897,
 top-c1s3-cts5,rdr_top,cts (flow report),146015c,0.029,,0.050,,,,
 top-c1s3-grt5,rdr_top,grt (stopped),146015c,,,,74489,,,
-top-trial-grt,rdr_top,grt (trial floorplan, stopped in iteration 6),8bb062d plus trial floorplan,-0.025,,0.050,56004,,,
+top-trial-grt,rdr_top,"grt (trial floorplan, stopped in iteration 6)",8bb062d plus trial floorplan,-0.025,,0.050,56004,,,
 top-c2-place,rdr_top,place,9a4aae8,-0.197,-0.400,,,,,
 top-c2-cts,rdr_top,cts (flow report),3d93697,0.051,0.000,0.050,,,,
 top-c2-grt1,rdr_top,grt (stopped in legalization after repair),3d93697,,,,5901,,,
@@ -30,7 +30,7 @@ top-c3-grt-a2,rdr_top,grt (trial: clock nets on Metal4 and above with Metal3's r
 top-c3-grt-c,rdr_top,grt (setup -1.570 before and -0.523 after the repair; hold after it; stopped in the antenna repair's incremental route),d25d65a,-0.523,-202.5,0.050,1209,,,
 top-c3-route,rdr_top,final (sign-off figures: func setup at the slow corner; worst hold -0.455 in shift and capture at slow; 410 antenna nets; overflow of its global route),1df4744,-2.504,-983.3,-0.455,1209,1498,,
 top-c3-eco,rdr_top,eco (own extraction; setup and hold after routing again; 82 antenna nets; not signed off),240263b,-3.059,,-0.203,,1313,,
-top-c3-route-d,rdr_top,final (trial, not committed: last tree buffers moved to their registers' middle; partial sign-off figures: setup slow and hold func fast),1df4744,-3.045,-1082,-0.108,1231,1247,,
+top-c3-route-d,rdr_top,"final (trial, not committed: last tree buffers moved to their registers' middle; partial sign-off figures: setup slow and hold func fast)",1df4744,-3.045,-1082,-0.108,1231,1247,,
 top-c3-eco2,rdr_top,eco (own extraction at the sign-off corners; only nets with changed pins routed again; 50 antenna nets; fast setup -2.982; not signed off),dd7b156 plus the incremental route,-17.103,,-0.155,,1110,,
 top-c4-grt-t,rdr_top,grt (trial: TopMetal1 reserve 0.4 and Metal4 closed to global routes over the memories; the second had no effect; stopped before the repairs),ac9a853 plus the trial,,,,2018,,,
 top-c4-grt,rdr_top,grt (placement of top-c3 with the new flow constraints; setup -1.691 after the repair on a lockup latch's scan path; hold -0.173 with 432 endpoints left),ac9a853,-1.691,-201.9,-0.173,1242,,,
@@ -44,15 +44,23 @@ top-c5-grt-fresh,rdr_top,grt (new RTL placed afresh; stopped in the repairs afte
 top-c5-grt,rdr_top,grt (new RTL; global placement from the seed; setup -2.833 on a scan path into the core reset synchroniser; hold -0.185 with the 0.10 margin),7d37f7c,-2.833,-39.3,-0.185,2622,,,
 top-c5-route,rdr_top,final (sign-off figures: func setup at the slow corner; hold func fast; hold in shift and capture -0.510 at fast; 456 antenna nets; overflow of its global route),7e0cfb4,-4.513,-566.1,-0.157,2622,851,,
 top-c6-grt,rdr_top,cts (trial: bank read chains; the read channel inputs with 0.6 ns less hold budget in the flow session; 35 hold buffers at the clock tree and then 3 partition antenna diodes at the read channel pins could not be legalized (DPL-0036) even with the wider reach; stopped before global route; the hold budget change was taken back),e1b6f10,,,,,,,
-top-c7-grt,rdr_top,grt (bank read chains, C2 lane coefficient registers, slot control; global placement from every cell at the centre, the seed discarded by the flow; the repairs after global routing stopped on one hold buffer (DPL-0036); not routed),1207cc4,,,,5081,,,
+top-c7-grt,rdr_top,"grt (bank read chains, C2 lane coefficient registers, slot control; global placement from every cell at the centre, the seed discarded by the flow; the repairs after global routing stopped on one hold buffer (DPL-0036); not routed)",1207cc4,,,,5081,,,
 top-c7-grt-fresh,rdr_top,grt (trial: as top-c7-grt from the placer's own initial placement; the repairs stopped (DPL-0036); not routed),1207cc4 plus the trial,,,,6835,,,
 top-c8-grt-seed4,rdr_top,grt (trial: seed of top-c3 and top-c4 kept through global placement; read registers at their pins; stopped after global routing; not taken),e8dde2f plus the trial,,,,7476,,,
 top-c5-eco,rdr_top,eco (trial: the ECO stage on top-c5-route; its antenna repair placed 255 diodes and 25 of them failed legalization (DPL-0036); stopped),e4f3bc2,,,,,,,
 top-c8-grt,rdr_top,grt (seed of top-c5 kept through global placement; read registers and reset release at their pins; setup after the repairs -3.183 on one scan path into u_slot_ctl/wait_ahead[1] SCD timed on the functional clocks in the flow session),e8dde2f,-3.183,,,1794,,,
 top-c8-route,rdr_top,final (sign-off figures: func setup at the slow corner; hold func fast; hold in shift and capture -0.096 at fast; 321 antenna nets; overflow of its global route),e8dde2f,-3.745,-485.3,-0.040,1794,157,1.303e6,
-top-c8-eco,rdr_top,eco (trial: the ECO stage on top-c8-route with the antenna diodes legalized at the farther reach after its own pass failed (DPL-0036); 22 antenna nets, slew 45 and capacitance 16 misses, hold met and setup -3.388 by its own estimate after routing; 796 router violations after 8 iterations; not taken),e8dde2f with flow/rdr_top/eco.tcl of the commit that records this run,-3.388,,0.100,,796,,
-top-c8-eco2,rdr_top,eco (trial: the ECO stage on top-c8-route repairing antennas, slew and capacitance and hold without setup repair; diodes over 25 um from their gates removed; changed nets routed again in the flow's own guides; 12 router iterations; 27 antenna nets; slew 74 and capacitance 25 misses; hold met and setup -3.950 by its own extraction; not signed off),e8dde2f with flow/rdr_top/eco.tcl of the commit that records this run,-3.950,,0.022,,81,,
+top-c8-eco,rdr_top,"eco (trial: the ECO stage on top-c8-route with the antenna diodes legalized at the farther reach after its own pass failed (DPL-0036); 22 antenna nets, slew 45 and capacitance 16 misses, hold met and setup -3.388 by its own estimate after routing; 796 router violations after 8 iterations; not taken)",e8dde2f with flow/rdr_top/eco.tcl of the commit that records this run,-3.388,,0.100,,796,,
+top-c8-eco2,rdr_top,"eco (trial: the ECO stage on top-c8-route repairing antennas, slew and capacitance and hold without setup repair; diodes over 25 um from their gates removed; changed nets routed again in the flow's own guides; 12 router iterations; 27 antenna nets; slew 74 and capacitance 25 misses; hold met and setup -3.950 by its own extraction; not signed off)",e8dde2f with flow/rdr_top/eco.tcl of the commit that records this run,-3.950,,0.022,,81,,
 top-c9-clk-s2,rdr_top,cts (trial: the clock stage alone from top-c9's placement; gate copies for distant register groups and group buffers for distant sinks; worst clock pin slew 119 ps at the typical corner by the placement estimate; common arrival 3.109 ns; 2316 hold buffers),0b06627,-2.057,-187.2,0.100,,,,
 top-c9-clk-s5,rdr_top,cts (trial: as clk-s2 with distant clock gates moved to the earliest tree buffer no farther than their leaf; worst clock pin slew 119 ps; common arrival 2.728 ns; 2256 hold buffers),21eb86c,-2.161,-187.3,0.100,,,,
 top-c9-clk-s6,rdr_top,cts (trial: as clk-s5 with the AHB tree left as built; worst clock pin slew 119 ps; common arrival 2.728 ns; clk_core skew 0.345 ns with the memories; 2219 hold buffers),2091e8f,-2.161,-187.1,0.100,,,,
 top-c8-eco3,rdr_top,eco (trial: the ECO stage on top-c8-route repairing slew and capacitance from the pins that miss in place of the design repair: 17 drivers resized and 57 buffers; slew misses 6/5/4 and capacitance 2/1/0 at slow/typ/fast by its own extraction and by sign-off's electrical check on a copy of the configuration; 28 antenna nets; hold met and setup -3.626 by its own extraction; not signed off),e8dde2f with flow/rdr_top/eco.tcl of 5845326,-3.626,,0.022,,87,,
+top-c9-grt,rdr_top,grt (C2 lanes with their own pairs and clock gates and unit reset releases; seed of top-c5-route; stopped: two long-wire buffers of the repair after global routing found no site within 1000 by 600 um (DPL-0036)),e161dab plus the merged clock balance (e1230b1),,,,2743,,,
+top-c9-grt2,rdr_top,grt (top-c9-grt again with the legalizer reach of 2000 by 1100 um; setup -3.661 after the repair with 1373 endpoints; hold repair at -3.271 ns on a scan path whose capture clock's leaf net carried 1 pF of global route; stopped in the hold repair),f1592cf,-3.661,-585.1,-3.271,2743,,,
+top-c9-seedbox,rdr_top,gplace (trial: C2's seeded cells gathered into a 1600 um box at the bank channel's centre before global placement; global placement spread them back (lanes x 540 to 1630 um and the locator x 3830 um); stopped),s9seed trial branch,,,,,,,
+top-c9b-grt,rdr_top,grt (C2 lanes also hold their result bytes; seed of top-c5-route; clock script as top-c9-grt; setup after the repair -2.611 on 36 endpoints at bank 0's A_MEN; hold repair left -2.461 ns on a scan path of intake 0),7e4a97b,-2.611,-194.8,-2.461,2808,,,
+top-c9c-grt,rdr_top,grt (trial: as top-c9b-grt from a seed regenerated from the global placement of top-c8-route; stopped after the global route),s9c8s trial branch,,,,3392,,,
+top-c9d-grt,rdr_top,grt (placement of top-c9b-grt with the clock script's slew changes; 1899 hold buffers after the clock tree; setup after the repair -3.274 on 65 endpoints at bank 4's A_MEN; hold repair left -2.256 ns on a scan path of intake 0 whose leaf clock net took a long global route across bank row 0),96acf1a,-3.274,-197.1,-2.256,2715,,,
+top-c9e-grt,rdr_top,grt (north band 24 um and bank channel 336 um; clock script with the slew changes; 285 hold buffers after the clock tree; setup after the repair -2.756 on one scan path into intake 0 timed on the functional clocks in the flow session; hold -0.021 at u_head0/frag_drop after the repair),d34163c,-2.756,-2.8,-0.021,1973,,,
+top-c9e-route,rdr_top,final (sign-off figures: func setup at the slow corner; hold func fast; hold in shift and capture -1.010 at fast; 312 antenna nets; overflow of its global route; router violations after 8 iterations),d34163c,-1.748,-367.1,-0.109,1973,1197,1.291e6,

@@ -9,7 +9,7 @@ eight 512x64 banks, corrects missing blocks with RS(128,112) C2 erasure
 decoding and streams frames on a 64-bit valid/ready port. Registers are on
 AHB-Lite, and a 144-bit write path passes through in three clk_core stages.
 
-![rdr_top routed, from the GDS of run top-c8-route (layout from commit e8dde2f): the four partitions along the south edge, bank row 0 with the quality table at its centre, the bank channel, bank row 1 and the north band](runs/rdr_top_routed.png)
+![rdr_top routed, from the GDS of run top-c9e-route (layout from commit d34163c): the four partitions along the south edge, bank row 0 with the quality table at its centre, the bank channel, bank row 1 and the narrow north band](runs/rdr_top_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is `doc/design_review.rst`.
@@ -18,27 +18,28 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 The partition `rdr_head` is signed off: its full `signoff run` says
 SIGNOFF PASS, every check in every mode and corner, on the current RTL
-(the partition is tested where it stands, by the top's bench, so its run
-was renewed on this pass's RTL; figures in `runs/signoff.csv`). The top
-`rdr_top` is not signed off.
+(run signoff-head-ninth at 5dad022; the partition is tested where it
+stands, by the top's bench, so its run was renewed on this pass's RTL;
+figures in `runs/signoff.csv`). The top `rdr_top` is not signed off.
 
-The top has its fifth routed layout and GDS (run top-c8-route, layout
-from commit e8dde2f; picture above) and its fifth full `signoff run`
-(`runs/top-seventh-pass.rst`): SIGNOFF FAIL, 22 checks pass; LVS failed only on a stale pending row (see Closed); routing, antenna, DRC, slack, clocks, electrical and mutants are open, each with a row in `signoff/pending`. This pass changed the RTL
-for the two worst paths of top-c5-route's sign-off (C2's coefficient
-broadcast, -4.51 ns, and the slot control's next-frame choice, -3.07
-ns) and for the bank channel's wires (bank read data through chains of
-bank ports), placed each bank's read register at its memory's output
-pins and each partition's reset release at its reset pin, and found that
-the flow's global placement script had discarded the placement seed
-(it gathers every cell at the die centre first); the seed now holds.
-Global route overflow fell to 1,794 tracks (2,622 on top-c5-grt; the
-same netlist from other starts gave 5,081 to 7,476), and the detailed
-router left 157 violations after 8 iterations (851 on top-c5-route).
-Sign-off setup is -3.74 ns at the slow corner on C2's pair words into
-the lanes (842 endpoints); reset recovery got worse, -2.89 ns from the
-one core release register to C2 (-0.65 ns before); the read channel
-inputs' hold miss in shift and capture is gone.
+The top has its sixth routed layout and GDS (run top-c9e-route, layout
+from commit d34163c; picture above) and its sixth full `signoff run`
+(`runs/top-eighth-pass.rst`): SIGNOFF FAIL, 22 checks pass; the clocks
+check passes every one of its items and failed only on the pending row
+written for the last layout (row removed); routing, antenna, DRC, LVS,
+slack, electrical and mutants are open, each with a row in
+`signoff/pending`. This pass made C2's lanes pair their symbols, hold
+their result bytes and gate their clocks beside their registers, gave
+each unit of the top a reset release register placed at its registers,
+fixed the clock script's balance (its target rose in each round) and a
+tree builder fault that left 20 registers without a clock, split distant
+sinks from their leaf buffers, and gave 56 um of the north band to the
+bank channel. Against top-c8-route: setup -1.748 ns (-3.74), reset
+recovery -0.126 ns (-2.89), clock pin slew and scan_clk port skew met,
+slew and capacitance misses 66 and 26 at the slow corner (94 and 28); but
+the detailed router left 1,197 violations (157), gathered over bank 1 in
+bank row 0, where this placement's vertical overflow stands, so routing,
+DRC and LVS are worse.
 
 The top's sign-off runs the kit's main DRC rules, as a release run does
 above 10,000 cells (`[decks] extra_rules = false` in
@@ -46,20 +47,26 @@ above 10,000 cells (`[decks] extra_rules = false` in
 4 hours and found nothing. The partition's sign-off runs them.
 
 RTL freeze: the RTL was frozen at commit 146015c. The changes since each
-name their reason from a sign-off report: those at 8881c20 from the
-setup report of top-c4-route, and those merged at 5e690b1 (C2's lane
+name their reason from a sign-off or flow report: those at 8881c20 from
+the setup report of top-c4-route, those merged at 5e690b1 (C2's lane
 coefficient registers, the slot control's next-frame choice, the bank
-read chains) from top-c5-route's.
+read chains) from top-c5-route's, those at e161dab (C2's lane pairs and
+clock gates, the unit reset releases) from top-c8-route's setup,
+recovery and clock reports, and the one at 6fbda0b (C2's
+lanes holding their result bytes) from the global route congestion of
+run top-c9-grt.
 
 The ECO stage on the routed top (`flow/rdr_top/eco.tcl`, target
-`eco-rdr_top`) ran on top-c8-route as a trial (run top-c8-eco): its
-antenna repair now legalizes its diodes with the farther reach when its
-own pass fails (on top-c5-route 25 of 255 diodes found no site and the
-stage stopped). It left 22 antenna nets (321), slew and capacitance
-misses 45 and 16 (94 and 28), hold met and setup -3.39 ns by its own
-estimate, but 796 router violations after its 8 iterations against the
-flow's 157, so sign-off reads the flow's final layout and the ECO's was
-not signed off.
+`eco-rdr_top`) now routes the nets it changes inside the flow's own
+global routes, repairs slew and capacitance from the pins that miss on
+the extracted wires, repairs hold with 0.03 ns to spare and leaves setup
+to the flow. On top-c8-route (trial top-c8-eco3) it left 87 router
+violations (the flow's 157), 28 antenna nets (321), slew and capacitance
+misses 6 and 2 at the slow corner, hold met. On top-c9e-route its diode
+legalization stopped (DPL-0036, one diode with no site within 1,000 by
+600 um); it now uses the flow's farther reach, and its run on
+top-c9e-route is recorded in `runs/top-eighth-pass.rst`. Sign-off reads
+the flow's final layout, not the ECO's.
 
 Closed:
 - RTL of every unit, the reference model with its own tests, the Murphi
@@ -72,78 +79,48 @@ Closed:
   from the routed layout, one corner a session; SIGNOFF PASS, renewed on
   this pass's RTL.
 - The top from RTL to a routed layout and GDS, with full `signoff run`s in
-  every mode and corner. Of its checks, these pass on run top-c8-route:
-  lock, design, size, structure, bench, equivalence, crossings, coverage,
-  placement, gate-level simulation, grid, parasitics, power, corners,
-  exceptions, constraints, SDC, IR drop, macros, RTL, levels and goals.
-  LVS failed only on a pending row that no longer had a failure under it
-  (the partition's edge, which passes on this layout); the row is
-  removed, and `signoff run signoff/rdr_top.toml --only lvs` on the same
-  layout then says OPEN: only the shorts are left, under their row.
-- The top's scan chains: the scan flush passes on every chain of both
-  levels (`make scan-flush` on top-c8-route).
-- The project's own checks have all run on the routed top (`make
-  check-geometry`, `make check-timing`, `make scan-flush`); TopMetal2
-  spacing and the top's utilization at floorplan (50.19%) pass, and the
-  crossing-pair table is `runs/rdr_top_handoff.rst` (run top-c8-route).
-- CI (`.ci/run`, empty HOME, SIGNOFF_CORES=3) ran at f720f80 to its end
-  in about 3,240 s with exit status 0.
+  every mode and corner. Of its checks, these pass on run top-c9e-route:
+  lock, design, size, structure, equivalence, crossings, bench,
+  placement, parasitics, power, corners, grid, gate-level simulation,
+  coverage, constraints, exceptions, SDC, IR drop, macros, RTL, levels
+  and goals; clocks passes every item (see Status).
+- The top's scan chains: the scan flush passed on every chain of both
+  levels on top-c8-route (`make scan-flush`); not run on top-c9e-route.
+- CI (`.ci/run`, empty HOME, SIGNOFF_CORES=3) ran at 96acf1a, the RTL and
+  flow of this pass, to its end in about 41 minutes with exit status 0.
 
-Open (the top, run top-c8-route, layout from e8dde2f, `runs/top-seventh-pass.rst`):
-- Routing: 1,794 tracks of global route overflow (Metal5 944, Metal3 375,
-  Metal4 265, TopMetal1 164, Metal2 46; 486 in horizontal edges of the
-  bank channel, 374 in the intake band, 374 vertically over bank row 0);
-  157 detailed routing violations after 8 iterations (119 shorts), which
-  sign-off counts as 50 shorts, gathered at a few places: the quality
-  table's north edge near x 2,000 um, bank row 1's south edge near x
-  1,980 um, x 1,461 um by bank row 0, and one net at u_head1's north
-  edge. LVS finds 7 of them; VDD and VSS meet at the cell _088634_
-  (2086.56, 1022.49 um).
-- DRC: 18 violations on the routing layers with the kit's main rules (M5.b
-  7, M4.b 4, TM1.b 3, M2.b 2, M4.e 2; 116 on top-c5-route) at the router's
-  violations; the other decks find nothing. The kit's extra rules were
-  not run on this layout (see Status).
-- Antennas: 321 nets over the ratio (456 on top-c5-route); the repair is
-  in the ECO stage, whose diode placement stopped on top-c5-route (25 of
-  255 diodes found no site within reach).
-- Electrical: 94 pins over the slew limit at the slow corner (worst 4.91
-  ns) and 28 over the capacitance limit (worst 472 fF).
-- Slack (sign-off, by the partition's views): setup -3.74 ns at the slow
-  corner from C2's pair words (clk_core) into the lanes' syndrome
-  registers (clk_div2), 842 endpoints; reset recovery -2.89 ns from the
-  one core release register to C2's locator, 2,204 endpoints; hold -0.040
-  ns at the fast corner (3 endpoints, C2's coefficient copies); in shift
-  and capture hold -0.096 ns at the fast corner (reg_wdata to the track
-  span register, 19 endpoints). The paths of top-c5-route that the RTL
-  changes addressed (C2's coefficient broadcast, the slot control's next
-  frame) and the read channel inputs' hold miss in shift and capture no
-  longer appear.
-- Clocks: clock pin slew 453 ps at the typical corner against 150 ps at
-  21 of C2's registers (767 ps at 48 before); in shift and capture the
-  port skew on scan_clk is 1.256 ns against 1.2 ns at 32 of C2's new
-  coefficient registers, whose gated tree spans the eight lanes.
-- Flat timing (own check, run top-c8-route): clk_div2 setup -3.07 ns
-  (C2's pair words into the lanes), clk_core setup -1.36 ns (intake lane
-  1 to bank port 3's write register), reset recovery -2.35 ns, register
-  read path -0.83 ns, at the slow corner; hold at the fast corner -0.181
-  ns in C2's coefficient copies; in shift and capture, hold misses inside
-  partition 0's FIFO synchroniser on scan_clk (-0.49 ns at fast, 87
-  endpoints) and at partition 0's read reset synchroniser (-0.18 ns);
-  clk_core insertion up to 4.28 ns and skew 0.70 ns, clk_div2 insertion
-  up to 5.29 ns (C2's coefficient copies), skew 1.37 ns among the top's
-  sinks and 1.77 ns through the hierarchy, against 3.0, 0.6 and 0.8 ns.
-- Utilization after routing: 58.06% of the core outside the partitions,
-  over the check's accepted 49% to 58% (57.58% on top-c5-route); the
-  coefficient copies and hold buffers added cells.
-- Plain channels: the open core beside the partition row and the gaps
-  under banks 0 and 3 beside it hold almost no logic, so the geometry
-  check takes them as plain channels over 50 um and fails.
-- Top mutants: 25 of 30 caught (bar 26), the same five survivors as
-  before; none changes a port under the specification and the bench may
-  not look inside the design, with the reason for each in
+Open (the top, run top-c9e-route, layout from d34163c, `runs/top-eighth-pass.rst`):
+- Routing: 1,973 tracks of global route overflow (1,794 on top-c8-grt;
+  this netlist on the old floorplan gave 2,715 to 3,392); 1,197 detailed
+  routing violations after 8 iterations (917 shorts), 785 of them in bank
+  row 0's band and 733 between x 1,200 and 1,800 um, over bank 1 and the
+  gap beside the quality table, many against the supply straps there;
+  the routing check counts 1,195 (938 shorts). LVS finds 28 of the shorts
+  (VDD and VSS meet at _088249_) and 6 top wires touching the
+  partitions' metal at their edges, among the router's violations.
+- DRC: 185 violations on the routing layers with the kit's main rules
+  (18 on top-c8-route) at the router's violations; the other decks find
+  nothing. The kit's extra rules were not run on this layout.
+- Antennas: 312 nets over the ratio; the repair is in the ECO stage,
+  whose layout is not the signed-off one.
+- Electrical: 66 pins over the slew limit at the slow corner (worst 5.44
+  ns) and 26 over the capacitance limit (worst 791 fF, at a hold delay
+  cell).
+- Slack (sign-off, by the partition's views): setup -1.748 ns at the slow
+  corner from the divider's phase register to C2's write register through
+  the lanes' result bytes, 680 endpoints; reset recovery -0.126 ns (24
+  endpoints, intake 3); hold -0.109 ns at the fast corner at bank 5's
+  memory inputs (7 endpoints); in shift and capture hold -1.01 ns at the
+  fast corner at u_head1's read channel inputs (37 endpoints).
+- The project's own checks (flat timing, geometry, scan flush) were not
+  run on top-c9e-route; their last figures are those of top-c8-route
+  (`runs/top-seventh-pass.rst`, `runs/rdr_top_handoff.rst`), which
+  failed flat timing, the routed utilization ceiling and the plain
+  channel width.
+- Top mutants: 25 of 30 caught (bar 26); survivors 1, 2, 26, 28 and 29,
+  none of which changes a port under the specification, and the bench
+  may not look inside the design, with the reason for each in
   `signoff/pending`.
-- The ECO stage's layout (run top-c8-eco) repairs antennas, slew,
-  capacitance and hold but leaves 796 router violations; not signed off.
 
 ## Targets and measured results
 
@@ -156,24 +133,25 @@ Open (the top, run top-c8-route, layout from e8dde2f, `runs/top-seventh-pass.rst
 | rdr_head logic cells | plan 14,000, ceiling 28,000 | 22,269 after synthesis | head-c1s3-place | 6932882 |
 | rdr_top own logic cells | plan 17,000, ceiling 34,000 | about 46,000 | first synthesis | 780c913 |
 | C1_SYMS | 3 to 8, nearest 14,000 cells | 3 | - | ecb4e09 |
-| Coverage, lines and branches, rdr_top | 90% | 99.1%, 97.8% | signoff-top-fifth | e8dde2f |
+| Coverage, lines and branches, rdr_top | 90% | 99.1%, 97.9% | signoff-top-sixth | 5dad022 |
 | Coverage, lines and branches, rdr_head | 90% | 98.9%, 96.9% | signoff-head-pass | 201417d |
-| Mutants caught (all, control), rdr_top | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 | signoff-top-fifth | e8dde2f |
+| Mutants caught (all, control), rdr_top | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 | signoff-top-sixth | 5dad022 |
 | Mutants caught (all, control), rdr_head | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | signoff-head-pass | 201417d |
-| rdr_head full sign-off | SIGNOFF PASS | SIGNOFF PASS (layout of 201417d; renewed on the current RTL) | signoff-head-pass; signoff-head-renewed | 201417d; b2569e0 |
+| rdr_head full sign-off | SIGNOFF PASS | SIGNOFF PASS (layout of 201417d; renewed on the current RTL) | signoff-head-pass; signoff-head-ninth | 201417d; 5dad022 |
 | rdr_head setup, every mode and corner, sign-off | 0 or better | +0.367 ns (func, slow) | signoff-head-pass | 201417d |
 | rdr_head hold, every mode and corner, sign-off | 0 or better | +0.023 ns (shift and capture, fast) | signoff-head-pass | 201417d |
 | rdr_head DRC, LVS, IR drop | no error, 1.5% | 0, pass, 0.058% | signoff-head-pass | 201417d |
-| rdr_top full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; LVS failed on a pending row with no failure under it; routing, antenna, DRC, slack, clocks, electrical and mutants open | signoff-top-fifth | e8dde2f |
-| rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC 18 on the routing layers with the kit's main rules (116 on top-c5-route), every other deck clean, extra rules not run; LVS 7 shorts; IR drop pass | signoff-top-fifth | e8dde2f |
+| rdr_top full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; clocks passes every item and failed only on the last layout's pending row; routing, antenna, DRC, LVS, slack, electrical and mutants open | signoff-top-sixth (layout of top-c9e-route) | 5dad022 (layout d34163c) |
+| rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC 185 on the routing layers with the kit's main rules (18 on top-c8-route), every other deck clean, extra rules not run; LVS 28 shorts and 6 wires at the partitions' edges; IR drop pass | signoff-top-sixth | 5dad022 (layout d34163c) |
 | rdr_top setup, slow, placed | no worse than -0.42 ns | -0.197 ns (+0.044 ns at b37b381 with the timing-driven placer) | top-c2-place | 9a4aae8 |
 | Partition utilization | 54% | 54.4% at floorplan, 61.2% routed | geometry check; signoff-head-pass | 201417d |
 | Top utilization outside partitions | 50% | 50.19% at floorplan, 58.06% routed | geometry check on top-c8-route | e8dde2f |
 | rdr_top setup after the clock tree, flow's report | 0 or better | +0.051 ns | top-c2-cts | 3d93697 |
-| rdr_top global route overflow | 0 | 1,794 tracks (the same netlist from other starts: 5,081 to 7,476; top-c5-grt 2,622) | top-c8-grt; top-c7-grt; top-c8-grt-seed4 | e8dde2f; 1207cc4 |
-| rdr_top detailed route violations | 0 | 157 after 8 iterations (851 in top-c5-route); 321 antenna nets | top-c8-route | e8dde2f |
-| Clock period, all setup and hold at both levels, extracted | 118 MHz | rdr_head met; rdr_top setup -3.74 ns (slow), recovery -2.89 ns, hold -0.040 ns (func, fast) and -0.096 ns (shift and capture, fast) (sign-off) | signoff-head-pass; signoff-top-fifth | 201417d; e8dde2f |
+| rdr_top global route overflow | 0 | 1,973 tracks (top-c8-grt 1,794; this netlist on the previous floorplan 2,715 to 3,392) | top-c9e-grt; top-c8-grt; top-c9b-grt to top-c9d-grt | d34163c; e8dde2f; 7e4a97b, 96acf1a |
+| rdr_top detailed route violations | 0 | 1,197 after 8 iterations (157 in top-c8-route); 312 antenna nets | top-c9e-route | d34163c |
+| Clock period, all setup and hold at both levels, extracted | 118 MHz | rdr_head met; rdr_top setup -1.748 ns (slow), recovery -0.126 ns, hold -0.109 ns (func, fast) and -1.01 ns (shift and capture, fast, read channel inputs) (sign-off) | signoff-head-pass; signoff-top-sixth | 201417d; 5dad022 (layout d34163c) |
 | Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | clk_core top sinks 3.16 to 4.28 ns, skew 0.700 ns; clk_div2 top sinks up to 5.29 ns, skew 1.374 ns, through the hierarchy 1.769 ns; clk_div4 through the hierarchy 0.348 ns; partition sinks up to 4.22 ns (flat, func, slow) | check-timing on top-c8-route | e8dde2f |
+| Clock pin slew (150 ps, typical) and scan_clk port skew (1.2 ns), sign-off | the specification's | met (sign-off clocks check, every item) | signoff-top-sixth | 5dad022 (layout d34163c) |
 
 The top's figures rest on the partition's timing views: the placement at
 b37b381 on the views of the partition's clock tree stage; the run at
