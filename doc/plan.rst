@@ -471,12 +471,20 @@ Band                   Height um     Content
 partition row          1043.28       u_head0 to u_head3, 50 um channels
 intake                 80            capture lanes above each partition
 bank row 0             191.34        banks 0, 1, quality table, banks 2, 3
-bank channel           268.04        quality check, bank ports, C2, frame
+bank channel           336.08        quality check, bank ports, C2, frame
                                      output at the west end
 bank row 1             191.34        banks 4 to 7
-north                  80            AHB bridge and registers at the centre,
-                                     pass-through stages west, centre, east
+north                  24            escape of the north pins; the AHB
+                                     bridge, the registers and the
+                                     pass-through stages stand in bank row
+                                     1's gaps and the bank channel
 =====================  ============  =======================================
+
+The north band was 80 um until run top-c9e-grt. The bank channel's
+horizontal edges were the top's bottleneck (1,021 of 2,808 tracks of
+global route overflow in run top-c9b-grt, 71 in the north band), so the
+north band gives 56 um to the channel; the die and the utilization are
+unchanged (channel 275.60 um before, at 4158.72 x 1890.00 um).
 
 The core's margin is 9.6 um on the west and east, 7.56 um on the north and
 15.12 um on the south, where the read channel nets run under the
