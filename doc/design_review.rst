@@ -98,16 +98,16 @@ First review
        divider's clock-to-output; skew measured in every mode; lockup
        latches between trees.
      - skew report in func, shift and capture
-     - failed: on the fifth routed top (run top-c8-route, check-timing)
-       clk_core's skew among the top's sinks is 0.700 ns in func, shift
-       and capture alike at the slow corner (0.644 ns on the fourth, run
-       top-c5-route; 1.81 ns on the first, run signoff-top-first), over
-       the 0.6 ns goal, and clk_div2's through the hierarchy 1.769 ns (1.479
-       ns on the fourth), led by C2's new coefficient registers on a gated
-       tree that spans the lanes; the figures match across modes, so the
-       test modes do not break the balance, routing does; sign-off's port
-       skew on scan_clk is 1.256 ns against 1.2 ns at 32 of those registers
-       in shift and capture
+     - failed: on the sixth routed top (run top-c9e-route, check-timing)
+       clk_core's skew among the top's sinks is 0.625 ns at the slow
+       corner (0.700 ns on the fifth, run top-c8-route; 1.81 ns on the
+       first, run signoff-top-first), over the 0.6 ns goal, and the
+       partitions' clock pins are fed unevenly after routing: clk_div2
+       1.986 ns through the hierarchy (1.769 ns on the fifth), clk_div4
+       1.120 ns (0.348 ns); the figures match across modes, so the test
+       modes do not break the balance, routing does; sign-off's clocks
+       check (clock pin slew, scan_clk port skew) passes every item on
+       the sixth (scan_clk port skew 1.256 ns against 1.2 ns on the fifth)
    * - DR-10
      - Hold at the partition boundary and at SRAM inputs was not budgeted.
      - medium
@@ -115,16 +115,17 @@ First review
        budget; SRAM hold cells counted in the top's size.
      - hold slack on those paths at both corners, from flat timing
        (``scripts/timing``, check 4)
-     - failed at the top: on the fifth routed top (run top-c8-route,
-       check-timing) every bank input and the quality table pass at both
-       corners (bank 2's A_ADDR[7] missed by 0.002 ns on the fourth, run
-       top-c5-route; bank 1 by 1.620 ns on the first, run
-       signoff-top-first); the partitions' outputs into the intake lanes
-       miss at the fast corner by up to 0.014 ns (0.242 ns on the fourth);
-       the partitions' inputs pass in func and miss in shift and capture
-       at the fast corner only at the read channel resets (rst_rd0_n
-       -0.184 ns, rst_rd1_n -0.155 ns; rd1_data[7] -0.702 ns on the
-       fourth), with the antenna diodes in the flat netlists
+     - failed at the top: on the sixth routed top (run top-c9e-route,
+       check-timing) the quality table and every bank input but bank 5's
+       pass at both corners (bank 5's A_DIN[3] misses by 0.146 ns at the
+       fast corner; every bank input passed on the fifth, run
+       top-c8-route; bank 1 missed by 1.620 ns on the first, run
+       signoff-top-first); the partitions' reset inputs miss in func by
+       up to 0.783 ns at the fast corner (u_head1), from the release
+       registers; in
+       shift the read channel reset rst_rd1_n misses by 0.892 ns at the
+       slow corner (rst_rd0_n -0.184 ns on the fifth), with the antenna
+       diodes in the flat netlists
 
 Second review
 -------------

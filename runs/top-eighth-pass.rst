@@ -205,13 +205,47 @@ figures follow the 1,197 router violations. The mutants' survivors are 1,
 text, and C2's lane gates moved into the lanes), with the reason for each
 in the pending row.
 
+The project's own checks on top-c9e-route
+-----------------------------------------
+
+``make check-timing`` (flat sessions of both levels' netlists and
+parasitics) and ``make check-geometry`` ran on this layout; the scan
+flush did not. The crossing-pair table is ``runs/rdr_top_handoff.rst``.
+
+* Flat timing fails. Setup at the slow corner: clk_core -1.353 ns
+  (u_slot_ctl/slot1_state[1] to bank 0's A_WEN, 480 endpoints), clk_div2
+  -0.982 ns (lane 4's pair_first to its syndromes, 3 endpoints), clk_div4
+  -0.623 ns (the track span register into u_head2), the register read
+  path -0.643 ns. Hold at the fast corner: clk_div2 -1.126 ns at 396
+  endpoints inside u_head1 (u_stage/slot_ready[6] on clk_div4 to
+  u_frag_port/wait_mask[6] on clk_div2), reset removal -0.783 ns from
+  u_rst_ctl/head_release_n[2] into u_head1 (573 endpoints), clk_core
+  -0.146 ns at bank 5's A_DIN (44).
+* Clock trees fail: clk_div2 reaches the partitions' sinks at 4.31 to
+  5.05 ns in u_head0, 4.52 to 5.29 ns in u_head1, 2.92 to 3.51 ns in
+  u_head2 and 3.51 to 4.17 ns in u_head3, 1.986 ns through the hierarchy
+  (1.769 on top-c8-route); clk_div4 1.120 ns through the hierarchy
+  (0.348); clk_core top sinks 2.86 to 3.84 ns, skew 0.625 ns (3.16 to
+  4.28 and 0.700); clk_div2 top sinks 3.11 to 3.98 ns, skew 0.471 ns (up
+  to 5.29 and 1.374). The top's sinks came down; the partitions' feeds,
+  balanced by the clock script's estimate, spread after routing, and a
+  partition whose clk_div2 pin is late against its clk_div4 pin misses
+  hold inside itself. Sign-off times the partitions by their Liberty
+  views, which carry no path between two of their clock pins.
+* Boundary hold fails at the partitions' rst_n inputs (-0.783 ns at
+  fast), at bank 5's memory inputs (-0.146 ns) and, in shift, at
+  rst_rd1_n (-0.892 ns).
+* Geometry: the routed utilization is 57.79% of the core outside the
+  partitions (ceiling 58.0%; 58.06% on top-c8-route) and passes;
+  TopMetal2 spacing passes; the plain channel check fails on the open
+  core beside the partition row, under banks 0 and 3, and beside bank 4
+  at the west edge (6.3% logic).
+
 Not run on this layout
 ----------------------
 
-The project's own checks (``make check-timing``, ``make check-geometry``,
-``make scan-flush``) were not run on top-c9e-route; their last figures
-are those of top-c8-route. The kit's extra DRC rules were not run. The
-ECO stage's layout was not signed off.
+The scan flush and the kit's extra DRC rules were not run on
+top-c9e-route. The ECO stage's layout was not signed off.
 
 Next
 ----
@@ -231,5 +265,8 @@ Next
 * Feed the intake band's clock sinks from the root along the band rather
   than across bank row 0 (hold repair at -2.4 ns on placements where a
   leaf net detoured there).
-* Run the ECO stage on the routed top and sign that layout off; run the
-  own checks on it.
+* Balance the partitions' clock feeds as routed, not only by the
+  estimate: the clk_div2 and clk_div4 pins of one partition must arrive
+  together (route the feed nets on reserved upper-layer tracks, or
+  measure them after global routing and pad them then).
+* Run the ECO stage on the routed top and sign that layout off.

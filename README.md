@@ -39,7 +39,12 @@ recovery -0.126 ns (-2.89), clock pin slew and scan_clk port skew met,
 slew and capacitance misses 66 and 26 at the slow corner (94 and 28); but
 the detailed router left 1,197 violations (157), gathered over bank 1 in
 bank row 0, where this placement's vertical overflow stands, so routing,
-DRC and LVS are worse.
+DRC and LVS are worse. The project's own flat timing on this layout
+finds the partitions' clock pins fed unevenly after routing (clk_div2
+1.986 ns through the hierarchy, clk_div4 1.120 ns), with hold misses up
+to -1.126 ns inside partitions 0 and 1 between their clk_div4 and
+clk_div2 registers, which sign-off, timing the partitions by their
+views, cannot see.
 
 The top's sign-off runs the kit's main DRC rules, as a release run does
 above 10,000 cells (`[decks] extra_rules = false` in
@@ -86,6 +91,7 @@ Closed:
   and goals; clocks passes every item (see Status).
 - The top's scan chains: the scan flush passed on every chain of both
   levels on top-c8-route (`make scan-flush`); not run on top-c9e-route.
+- TopMetal2 spacing (own check) passes on top-c9e-route.
 - CI (`.ci/run`, empty HOME, SIGNOFF_CORES=3) ran at 96acf1a, the RTL and
   flow of this pass, to its end in about 41 minutes with exit status 0.
 
@@ -112,11 +118,28 @@ Open (the top, run top-c9e-route, layout from d34163c, `runs/top-eighth-pass.rst
   endpoints, intake 3); hold -0.109 ns at the fast corner at bank 5's
   memory inputs (7 endpoints); in shift and capture hold -1.01 ns at the
   fast corner at u_head1's read channel inputs (37 endpoints).
-- The project's own checks (flat timing, geometry, scan flush) were not
-  run on top-c9e-route; their last figures are those of top-c8-route
-  (`runs/top-seventh-pass.rst`, `runs/rdr_top_handoff.rst`), which
-  failed flat timing, the routed utilization ceiling and the plain
-  channel width.
+- Flat timing (own check, `make check-timing` on top-c9e-route): setup at
+  the slow corner -1.353 ns on clk_core (the slot control into bank 0's
+  write enable, 480 endpoints), -0.982 ns on clk_div2 (a lane's
+  first-pair flag into its syndromes), -0.623 ns on clk_div4 and -0.643
+  ns on the register read path; hold at the fast corner -1.126 ns on
+  clk_div2 (396 endpoints) inside partitions 0 and 1, between their
+  clk_div4 and clk_div2 registers, and reset removal -0.783 ns from the
+  partition release registers into u_head1 (573 endpoints): the top's
+  feeds reach the partitions' clock pins unevenly after routing, which
+  the partition's timing views cannot show to sign-off. Clock trees:
+  clk_core top sinks 2.86 to 3.84 ns, skew 0.625 ns; clk_div2 top sinks
+  3.11 to 3.98 ns, partition sinks 2.92 to 5.29 ns, 1.986 ns through the
+  hierarchy; clk_div4 1.120 ns through the hierarchy (limits 3.0, 5.1,
+  0.6 and 0.8 ns). Boundary hold misses at the partitions' reset inputs
+  (-0.783 ns at fast), at bank 5's memory inputs (-0.146 ns) and, in
+  shift, at rst_rd1_n (-0.892 ns). The crossing-pair table is
+  `runs/rdr_top_handoff.rst`.
+- Geometry (own check): the routed utilization is 57.79% of the core
+  outside the partitions and passes (58.06% failed on top-c8-route); the
+  plain channel check fails on the open core beside the partition row,
+  under banks 0 and 3 and, new, beside bank 4 at the west edge. The scan
+  flush was not run on top-c9e-route.
 - Top mutants: 25 of 30 caught (bar 26); survivors 1, 2, 26, 28 and 29,
   none of which changes a port under the specification, and the bench
   may not look inside the design, with the reason for each in
@@ -145,12 +168,12 @@ Open (the top, run top-c9e-route, layout from d34163c, `runs/top-eighth-pass.rst
 | rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC 185 on the routing layers with the kit's main rules (18 on top-c8-route), every other deck clean, extra rules not run; LVS 28 shorts and 6 wires at the partitions' edges; IR drop pass | signoff-top-sixth | 5dad022 (layout d34163c) |
 | rdr_top setup, slow, placed | no worse than -0.42 ns | -0.197 ns (+0.044 ns at b37b381 with the timing-driven placer) | top-c2-place | 9a4aae8 |
 | Partition utilization | 54% | 54.4% at floorplan, 61.2% routed | geometry check; signoff-head-pass | 201417d |
-| Top utilization outside partitions | 50% | 50.19% at floorplan, 58.06% routed | geometry check on top-c8-route | e8dde2f |
+| Top utilization outside partitions | 50% | 50.24% at floorplan, 57.79% routed | geometry check on top-c9e-route | d34163c |
 | rdr_top setup after the clock tree, flow's report | 0 or better | +0.051 ns | top-c2-cts | 3d93697 |
 | rdr_top global route overflow | 0 | 1,973 tracks (top-c8-grt 1,794; this netlist on the previous floorplan 2,715 to 3,392) | top-c9e-grt; top-c8-grt; top-c9b-grt to top-c9d-grt | d34163c; e8dde2f; 7e4a97b, 96acf1a |
 | rdr_top detailed route violations | 0 | 1,197 after 8 iterations (157 in top-c8-route); 312 antenna nets | top-c9e-route | d34163c |
 | Clock period, all setup and hold at both levels, extracted | 118 MHz | rdr_head met; rdr_top setup -1.748 ns (slow), recovery -0.126 ns, hold -0.109 ns (func, fast) and -1.01 ns (shift and capture, fast, read channel inputs) (sign-off) | signoff-head-pass; signoff-top-sixth | 201417d; 5dad022 (layout d34163c) |
-| Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | clk_core top sinks 3.16 to 4.28 ns, skew 0.700 ns; clk_div2 top sinks up to 5.29 ns, skew 1.374 ns, through the hierarchy 1.769 ns; clk_div4 through the hierarchy 0.348 ns; partition sinks up to 4.22 ns (flat, func, slow) | check-timing on top-c8-route | e8dde2f |
+| Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | clk_core top sinks 2.86 to 3.84 ns, skew 0.625 ns; clk_div2 top sinks 3.11 to 3.98 ns, skew 0.471 ns, partition sinks up to 5.29 ns, through the hierarchy 1.986 ns; clk_div4 through the hierarchy 1.120 ns (flat, func, slow) | check-timing on top-c9e-route | d34163c |
 | Clock pin slew (150 ps, typical) and scan_clk port skew (1.2 ns), sign-off | the specification's | met (sign-off clocks check, every item) | signoff-top-sixth | 5dad022 (layout d34163c) |
 
 The top's figures rest on the partition's timing views: the placement at
