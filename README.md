@@ -89,8 +89,8 @@ Closed:
   placement, parasitics, power, corners, grid, gate-level simulation,
   coverage, constraints, exceptions, SDC, IR drop, macros, RTL, levels
   and goals; clocks passes every item (see Status).
-- The top's scan chains: the scan flush passed on every chain of both
-  levels on top-c8-route (`make scan-flush`); not run on top-c9e-route.
+- The top's scan chains: the scan flush passes on every chain of both
+  levels on top-c9e-route (`make scan-flush`, 12 chains of the top).
 - TopMetal2 spacing (own check) passes on top-c9e-route.
 - CI (`.ci/run`, empty HOME, SIGNOFF_CORES=3) ran at 96acf1a, the RTL and
   flow of this pass, to its end in about 41 minutes with exit status 0.
@@ -138,8 +138,7 @@ Open (the top, run top-c9e-route, layout from d34163c, `runs/top-eighth-pass.rst
 - Geometry (own check): the routed utilization is 57.79% of the core
   outside the partitions and passes (58.06% failed on top-c8-route); the
   plain channel check fails on the open core beside the partition row,
-  under banks 0 and 3 and, new, beside bank 4 at the west edge. The scan
-  flush was not run on top-c9e-route.
+  under banks 0 and 3 and, new, beside bank 4 at the west edge.
 - Top mutants: 25 of 30 caught (bar 26); survivors 1, 2, 26, 28 and 29,
   none of which changes a port under the specification, and the bench
   may not look inside the design, with the reason for each in
