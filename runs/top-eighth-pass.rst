@@ -210,8 +210,9 @@ The project's own checks on top-c9e-route
 
 ``make check-timing`` (flat sessions of both levels' netlists and
 parasitics), ``make check-geometry`` and the scan flush ran on this
-layout. The scan flush passes: every one of the top's 12 chains and the
-partitions' chains carry 4,104 bits intact. The crossing-pair table is ``runs/rdr_top_handoff.rst``.
+layout. The scan flush passes: each of the top's 12 chains (1,367 to
+2,225 registers, through the partitions) carries its 4,104 test bits
+intact. The crossing-pair table is ``runs/rdr_top_handoff.rst``.
 
 * Flat timing fails. Setup at the slow corner: clk_core -1.353 ns
   (u_slot_ctl/slot1_state[1] to bank 0's A_WEN, 480 endpoints), clk_div2
