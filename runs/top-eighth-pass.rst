@@ -195,7 +195,10 @@ mutants        25 of 30 (bar 26), control 15 of 20           25 of 30, control 1
 =============  ============================================  ======================================
 
 The clocks check passes on its own items: the clock pin slew limit and
-the scan_clk port skew now hold, so its pending row is removed. The new
+the scan_clk port skew now hold, so its pending row is removed; ``signoff
+run signoff/rdr_top.toml --only clocks,lvs`` on the same layout with the
+renewed rows then said clocks PASS (18 of 18) and LVS OPEN (its two
+items under their rows). The new
 worst setup path starts at the divider's phase register and ends at C2's
 write register through the write point, which now goes out to the lanes
 and comes back as the byte being written; the worst recovery path is one

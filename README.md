@@ -26,9 +26,10 @@ The top has its sixth routed layout and GDS (run top-c9e-route, layout
 from commit d34163c; picture above) and its sixth full `signoff run`
 (`runs/top-eighth-pass.rst`): SIGNOFF FAIL, 22 checks pass; the clocks
 check passes every one of its items and failed only on the pending row
-written for the last layout (row removed); routing, antenna, DRC, LVS,
-slack, electrical and mutants are open, each with a row in
-`signoff/pending`. This pass made C2's lanes pair their symbols, hold
+written for the last layout (row removed; `signoff run --only
+clocks,lvs` on the same layout then says clocks PASS, 18 of 18, and LVS
+OPEN under its two rows); routing, antenna, DRC, LVS, slack, electrical
+and mutants are open, each with a row in `signoff/pending`. This pass made C2's lanes pair their symbols, hold
 their result bytes and gate their clocks beside their registers, gave
 each unit of the top a reset release register placed at its registers,
 fixed the clock script's balance (its target rose in each round) and a
