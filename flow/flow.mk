@@ -236,12 +236,13 @@ $(TOP_FINAL): $(TOP_ECO)/results/6_1_fill.odb $(FINAL_SCRIPTS_rdr_top)
 	echo "flow: rdr_top eco final done in $$(( $$(date +%s) - start )) s"
 
 # Keep the repair a target of its own
-# It routes only the nets whose pins changed. On run top-c3-route it took
-# setup at the slow corner from -2.50 to -1.58 ns, slew misses from 50 to
-# 34 and antenna nets from 410 to 28, but left 1,643 router violations
-# against the flow's 1,498 and fast hold at -0.18 ns. Sign-off therefore
-# still reads the flow's own final layout, and the top's final target does
-# not build the repair.
+# It routes only the nets whose pins changed, inside the flow's own global
+# routes. On run top-c3-route an earlier form of it left 1,643 router
+# violations against the flow's 1,498; on top-c8-route (trial
+# top-c8-eco3) it left 87 against the flow's 157, with 28 antenna nets
+# and 6 slew misses. Its layout has not been signed off, so sign-off
+# still reads the flow's own final layout, and the top's final target
+# does not build the repair.
 .PHONY: eco-rdr_top
 eco-rdr_top: $(TOP_FINAL)
 
