@@ -123,9 +123,9 @@ route of top-c9b-grt holds 1,548 mm of Metal3 and Metal5 route in the
 bank channel between x 1,600 and 2,800 um (1,468 mm in top-c8-grt). By
 the units at each net's driver and loads (driver traced back through
 unnamed gates, loads forward through buffers), the largest shares are
-nets that fan out to all eight bank ports or to one half of them (the
-intake lanes' words, 4 lanes of 77 bits broadcast to every bank port:
-130 mm), the bank ports' read chains to C2 and the frame output, and
+nets that fan out to all eight bank ports or to one half of them (130
+mm; every bank port takes the four intake lanes' words, 4 lanes of 77
+bits, C2's write bus and both readers' requests), the bank ports' read chains to C2 and the frame output, and
 the bank ports' own nets. Gathering C2's seeded cells into a box at the
 channel's centre before global placement did not hold: global placement
 spread them back within the same run (trial top-c9-seedbox: lanes at x
@@ -136,9 +136,9 @@ global routing met slack down to -3.27 ns on scan paths whose capture
 clock's leaf net took a long global route: in top-c9b-grt the net from
 ``clkbuf_7_12__f_clk_core_top_regs`` to the leaf buffer of intake 0's
 registers carried 1.038 pF, and the leaf buffer's delay was 2.976 ns at
-the fast corner (0.17 ns hold slack by the placement estimate). The tree
-builder's branch to the intake band comes from the bank channel, across
-bank row 0, whose vertical edges overflow.
+the fast corner; in top-c9-grt2 the worst hold path, into
+u_bank_port5/read_word[21], had 0.172 ns of slack by the placement
+estimate. Where those nets' routes ran was not examined.
 
 The bank channel had 276 um of the die's height and the north band 80 um,
 where the north band's edges overflowed by about 70 tracks. Giving 56 um
@@ -200,8 +200,10 @@ run signoff/rdr_top.toml --only clocks,lvs`` on the same layout with the
 renewed rows then said clocks PASS (18 of 18) and LVS OPEN (its two
 items under their rows). The new
 worst setup path starts at the divider's phase register and ends at C2's
-write register through the write point, which now goes out to the lanes
-and comes back as the byte being written; the worst recovery path is one
+write register: the phase decides C2's bank read, which decides whether
+C2 may write (write_next), and that enables the 64 bits of the write
+register; it crosses the die through five wire buffers and then fans
+out through four more. The worst recovery path is one
 unit release register's tree to intake 3. The routing, DRC and LVS
 figures follow the 1,197 router violations. The mutants' survivors are 1,
 2, 26, 28 and 29 (27 and 24 before; the draw follows each expression's
@@ -260,16 +262,17 @@ Next
   vertical overflow stands; find which nets cross there (the intake band
   to the bank channel) and give them room (the gaps' widths, the quality
   table's place, the intake lanes' bank-port fan-out).
-* The intake lanes' words go to all eight bank ports (4 lanes of 77 bits
-  across the whole channel), the largest single share of the channel's
-  horizontal route; a structure that carries each lane's word only as
-  far as its bank would cut it.
-* Setup -1.748 ns: the write point now makes a round trip to the lanes
-  inside one core cycle; register the byte chosen in each lane or the
-  write point beside the lanes.
-* Feed the intake band's clock sinks from the root along the band rather
-  than across bank row 0 (hold repair at -2.4 ns on placements where a
-  leaf net detoured there).
+* The bank ports' broadcast inputs (the intake lanes' words, 4 lanes of
+  77 bits, C2's write bus and the read requests) are the largest share
+  of the channel's horizontal route; a structure that carries each
+  lane's word only as far as its bank would cut it.
+* Setup -1.748 ns: C2's write decision is made from the divider's phase
+  far from where the phase is kept; register the decision, or take the
+  phase from a copy beside C2's control, before it enables the write
+  register.
+* Find why some leaf clock nets take long global routes (1.038 pF in
+  top-c9b-grt, with hold misses to -2.46 ns at the global route) and keep
+  them short.
 * Balance the partitions' clock feeds as routed, not only by the
   estimate: the clk_div2 and clk_div4 pins of one partition must arrive
   together (route the feed nets on reserved upper-layer tracks, or

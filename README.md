@@ -114,8 +114,8 @@ Open (the top, run top-c9e-route, layout from d34163c, `runs/top-eighth-pass.rst
   ns) and 26 over the capacitance limit (worst 791 fF, at a hold delay
   cell).
 - Slack (sign-off, by the partition's views): setup -1.748 ns at the slow
-  corner from the divider's phase register to C2's write register through
-  the lanes' result bytes, 680 endpoints; reset recovery -0.126 ns (24
+  corner from the divider's phase register through C2's write decision
+  to the enable of its write register, across the die, 680 endpoints; reset recovery -0.126 ns (24
   endpoints, intake 3); hold -0.109 ns at the fast corner at bank 5's
   memory inputs (7 endpoints); in shift and capture hold -1.01 ns at the
   fast corner at u_head1's read channel inputs (37 endpoints).
