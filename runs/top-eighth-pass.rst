@@ -210,6 +210,23 @@ figures follow the 1,197 router violations. The mutants' survivors are 1,
 text, and C2's lane gates moved into the lanes), with the reason for each
 in the pending row.
 
+ECO stage on top-c9e-route (run top-c9e-eco, in progress)
+---------------------------------------------------------
+
+The ECO stage's first run on top-c9e-route stopped when one antenna
+diode found no free site within 1,000 by 600 um (DPL-0036); the stage now
+legalizes at the flow's reach of 2,000 by 1,100 um (8 threads). By its
+own log on the second run: 312 nets broke the antenna rules, 556 diodes
+were placed and 111 of them removed as over 25 um from every gate of
+their net; the electrical repair resized 21 drivers and added 36 buffers
+and left no slew or capacitance miss by its own timing (66 and 28
+before); hold after its repair +0.037 ns slow and -0.072 ns fast, setup
+-2.815 ns slow by its own extraction; 17 routed cells moved and 451 nets
+lost their wires. Its router stood at 9,990, 2,181, 1,905, 1,316, 1,223,
+1,165, 1,102 and 1,068 violations after 8 of its 12 iterations when this
+record was written; its final figures and a sign-off of its layout are
+not recorded here.
+
 The project's own checks on top-c9e-route
 -----------------------------------------
 

@@ -70,9 +70,11 @@ to the flow. On top-c8-route (trial top-c8-eco3) it left 87 router
 violations (the flow's 157), 28 antenna nets (321), slew and capacitance
 misses 6 and 2 at the slow corner, hold met. On top-c9e-route its diode
 legalization stopped (DPL-0036, one diode with no site within 1,000 by
-600 um); it now uses the flow's farther reach, and its run on
-top-c9e-route is recorded in `runs/top-eighth-pass.rst`. Sign-off reads
-the flow's final layout, not the ECO's.
+600 um); it now uses the flow's farther reach, and its second run on
+top-c9e-route had repaired every slew and capacitance miss by its own
+timing and stood at 1,068 router violations after 8 of its 12
+iterations when this was written (`runs/top-eighth-pass.rst`). Sign-off
+reads the flow's final layout, not the ECO's.
 
 Closed:
 - RTL of every unit, the reference model with its own tests, the Murphi
