@@ -65,4 +65,4 @@ top-c9d-grt,rdr_top,grt (placement of top-c9b-grt with the clock script's slew c
 top-c9e-grt,rdr_top,grt (north band 24 um and bank channel 336 um; clock script with the slew changes; 285 hold buffers after the clock tree; setup after the repair -2.756 on one scan path into intake 0 timed on the functional clocks in the flow session; hold -0.021 at u_head0/frag_drop after the repair),d34163c,-2.756,-2.8,-0.021,1973,,,
 top-c9e-route,rdr_top,final (sign-off figures: func setup at the slow corner; hold func fast; hold in shift and capture -1.010 at fast; 312 antenna nets; overflow of its global route; router violations after 8 iterations),d34163c,-1.748,-367.1,-0.109,1973,1197,1.291e6,
 top-c9e-eco,rdr_top,eco (the ECO stage on top-c9e-route; one antenna diode found no site within 1000 by 600 um (DPL-0036); stopped),5dad022,-2.815,,-0.109,,,,
-top-c9e-eco2,rdr_top,eco (the ECO stage on top-c9e-route with the farther reach; no slew or capacitance miss and hold +0.037 slow -0.072 fast by its own timing; router at 1068 violations after 8 of 12 iterations when recorded; final figures not recorded),381ca34,-2.815,,-0.072,,1068,,
+top-c9e-eco2,rdr_top,eco (the ECO stage on top-c9e-route with the farther reach; no slew or capacitance miss and hold +0.037 slow -0.072 fast by its own timing; router at 747 violations after 11 of 12 iterations; stopped at the end of the session with no database written),381ca34,-2.815,,-0.072,,747,,

@@ -210,8 +210,8 @@ figures follow the 1,197 router violations. The mutants' survivors are 1,
 text, and C2's lane gates moved into the lanes), with the reason for each
 in the pending row.
 
-ECO stage on top-c9e-route (run top-c9e-eco, in progress)
----------------------------------------------------------
+ECO stage on top-c9e-route (runs top-c9e-eco and top-c9e-eco2)
+---------------------------------------------------------------
 
 The ECO stage's first run on top-c9e-route stopped when one antenna
 diode found no free site within 1,000 by 600 um (DPL-0036); the stage now
@@ -223,9 +223,10 @@ and left no slew or capacitance miss by its own timing (66 and 28
 before); hold after its repair +0.037 ns slow and -0.072 ns fast, setup
 -2.815 ns slow by its own extraction; 17 routed cells moved and 451 nets
 lost their wires. Its router stood at 9,990, 2,181, 1,905, 1,316, 1,223,
-1,165, 1,102 and 1,068 violations after 8 of its 12 iterations when this
-record was written; its final figures and a sign-off of its layout are
-not recorded here.
+1,165, 1,102, 1,068, 986, 822 and 747 violations after 11 of its 12
+iterations (the flow's router left 1,197), when the run was stopped at
+the end of the session; it wrote no database, and its layout was not
+signed off.
 
 The project's own checks on top-c9e-route
 -----------------------------------------

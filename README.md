@@ -72,8 +72,9 @@ misses 6 and 2 at the slow corner, hold met. On top-c9e-route its diode
 legalization stopped (DPL-0036, one diode with no site within 1,000 by
 600 um); it now uses the flow's farther reach, and its second run on
 top-c9e-route had repaired every slew and capacitance miss by its own
-timing and stood at 1,068 router violations after 8 of its 12
-iterations when this was written (`runs/top-eighth-pass.rst`). Sign-off
+timing and stood at 747 router violations after 11 of its 12
+iterations (the flow's 1,197) when it was stopped at the end of the
+session (`runs/top-eighth-pass.rst`). Sign-off
 reads the flow's final layout, not the ECO's.
 
 Closed:
@@ -95,8 +96,8 @@ Closed:
 - The top's scan chains: the scan flush passes on every chain of both
   levels on top-c9e-route (`make scan-flush`, 12 chains of the top).
 - TopMetal2 spacing (own check) passes on top-c9e-route.
-- CI (`.ci/run`, empty HOME, SIGNOFF_CORES=3) ran at 96acf1a, the RTL and
-  flow of this pass, to its end in about 41 minutes with exit status 0.
+- CI (`.ci/run`, empty HOME, SIGNOFF_CORES=3) ran at 141941a to its end
+  in 3,573 s with exit status 0 (and at 96acf1a in about 41 minutes).
 
 Open (the top, run top-c9e-route, layout from d34163c, `runs/top-eighth-pass.rst`):
 - Routing: 1,973 tracks of global route overflow (1,794 on top-c8-grt;
