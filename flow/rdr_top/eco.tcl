@@ -561,10 +561,13 @@ puts "eco: $guided detoured new nets guided through their pin box"
 # Route the changed nets among the kept wires
 # With wires present, the router's first three iterations route only the
 # nets without wires and leave the others in place. Later iterations rip
-# up any net at a violation, kept ones too, so the stage runs four more
-# than the flow's route: on top-c8-route they took the violations from
-# 145 to 81 in 16 minutes on 4 threads.
-detailed_route -droute_end_iter 11 -verbose 1 \
+# up any net at a violation, kept ones too; on top-c8-route four more
+# iterations than the flow's route took the violations from 145 to 81 in
+# 16 minutes on 4 threads. The stage ends after iteration 8:
+# on top-c10-route iterations 0 to 8 took the violations from 5,312 to
+# 17 in about an hour on 6 threads, and iteration 9 had run over 40
+# minutes when it was stopped (run top-c10-eco).
+detailed_route -droute_end_iter 8 -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log
 report_step "detailed route"
 
