@@ -10,8 +10,8 @@ related_clocks = [["clk_core", "clk_div2", "clk_div4"]]
 
 [files]
 synth = "build/rdr_top/results/1_synth.v"
-odb = "build/rdr_top/results/6_final.odb"
-gds = "build/rdr_top/results/6_final.gds"
+odb = "build/rdr_top/eco/results/6_final.odb"
+gds = "build/rdr_top/eco/results/6_final.gds"
 
 # Run the kit's main DRC rules, as a release run does above 10,000 cells
 # The kit's extra rules took 3.7 of the 4 hours of the top's sign-off of

@@ -15,8 +15,8 @@ GEOMETRY_LAYOUT_rdr_head ?= build/rdr_head/eco/results/6_final.gds
 GEOMETRY_LIMITS_rdr_head ?= signoff/rdr_head.limits.toml
 
 GEOMETRY_FLOORPLAN_rdr_top ?= build/rdr_top/results/2_floorplan.odb
-GEOMETRY_FINAL_rdr_top ?= build/rdr_top/results/6_final.odb
-GEOMETRY_LAYOUT_rdr_top ?= build/rdr_top/results/6_final.gds
+GEOMETRY_FINAL_rdr_top ?= build/rdr_top/eco/results/6_final.odb
+GEOMETRY_LAYOUT_rdr_top ?= build/rdr_top/eco/results/6_final.gds
 GEOMETRY_LIMITS_rdr_top ?= signoff/rdr_top.limits.toml
 
 GEOMETRY_TCL = $(OPENROAD) -exit -no_init -no_splash

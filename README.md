@@ -88,8 +88,10 @@ The ECO stage on the routed top (`flow/rdr_top/eco.tcl`, target
 `eco-rdr_top`) routes the nets it changes inside the flow's own global
 routes, repairs antennas, repairs slew and capacitance from the pins
 that miss on the extracted wires, repairs hold with 0.03 ns to spare and
-leaves setup to the flow. Sign-off reads the flow's final layout, not
-the ECO's. Its run on top-c10-route (top-c10-eco, `runs/top-ninth-pass.rst`)
+leaves setup to the flow. Since 2e12cd3 its router ends after iteration
+8, and the top's final target ends with this stage: sign-off, the flat
+timing and the geometry checks read its layout, as they do the
+partition's. Its run on top-c10-route (top-c10-eco, `runs/top-ninth-pass.rst`)
 placed 417 diodes, left no slew or capacitance miss and met hold by its
 own timing, and its router was at 17 violations after 9 of its 12
 iterations (the flow's 94) when it was stopped at the end of the
