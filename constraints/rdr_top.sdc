@@ -70,6 +70,24 @@ if {$sdc_mode eq "flow"} {
   set_clock_groups -name rdr_modes -physically_exclusive -group $scan_clocks -group [get_clocks {clk_core clk_div2 clk_div4 clk_rd* hclk}]
 }
 
+# Leave the lockup latches to the scan clocks in the flow's session
+# The flow's session leaves scan_en free, so the functional clocks also time
+# each lockup latch into the first register of the chain's next tree. Such a
+# path only carries data in shift, where scan_en is 1 and the scan clocks
+# time it; in func the mode file sets scan_en to 0 and the scan input it
+# reaches is not selected. Timed by the functional clocks, the latch passed
+# on up to 8.1 ns of borrowed time, and the setup repairs after the clock
+# tree and after global routing of run top-c10-route stopped on one such
+# path (scan_lockup_9_0 into the scan input of u_intake0/fifo_word[189],
+# -2.411 and -1.573 ns) for all their iterations. The latches exist from
+# the chain stitching on.
+if {$sdc_mode eq "flow"} {
+  set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+  if {[llength $lockup_outputs]} {
+    set_false_path -setup -from [get_clocks {clk_core clk_div2 clk_div4 hclk}] -through $lockup_outputs
+  }
+}
+
 # Set the mode pins
 # Each mode fixes test_mode and scan_en as the specification's test mode table gives them.
 # The clock that a mode's muxes do not select is held low by the tester, so

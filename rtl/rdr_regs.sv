@@ -198,7 +198,9 @@ module rdr_regs (
 
   // Select the head
   // Each head's counter is already selected by reg_addr[4:2] beside its
-  // partition.
+  // partition and registered there on the core clock; the register holds
+  // the addressed counter from the edge that raises req_sync, a cycle
+  // before execute loads the response.
   assign head_data = {16'd0, head_counter[head]};
 
   // Register the response

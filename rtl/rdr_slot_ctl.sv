@@ -82,6 +82,7 @@ module rdr_slot_ctl (
 
   // Slot registers
   logic [2:0]   state [2];
+  logic [1:0]   open_now;
   logic [15:0]  frame [2];
   logic [1:0]   after;
   logic [127:0] good_map [2];
@@ -123,6 +124,7 @@ module rdr_slot_ctl (
   logic [15:0]  wait_frame [4];
   logic [3:0]   full_seen;
   logic [3:0]   wait_ahead;
+  logic [15:0]  difference [4];
   logic [15:0]  distance [4];
   logic [3:0]   newer_than_next;
   logic [3:0]   newer_than_after;
@@ -179,7 +181,7 @@ module rdr_slot_ctl (
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       slot_is_free[s] = (state[s] == FREE);
-      slot_is_open[s] = (state[s] == OPEN);
+      slot_is_open[s] = open_now[s];
       slot_is_after[s] = after[s];
       holds_next[s] = (state[s] != FREE) && !after[s];
       holds_after[s] = (state[s] != FREE) && after[s];
@@ -187,6 +189,16 @@ module rdr_slot_ctl (
     end
     any_bound = (state[0] != FREE) || (state[1] != FREE);
   end
+
+  // Keep each slot's open state in a register of its own
+  // The quality check's late decision and the close rules read it, so they
+  // start from a register rather than from a decode of the state.
+  // verilator lint_off SYNCASYNCNET
+  assert property (
+    @(posedge clk_core) disable iff (!rst_n)
+    (open_now[0] == (state[0] == OPEN)) && (open_now[1] == (state[1] == OPEN))
+  );
+  // verilator lint_on SYNCASYNCNET
 
   assign slot0_state = state[0];
   assign slot1_state = state[1];
@@ -213,24 +225,30 @@ module rdr_slot_ctl (
   end
 
   // Measure each waiting frame from the next frame
+  always_comb begin
+    for (int h = 0; h < 4; h++) begin
+      difference[h] = wait_frame[h] - next_frame;
+    end
+  end
+
+  // Register the distances and their comparisons together
+  // The comparisons are decoded here from the difference, so that the
+  // close rules start from registers.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       wait_ahead <= '0;
+      newer_than_next <= '0;
+      newer_than_after <= '0;
       for (int h = 0; h < 4; h++) begin
         distance[h] <= '0;
       end
     end else begin
       wait_ahead <= wait_seen;
       for (int h = 0; h < 4; h++) begin
-        distance[h] <= wait_frame[h] - next_frame;
+        distance[h] <= difference[h];
+        newer_than_next[h] <= wait_seen[h] && (difference[h] != 16'd0) && !difference[h][15];
+        newer_than_after[h] <= wait_seen[h] && (difference[h] != 16'd0) && !difference[h][15] && (difference[h] != 16'd1);
       end
-    end
-  end
-
-  always_comb begin
-    for (int h = 0; h < 4; h++) begin
-      newer_than_next[h] = wait_ahead[h] && (distance[h] != 16'd0) && !distance[h][15];
-      newer_than_after[h] = newer_than_next[h] && (distance[h] != 16'd1);
     end
   end
 
@@ -277,7 +295,7 @@ module rdr_slot_ctl (
         newer_seen[s] = newer_header || (|newer_than_next);
         full_close[s] = |(full_seen & newer_than_next);
       end
-      close[s] = (state[s] == OPEN) && (all_good[s] || (timer_running[s] && close_timer_zero[s]) || full_close[s] || cmd_close[s]);
+      close[s] = open_now[s] && (all_good[s] || (timer_running[s] && close_timer_zero[s]) || full_close[s] || cmd_close[s]);
     end
   end
 
@@ -313,6 +331,7 @@ module rdr_slot_ctl (
       sent <= '0;
       cleared <= '0;
       timer_running <= '0;
+      open_now <= '0;
       for (int s = 0; s < 2; s++) begin
         state[s] <= FREE;
         frame[s] <= '0;
@@ -326,6 +345,7 @@ module rdr_slot_ctl (
           FREE: begin
             if (bind_valid[s]) begin
               state[s] <= OPEN;
+              open_now[s] <= 1'b1;
               frame[s] <= bind_after[s] ? next_after : next_frame;
               after[s] <= bind_after[s] && !step;
               timer_running[s] <= 1'b0;
@@ -337,6 +357,7 @@ module rdr_slot_ctl (
           OPEN: begin
             if (close[s]) begin
               state[s] <= CLOSING;
+              open_now[s] <= 1'b0;
               busy_cycles[s] <= '0;
             end else if (!timer_running[s] && newer_seen[s]) begin
               timer_running[s] <= 1'b1;
@@ -376,6 +397,7 @@ module rdr_slot_ctl (
           end
           default: begin
             state[s] <= FREE;
+            open_now[s] <= 1'b0;
           end
         endcase
 

@@ -496,6 +496,7 @@ module rdr_top (
   // Only the selected word travels to the registers, which then pick the
   // head, so the counters do not cross the intake band and bank row 0.
   rdr_head_select u_head_select0 (
+    .clk_core       (clk_core_root),
     .counter_index  (reg_addr[4:2]),
     .st_sync_found  (st_sync_found[0]),
     .st_crc_errors  (st_crc_errors[0]),
@@ -509,6 +510,7 @@ module rdr_top (
   );
 
   rdr_head_select u_head_select1 (
+    .clk_core       (clk_core_root),
     .counter_index  (reg_addr[4:2]),
     .st_sync_found  (st_sync_found[1]),
     .st_crc_errors  (st_crc_errors[1]),
@@ -522,6 +524,7 @@ module rdr_top (
   );
 
   rdr_head_select u_head_select2 (
+    .clk_core       (clk_core_root),
     .counter_index  (reg_addr[4:2]),
     .st_sync_found  (st_sync_found[2]),
     .st_crc_errors  (st_crc_errors[2]),
@@ -535,6 +538,7 @@ module rdr_top (
   );
 
   rdr_head_select u_head_select3 (
+    .clk_core       (clk_core_root),
     .counter_index  (reg_addr[4:2]),
     .st_sync_found  (st_sync_found[3]),
     .st_crc_errors  (st_crc_errors[3]),

@@ -244,6 +244,7 @@ module rdr_regs_tb;
   // Select each head's counter as the top does
   for (genvar h = 0; h < 4; h++) begin : g_head_select
     rdr_head_select u_head_select (
+      .clk_core       (clk_core_root),
       .counter_index  (reg_addr[4:2]),
       .st_sync_found  (st_sync_found[h]),
       .st_crc_errors  (st_crc_errors[h]),
