@@ -500,7 +500,15 @@ unchanged (channel 275.60 um before, at 4158.72 x 1890.00 um).
 The head block's counters are selected beside each partition by the
 register offset, so only 16 bits a partition reach the register file, which
 then picks the head (480 bits of counters before). The low bit of each
-staging drop counter still goes there too, for the interrupt. The counter
+staging drop counter still goes there too, for the interrupt. Each
+selected counter is registered beside its select on the core clock, so
+the register read crosses from the bridge's held address to the select in
+the bounded crossing of the register handshake, and from the select to the
+register file in a core cycle of its own: in the sign-off of run
+top-c10-route the read through the select in one crossing missed its
+8.474 ns bound by 1.403 ns. The register loads on every core edge and
+holds the addressed counter from the edge that raises the request's
+synchroniser output, a cycle before the response is loaded. The counter
 buses were among the largest users of the intake band's horizontal tracks
 and of the vertical crossing of bank row 0 over bank 1, where the router
 left most of its 1,197 violations in run top-c9e-route.
