@@ -98,8 +98,11 @@ First review
        divider's clock-to-output; skew measured in every mode; lockup
        latches between trees.
      - skew report in func, shift and capture
-     - failed: on the seventh routed top (run top-c10-route, check-timing)
-       clk_core's skew among the top's sinks is 0.802 ns at the slow
+     - failed: on the ECO stage's layout of the seventh routed top (run
+       top-c10-eco2, check-timing) clk_core's skew among the top's sinks
+       is 0.805 ns at the slow corner, clk_div2's 1.382 ns through the
+       hierarchy, as on the flow's layout; on the flow's layout (run
+       top-c10-route) clk_core's skew among the top's sinks is 0.802 ns at the slow
        corner (0.625 ns on the sixth, run top-c9e-route; 1.81 ns on the
        first, run signoff-top-first), over the 0.6 ns goal; the
        partitions' clock pins are now fed evenly (clk_div2 partition sinks
@@ -116,8 +119,11 @@ First review
        budget; SRAM hold cells counted in the top's size.
      - hold slack on those paths at both corners, from flat timing
        (``scripts/timing``, check 4)
-     - failed at the top: on the seventh routed top (run top-c10-route,
-       check-timing) only bank 2's A_DIN[18] misses, by 0.027 ns at the
+     - passed at the top on the ECO stage's layout of the seventh routed
+       top (run top-c10-eco2, check-timing): every boundary and memory
+       input meets hold at both corners, after the stage's hold repair;
+       on the flow's layout (run top-c10-route, check-timing) only bank
+       2's A_DIN[18] misses, by 0.027 ns at the
        slow corner and 0.014 ns at the fast corner, in every mode; the
        quality table, the other bank inputs, the partitions' inputs and
        outputs and the read channel resets pass at both corners (on the

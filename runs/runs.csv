@@ -71,3 +71,8 @@ top-c10-grt-b,rdr_top,grt (as top-c10-grt-a and no Metal2 or Metal4 and 30% less
 top-c10-grt,rdr_top,grt (phase copies and head counter selects in the RTL; setup after the repair -1.573 on one scan path into intake 0 timed on the functional clocks in the flow session; hold -0.207 at u_intake0/word_data[25] after the repair; the partition clock feeds' global routes 1.1 to 1.7 times their pin spans),a161410,-1.573,-1.8,-0.207,462,,,
 top-c10-route,rdr_top,final (sign-off figures: func setup at the slow corner; hold at the fast corner in every mode; recovery -0.217; 227 antenna nets; overflow of its global route; router violations after 8 iterations; partition clock feeds routed 851 to 876 um for 830 to 860 um of pin span),a161410,-2.629,-378.2,-0.005,462,94,1.2752e6,
 top-c10-eco,rdr_top,eco (the ECO stage on top-c10-route: 417 diodes placed and 62 removed; no slew or capacitance miss by its own timing; hold +0.032 slow +0.030 fast; setup -1.973 slow by its own timing on the flow's constraints; router 17 violations after 9 of 12 iterations (the flow's 94); stopped at the end of the session with no database written),8fb6570,-1.973,,0.030,,17,,
+top-c10-eco2,rdr_top,eco (the ECO stage again on top-c10-route with its router ended after iteration 8; sign-off figures of its layout in signoff-top-eighth: func setup at the slow corner; hold at the fast corner; 32 antenna nets; 17 routing check violations at the quality table's north-west corner),2e12cd3,-1.730,-342.0,0.030,,17,1.2808e6,
+top-c11-grt,rdr_top,grt (head counter selects registered beside the partitions; slot control comparisons and open state registered; lockup latches left to the scan clocks in the flow session; scan inputs buffered at their ports: setup after the repair -0.103 on one endpoint in C2 lane 1 (-2.030 before it); hold -0.926 at u_intake2/word_data[21] after the repair; overflow 580 in the bank channel at x 2000 to 2800),333c1f7,-0.103,-0.1,-0.926,1103,,,
+top-c11-route,rdr_top,final (router violations after 8 iterations: 741 in the intake band over partition 2 and 281 along the quality table's north edge; flow timing from its own parasitics),333c1f7,,,,1103,1027,,
+top-c11-eco,rdr_top,eco (the ECO stage on top-c11-route: 496 diodes placed and 83 removed; slew and capacitance repaired; hold +0.020 slow +0.031 fast; setup -1.530 slow by its own timing before the reroute and -3.005 after it; router 1079 violations after iteration 8; not signed off),333c1f7,-3.005,,0.020,,1079,,
+top-c11p-route,rdr_top,final (top-c11-route with each memory kind's Metal5 stripes 3.5 um inside its north edge; same placement; setup after the global route repair +0.050; router violations after 8 iterations: 328 in the intake band over partition 2 and 273 along the quality table's north edge; its ECO stage ran past the end of the session),b1d5ab3,0.050,,,1003,642,,

@@ -9,7 +9,7 @@ eight 512x64 banks, corrects missing blocks with RS(128,112) C2 erasure
 decoding and streams frames on a 64-bit valid/ready port. Registers are on
 AHB-Lite, and a 144-bit write path passes through in three clk_core stages.
 
-![rdr_top routed, from the GDS of run top-c10-route (layout from commit a161410): the four partitions along the south edge, bank row 0 with the quality table at its centre, the bank channel, bank row 1 and the narrow north band](runs/rdr_top_routed.png)
+![rdr_top routed, from the GDS of run top-c10-eco2 (the ECO stage's layout of top-c10-route, layout from commit a161410): the four partitions along the south edge, bank row 0 with the quality table at its centre, the bank channel, bank row 1 and the narrow north band](runs/rdr_top_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is `doc/design_review.rst`.
@@ -18,54 +18,56 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 The partition `rdr_head` is signed off: its full `signoff run` says
 SIGNOFF PASS, every check in every mode and corner, on the current RTL
-(run signoff-head-tenth at a161410, on its layout of 201417d; the
+(run signoff-head-eleventh at f85ccdd, on its layout of 201417d; the
 partition is tested where it stands, by the top's bench, so its run was
 renewed on this pass's RTL; figures in `runs/signoff.csv`). The top
 `rdr_top` is not signed off.
 
-The top has its seventh routed layout and GDS (run top-c10-route, layout
-from commit a161410; picture above) and its seventh full `signoff run`
-(signoff-top-seventh at 4a09a23, `runs/top-ninth-pass.rst`): SIGNOFF
-FAIL, 23 checks pass, clocks among them with every item. LVS failed only
-on a pending row written for the last layout, whose wires at the
-partitions' edges are gone (row removed); `signoff run --only lvs` on
-the same layout then says LVS OPEN, its shorts under their row. Routing, antenna, DRC, slack, electrical and mutants are
-open, each with a row in `signoff/pending`.
+The top's final target now ends with the ECO stage, and sign-off, the
+flat timing and the geometry checks read its layout. The top's latest
+full `signoff run` (signoff-top-eighth at 6dfecbe, `runs/top-tenth-pass.rst`)
+read the ECO stage's layout of run top-c10-route (run top-c10-eco2,
+layout and RTL of a161410; picture above): SIGNOFF OPEN, 23 checks pass,
+clocks among them with every item, and every failure stands under its
+row in `signoff/pending`. Against the flow's own layout of the same run
+(signoff-top-seventh): setup -1.730 ns at the slow corner (-2.629),
+hold met in every mode and corner (-0.005 ns), no slew or capacitance
+miss (45 and 21), routing check 17 (103), DRC 2 (9), LVS shorts 4 (12),
+antenna nets 32 (227). Every routing, DRC and LVS miss of that layout
+lies at the west end of the quality table's Metal5 supply stripes on
+its north edge. Reset recovery still misses by 0.206 ns, and scan_in[11]
+has no buffer on that layout.
 
-This pass found why the partitions' clock pins were fed unevenly on
-top-c9e-route: the global router had led the partition clock feeds round
-the intake band's overflow, down the partition channels and along the
-die's south margin (6,002 um of wire for 840 um of branches), and the
-detailed router followed. Three changes, each from a report of that run:
+This pass found why the flow's setup repairs after the clock tree and
+after global routing left small gates on long wires: they spent every
+iteration on a lockup latch path into a scan input that the flow's
+session timed on the functional clocks (-2.411 and -1.573 ns; the path
+only carries data in shift). Changes, each from a report of
+top-c10-route:
 
-- Each unit that uses the core phase (C2, the intake lanes, the slot
-  control, the register unit) keeps a copy of it, asserted equal to the
-  divider's phase, so the phase crosses the die in a cycle of its own.
-- Each partition's status counters are selected beside the partition
-  (`rdr_head_select`), so 17 bits a partition reach the register unit,
-  not 120.
-- Before detailed routing, the feed nets between the feed's own buffers
-  get straight guides along the intake band
-  (`flow/rdr_top/feed_guides.tcl`). A Metal5 obstruction to keep tracks
-  free for them was tried first and dropped (trial top-c10-grt-a:
-  overflow up by 330 tracks, hold at global route -1.77 ns).
+- Constraints: the flow's session leaves the lockup latches to the scan
+  clocks for setup (sign-off's mode files are unchanged).
+- Flow: each scan input is buffered at its port once the chains exist.
+- RTL: each head counter select registers its word beside its partition,
+  so the register read reaches the register unit in a core cycle of its
+  own (-1.403 ns against its bound at sign-off).
+- RTL: the slot control registers its frame comparisons with the
+  distances and keeps each slot's open state in a register of its own,
+  asserted equal to the state decode (-2.629 ns close path).
 
-Against top-c9e-route: global route overflow 462 tracks (1,973), router
-violations 94 (1,197), DRC 9 (185), LVS shorts 12 (28), antenna nets 227
-(312), slew and capacitance misses 45 and 21 at the slow corner (66 and
-26), hold -0.005 ns at the fast corner in every mode (-0.109 in func,
--1.01 in shift and capture). The feeds are routed 851 to 876 um for pin
-spans of 830 to 860 um, and the project's flat timing now reads the four
-partitions' clk_div2 sinks within 25 ps of each other (2.77 to 2.98 ns
-early arrival at the slow corner; 2.92 to 4.71 ns before) and clk_div4
-within 18 ps; hold inside the partitions misses by at most 0.031 ns at
-the fast corner in func mode (8 endpoints in u_head2; -1.126 ns before). Worse: setup -2.629 ns at the slow corner (-1.748), now in
-the slot control, where small gates drive long wires among the slew
-misses (typical and fast corners meet setup), and reset recovery -0.217
-ns (-0.126). The head counter select's address path from the bridge to
-the partitions and back misses its 8.474 ns bound by 1.403 ns in
-sign-off at the slow corner (reg_addr[2] to reg_rdata[8]) and by 0.857
-ns in the flat timing (28 endpoints).
+The whole top flow ran again on this RTL (run top-c11-route, layout from
+333c1f7). Its setup repairs now work on the functional paths: -0.283 to
++0.046 ns after the clock tree, -2.030 to -0.103 ns after global
+routing (one endpoint left), against -2.180 and -1.573 ns before. Its
+routing is worse: global route overflow 1,103 tracks (462), router
+violations 1,027 after 8 iterations, 741 of them in the intake band over
+partition 2, where the hold repair's delay cells for the partition's data
+into intake lane 2 and the new select registers crowd the partition's
+pins; its ECO stage (top-c11-eco) left 1,079 and timed -3.005 ns after
+rerouting, so that layout was not signed off. A trial that moves each
+memory's Metal5 stripes 3.5 um inside its north edge (top-c11p-route,
+branch s11pdn, not merged) reached 642 router violations on the same
+placement; its ECO stage was still running at the end of the session.
 
 The top's sign-off runs the kit's main DRC rules, as a release run does
 above 10,000 cells (`[decks] extra_rules = false` in
@@ -80,9 +82,12 @@ read chains) from top-c5-route's, those at e161dab (C2's lane pairs and
 clock gates, the unit reset releases) from top-c8-route's setup,
 recovery and clock reports, the one at 6fbda0b (C2's lanes holding
 their result bytes) from the global route congestion of run
-top-c9-grt, and those at 2b1e0e3 and merged at fcc8572 (the phase copies,
+top-c9-grt, those at 2b1e0e3 and merged at fcc8572 (the phase copies,
 the head counter selects) from top-c9e-route's setup report and global
-route.
+route, those at 333c1f7 (the registered head counter selects, the slot
+control's registered comparisons and open state) from top-c10-route's
+setup report, and the one at f85ccdd (the open state's assertion) from
+a failing gate-level simulation of the partition's sign-off.
 
 The ECO stage on the routed top (`flow/rdr_top/eco.tcl`, target
 `eco-rdr_top`) routes the nets it changes inside the flow's own global
@@ -94,8 +99,9 @@ timing and the geometry checks read its layout, as they do the
 partition's. Its run on top-c10-route (top-c10-eco, `runs/top-ninth-pass.rst`)
 placed 417 diodes, left no slew or capacitance miss and met hold by its
 own timing, and its router was at 17 violations after 9 of its 12
-iterations (the flow's 94) when it was stopped at the end of the
-session, with no database written.
+iterations (the flow's 94) when it was stopped at the end of that
+session; run again with the bound (top-c10-eco2) it ended at 17, and
+its layout is the one signoff-top-eighth read.
 
 Closed:
 - RTL of every unit, the reference model with its own tests, the Murphi
@@ -108,49 +114,49 @@ Closed:
   from the routed layout, one corner a session; SIGNOFF PASS, renewed on
   this pass's RTL.
 - The top from RTL to a routed layout and GDS, with full `signoff run`s in
-  every mode and corner. Of its checks, these pass on run top-c10-route:
-  lock, design, size, structure, equivalence, crossings, bench,
-  placement, parasitics, power, corners, grid, gate-level simulation,
-  coverage, clocks, constraints, exceptions, SDC, IR drop, macros, RTL,
-  levels and goals.
+  every mode and corner. Of its checks, these pass on the ECO stage's
+  layout of top-c10-route (signoff-top-eighth): lock, design, size,
+  structure, equivalence, crossings, bench, placement, parasitics, power,
+  corners, grid, gate-level simulation, coverage, clocks, constraints,
+  exceptions, SDC, IR drop, macros, RTL, levels and goals.
 - The top's scan chains: the scan flush passes on every chain of both
-  levels on top-c10-route (`make scan-flush`, 12 chains of the top).
-- TopMetal2 spacing and utilization (own checks) pass on top-c10-route.
-- CI (`.ci/run`, empty HOME, SIGNOFF_CORES=3) ran at 4a09a23, this
-  pass's RTL and flow, to its end in 4,053 s with exit status 0.
+  levels on top-c10-eco2 (`make scan-flush`, 12 chains of the top).
+- TopMetal2 spacing, utilization, boundary hold and clock pin slew (own
+  checks) pass on top-c10-eco2.
+- CI (`.ci/run`, empty HOME, SIGNOFF_CORES=3) ran at 4a09a23 to its end
+  in 4,053 s with exit status 0; its run at 277d335, this pass's RTL and
+  flow, had not ended when this was written.
 
-Open (the top, run top-c10-route, layout from a161410, `runs/top-ninth-pass.rst`):
-- Routing: 462 tracks of global route overflow (220 in the bank
-  channel's horizontal edges, 69 in the intake band, 62 vertically over
-  bank row 0); 94 detailed routing violations after 8 iterations (82
-  shorts); the routing check counts 103, all but one along the north edge
-  of bank row 0 at the quality table's west corner and bank 2's west
-  corner. LVS finds 12 of the shorts (VDD and VSS meet at _087645_).
-- DRC: 9 violations on the routing layers with the kit's main rules at
-  the router's violations; the other decks find nothing. The kit's extra
-  rules were not run on this layout.
-- Antennas: 227 nets over the ratio; the repair is in the ECO stage,
-  whose layout is not the signed-off one.
-- Electrical: 45 pins over the slew limit at the slow corner (worst 4.99
-  ns) and 21 over the capacitance limit (worst 447 fF); scan_in[11]
-  reaches a scan flop with no buffer between (the flow buffers no scan
-  input).
-- Slack (sign-off, by the partition's views): setup -2.629 ns at the slow
-  corner in the slot control (distance to close_timer_zero, 714
-  endpoints); reset recovery -0.217 ns (16 endpoints, C2 lane 1); hold
-  -0.005 ns at the fast corner at bank 2's A_DIN[18] (1 endpoint).
-- Flat timing (own check, `make check-timing` on top-c10-route): setup at
-  the slow corner -1.917 ns on clk_core (417 endpoints), -1.021 ns on
-  clk_div2 (2), -0.857 ns on the register read path's bound (28, the
-  head counter select); hold at the fast corner -0.075 ns on clk_div2
-  (28, in C2's lanes), -0.045 ns on clk_core (10), -0.031 ns on clk_div4
-  (8, in u_head2); in shift and capture -0.329 ns at the slow corner on
-  scan_clk (23, a FIFO acknowledge synchroniser in u_head0). Clock trees:
-  clk_core top sinks 2.90 to 4.07 ns, skew 0.802 ns; clk_div2 top sinks
-  3.23 to 4.50 ns, skew 0.862 ns, partition sinks 2.77 to 3.36 ns, 1.374
-  ns through the hierarchy; clk_div4 0.289 ns through the hierarchy (limits
-  3.0, 5.1, 0.6 and 0.8 ns). Boundary hold misses at bank 2's memory
-  input (-0.027 ns). The crossing-pair table is `runs/rdr_top_handoff.rst`.
+Open (the top; signoff-top-eighth on top-c10-eco2, layout from a161410,
+and run top-c11-route on the current RTL; `runs/top-tenth-pass.rst`):
+- Routing: on top-c10-eco2, 17 violations in the routing check, all at
+  the west end of the quality table's Metal5 supply stripes on its north
+  edge; LVS finds 4 shorts there (VSS among them). On the current RTL
+  (top-c11-route) the router leaves 1,027 violations, 741 of them in the
+  intake band over partition 2 and 281 along the quality table's north
+  edge; global route overflow 1,103 tracks.
+- DRC: 2 violations with the kit's main rules at the same stripe end; the
+  other decks find nothing. The kit's extra rules were not run on this
+  layout.
+- Antennas: 32 nets over the ratio on top-c10-eco2 (227 on the flow's
+  layout).
+- Electrical: scan_in[11] reaches a scan flop with no buffer on
+  top-c10-eco2; the flow buffers every scan input since 333c1f7.
+- Slack (sign-off, by the partition's views, top-c10-eco2): setup -1.730
+  ns at the slow corner (687 endpoints; u_frame_out's read enable to bank
+  4's A_MEN worst); reset recovery -0.206 ns (16 endpoints, C2 lane 1);
+  hold met.
+- Flat timing (own check, `make check-timing` on top-c10-eco2): setup at
+  the slow corner -1.246 ns on clk_core (390 endpoints), -0.135 ns on
+  clk_div2 (2), -0.890 ns on the register read path's bound (27); hold at
+  the fast corner -0.024 ns on clk_core (2), -0.064 ns on clk_div2 (28,
+  in C2's lanes), -0.031 ns on clk_div4 (8, in u_head2); in shift and
+  capture -0.319 ns (slow) and -0.190 ns (fast) on scan_clk (a FIFO
+  acknowledge synchroniser in u_head0). Clock trees: clk_core top sinks
+  2.90 to 4.07 ns, skew 0.805 ns; clk_div2 top sinks 3.22 to 4.51 ns,
+  skew 0.875 ns, partition sinks 2.77 to 3.37 ns, 1.382 ns through the
+  hierarchy; clk_div4 0.289 ns through the hierarchy (limits 3.0, 5.1,
+  0.6 and 0.8 ns). The crossing-pair table is `runs/rdr_top_handoff.rst`.
 - Geometry (own check): the plain channel check fails on the open core
   beside the partition row, under banks 0 and 3 and beside bank 4 at the
   west edge.
@@ -158,6 +164,10 @@ Open (the top, run top-c10-route, layout from a161410, `runs/top-ninth-pass.rst`
   none of which changes a port under the specification, and the bench
   may not look inside the design, with the reason for each in
   `signoff/pending`.
+- The current RTL (333c1f7, f85ccdd) has no signed-off top layout: its
+  run top-c11-route routes worse than top-c10-route, and its ECO layout
+  (top-c11-eco) timed -3.005 ns after rerouting by the stage's own
+  timing.
 
 ## Targets and measured results
 
@@ -170,25 +180,25 @@ Open (the top, run top-c10-route, layout from a161410, `runs/top-ninth-pass.rst`
 | rdr_head logic cells | plan 14,000, ceiling 28,000 | 22,269 after synthesis | head-c1s3-place | 6932882 |
 | rdr_top own logic cells | plan 17,000, ceiling 34,000 | about 46,000 | first synthesis | 780c913 |
 | C1_SYMS | 3 to 8, nearest 14,000 cells | 3 | - | ecb4e09 |
-| Coverage, lines and branches, rdr_top | 90% | 99.1%, 97.9% | signoff-top-seventh | 4a09a23 |
-| Coverage, lines and branches, rdr_head | 90% | 98.9%, 96.9% | signoff-head-tenth | a161410 |
-| Mutants caught (all, control), rdr_top | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 | signoff-top-seventh | 4a09a23 |
-| Mutants caught (all, control), rdr_head | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | signoff-head-tenth | a161410 |
-| rdr_head full sign-off | SIGNOFF PASS | SIGNOFF PASS (layout of 201417d; renewed on the current RTL) | signoff-head-pass; signoff-head-tenth | 201417d; a161410 |
+| Coverage, lines and branches, rdr_top | 90% | 99.1%, 97.9% | signoff-top-eighth | 6dfecbe (RTL a161410) |
+| Coverage, lines and branches, rdr_head | 90% | 98.9%, 96.9% | signoff-head-eleventh | f85ccdd |
+| Mutants caught (all, control), rdr_top | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 | signoff-top-eighth | 6dfecbe (RTL a161410) |
+| Mutants caught (all, control), rdr_head | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | signoff-head-eleventh | f85ccdd |
+| rdr_head full sign-off | SIGNOFF PASS | SIGNOFF PASS (layout of 201417d; renewed on the current RTL) | signoff-head-pass; signoff-head-eleventh | 201417d; f85ccdd |
 | rdr_head setup, every mode and corner, sign-off | 0 or better | +0.367 ns (func, slow) | signoff-head-pass | 201417d |
 | rdr_head hold, every mode and corner, sign-off | 0 or better | +0.023 ns (shift and capture, fast) | signoff-head-pass | 201417d |
 | rdr_head DRC, LVS, IR drop | no error, 1.5% | 0, pass, 0.058% | signoff-head-pass | 201417d |
-| rdr_top full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, clocks among them; LVS failed only on the last layout's pending row (removed), its shorts open; routing, antenna, DRC, slack, electrical and mutants open | signoff-top-seventh (layout of top-c10-route) | 4a09a23 (layout a161410) |
-| rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC 9 on the routing layers with the kit's main rules (185 on top-c9e-route), every other deck clean, extra rules not run; LVS 12 shorts; IR drop 0.32% | signoff-top-seventh | 4a09a23 (layout a161410) |
+| rdr_top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass, clocks among them; routing, antenna, DRC, LVS, slack, electrical and mutants open under their pending rows | signoff-top-eighth (the ECO stage's layout of top-c10-route, run top-c10-eco2) | 6dfecbe (layout a161410) |
+| rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC 2 on Metal5 with the kit's main rules (9 on the flow's layout), every other deck clean, extra rules not run; LVS 4 shorts; IR drop 0.32% | signoff-top-eighth | 6dfecbe (layout a161410) |
 | rdr_top setup, slow, placed | no worse than -0.42 ns | -0.197 ns (+0.044 ns at b37b381 with the timing-driven placer) | top-c2-place | 9a4aae8 |
 | Partition utilization | 54% | 54.4% at floorplan, 61.2% routed | geometry check; signoff-head-pass | 201417d |
-| Top utilization outside partitions | 50% | 50.19% at floorplan, 57.43% routed | geometry check on top-c10-route | a161410 |
+| Top utilization outside partitions | 50% | 50.19% at floorplan, 57.51% routed | geometry check on top-c10-eco2 | a161410 |
 | rdr_top setup after the clock tree, flow's report | 0 or better | +0.051 ns | top-c2-cts | 3d93697 |
-| rdr_top global route overflow | 0 | 462 tracks (1,973 on top-c9e-grt) | top-c10-grt; top-c9e-grt | a161410; d34163c |
-| rdr_top detailed route violations | 0 | 94 after 8 iterations (1,197 in top-c9e-route); 227 antenna nets | top-c10-route | a161410 |
-| Clock period, all setup and hold at both levels, extracted | 118 MHz | rdr_head met; rdr_top setup -2.629 ns (slow; typical and fast met), recovery -0.217 ns, hold -0.005 ns (fast, every mode) (sign-off) | signoff-head-tenth; signoff-top-seventh | a161410; 4a09a23 (layout a161410) |
-| Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | clk_core top sinks 2.90 to 4.07 ns, skew 0.802 ns; clk_div2 top sinks 3.23 to 4.50 ns, skew 0.862 ns, partition sinks 2.77 to 3.36 ns, through the hierarchy 1.374 ns; clk_div4 partition sinks 3.19 to 3.87 ns, through the hierarchy 0.289 ns (flat, func, slow) | check-timing on top-c10-route | a161410 |
-| Clock pin slew (150 ps, typical) and scan_clk port skew (1.2 ns), sign-off | the specification's | met (sign-off clocks check, every item) | signoff-top-seventh | 4a09a23 (layout a161410) |
+| rdr_top global route overflow | 0 | 462 tracks on top-c10-grt; 1,103 on top-c11-grt (current RTL); 1,003 on trial top-c11p-grt | top-c10-grt; top-c11-grt; top-c11p-route | a161410; 333c1f7; b1d5ab3 (branch s11pdn) |
+| rdr_top detailed route violations | 0 | 17 after the ECO stage (94 after the flow's 8 iterations), 32 antenna nets; 1,027 on top-c11-route and 1,079 after its ECO stage (current RTL) | top-c10-eco2; top-c11-route; top-c11-eco | a161410; 333c1f7 |
+| Clock period, all setup and hold at both levels, extracted | 118 MHz | rdr_head met; rdr_top setup -1.730 ns (slow; typical and fast met), recovery -0.206 ns, hold met in every mode (sign-off) | signoff-head-eleventh; signoff-top-eighth | f85ccdd; 6dfecbe (layout a161410) |
+| Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | clk_core top sinks 2.90 to 4.07 ns, skew 0.805 ns; clk_div2 top sinks 3.22 to 4.51 ns, skew 0.875 ns, partition sinks 2.77 to 3.37 ns, through the hierarchy 1.382 ns; clk_div4 partition sinks 3.19 to 3.88 ns, through the hierarchy 0.289 ns (flat, func, slow) | check-timing on top-c10-eco2 | a161410 |
+| Clock pin slew (150 ps, typical) and scan_clk port skew (1.2 ns), sign-off | the specification's | met (sign-off clocks check, every item) | signoff-top-eighth | 6dfecbe (layout a161410) |
 
 The top's figures rest on the partition's timing views: the placement at
 b37b381 on the views of the partition's clock tree stage; the run at
