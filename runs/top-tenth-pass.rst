@@ -139,7 +139,17 @@ changed nets. The router went from 10,408 to 1,079 violations in its 9
 iterations and did not clear the intake band over partition 2; the
 rerouted nets then timed at -3.005 ns at the slow corner. This layout
 was not given a full sign-off, since its routing is worse than that of
-top-c10-eco2.
+top-c10-eco2. A partial run of the sign-off command on it (``--only
+slack,electrical,antenna,routing``, run top-c11-check, not recorded)
+says: setup -2.271 ns at the slow corner from C2 lane 1's symbol_even[0]
+to its syndrome[46], 668 endpoints; reset recovery -0.763 ns from
+u_rst_ctl/unit_release_n[9] to C2 lane 0, 106 endpoints; one slew miss
+(3.652 ns at eco_split_020724/A) and one capacitance miss (307.3 fF at
+_109812_/Y) at the slow corner; 41 antenna nets; in the routing check
+488 shorts, most of them in the intake band over partition 2 against
+the VDD and VSS via stacks that join the cell rails to the TopMetal1
+stripes, which stand every 25.2 um there (x 2,705, 2,730 and 2,755
+um).
 
 Trial top-c11p-route (branch s11pdn, b1d5ab3, not merged)
 ----------------------------------------------------------
@@ -183,11 +193,12 @@ Run on the layout that signoff-top-eighth read (``make check-timing``,
 Next
 ----
 
-* The intake band over partition 2 (x 2,665 to 2,795 um): the hold
+* The intake band over partition 2 (x 2,650 to 2,850 um): the hold
   repair's delay cells for the partition's data into intake lane 2, the
-  select registers and their tie cells crowd partition 2's pins; give
-  that stretch a placement density limit, or time the partition's data
-  outputs into the lanes so that fewer delay cells are needed.
+  select registers and their tie cells crowd partition 2's pins between
+  the supply via stacks of the TopMetal1 stripes; give that stretch a
+  placement density limit, or time the partition's data outputs into
+  the lanes so that fewer delay cells are needed.
 * The quality table's north edge (x 2,000 to 2,400 um), where the
   register unit, the bridge and the slot control moved east in
   top-c11-route.

@@ -123,9 +123,8 @@ Closed:
   levels on top-c10-eco2 (`make scan-flush`, 12 chains of the top).
 - TopMetal2 spacing, utilization, boundary hold and clock pin slew (own
   checks) pass on top-c10-eco2.
-- CI (`.ci/run`, empty HOME, SIGNOFF_CORES=3) ran at 4a09a23 to its end
-  in 4,053 s with exit status 0; its run at 277d335, this pass's RTL and
-  flow, had not ended when this was written.
+- CI (`.ci/run`, empty HOME, SIGNOFF_CORES=3) ran at 277d335, this
+  pass's RTL and flow, to its end in 3,969 s with exit status 0.
 
 Open (the top; signoff-top-eighth on top-c10-eco2, layout from a161410,
 and run top-c11-route on the current RTL; `runs/top-tenth-pass.rst`):
@@ -164,10 +163,12 @@ and run top-c11-route on the current RTL; `runs/top-tenth-pass.rst`):
   none of which changes a port under the specification, and the bench
   may not look inside the design, with the reason for each in
   `signoff/pending`.
-- The current RTL (333c1f7, f85ccdd) has no signed-off top layout: its
-  run top-c11-route routes worse than top-c10-route, and its ECO layout
-  (top-c11-eco) timed -3.005 ns after rerouting by the stage's own
-  timing.
+- The current RTL (333c1f7, f85ccdd) has no fully signed-off top
+  layout: its run top-c11-route routes worse than top-c10-route, and a
+  partial sign-off of its ECO layout (top-c11-check: slack, electrical,
+  antenna and routing only) finds setup -2.271 ns in C2 lane 1, recovery
+  -0.763 ns, 41 antenna nets and 488 shorts, most in the intake band
+  over partition 2 against the supply via stacks.
 
 ## Targets and measured results
 
