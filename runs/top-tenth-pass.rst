@@ -203,9 +203,11 @@ Next
   register unit, the bridge and the slot control moved east in
   top-c11-route.
 * Register read: the main registers are still selected by the bridge's
-  address in the bounded crossing (-0.890 ns flat); select them from the
-  core-clock copy of the address (access_word), which holds from the
-  edge before execute.
+  address in the bounded crossing (-0.890 ns flat); selecting them and
+  the head from the core-clock copies of the address, which hold from
+  the edge before execute, is on branch s12regs (2b6bb12: unit benches
+  and the top's bench pass; not yet through the flow or the partition's
+  sign-off).
 * Setup in the channel: u_frame_out's read enable to bank 4's A_MEN, C2's
   write data and the slot control's next-frame registers (-0.93 ns on
   top-c11-route by the flow's own extraction).
