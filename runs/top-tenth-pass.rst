@@ -196,9 +196,16 @@ Next
 * The intake band over partition 2 (x 2,650 to 2,850 um): the hold
   repair's delay cells for the partition's data into intake lane 2, the
   select registers and their tie cells crowd partition 2's pins between
-  the supply via stacks of the TopMetal1 stripes; give that stretch a
-  placement density limit, or time the partition's data outputs into
-  the lanes so that fewer delay cells are needed.
+  the supply via stacks of the TopMetal1 stripes. The delay cells come
+  from the clock trees: on top-c11-route's clock tree database at the
+  fast corner (placement parasitics), clk_div2 reaches u_head2's pin at
+  1.03 ns and its frag_data[21] leaves at 1.76 ns, while clk_core
+  reaches u_intake2/word_data[21] at 1.92 ns through 12 levels of the
+  top's own tree (hold -0.069 ns there before the flow's derate of the
+  partition's outputs, -0.926 ns after the repairs at global route).
+  Bringing the top's clk_core sinks earlier, which the clock tree check
+  asks for too (3.0 ns limit), removes the cause; a placement density
+  limit on that stretch would only spread the cells.
 * The quality table's north edge (x 2,000 to 2,400 um), where the
   register unit, the bridge and the slot control moved east in
   top-c11-route.
