@@ -198,11 +198,11 @@ Next
   select registers and their tie cells crowd partition 2's pins between
   the supply via stacks of the TopMetal1 stripes. The delay cells come
   from the clock trees: on top-c11-route's clock tree database at the
-  fast corner (placement parasitics), clk_div2 reaches u_head2's pin at
-  1.03 ns and its frag_data[21] leaves at 1.76 ns, while clk_core
-  reaches u_intake2/word_data[21] at 1.92 ns through 12 levels of the
-  top's own tree (hold -0.069 ns there before the flow's derate of the
-  partition's outputs, -0.926 ns after the repairs at global route).
+  fast corner (placement parasitics, func mode), clk_div2 reaches
+  u_head2's pin at 1.008 ns and its frag_data[21] leaves at 1.737 ns,
+  while clk_core reaches u_intake2/word_data[21] at 1.899 ns through the
+  top's own tree (hold -0.065 ns there before the flow's derate of the
+  partition's outputs; -0.926 ns after the repairs at global route).
   Bringing the top's clk_core sinks earlier, which the clock tree check
   asks for too (3.0 ns limit), removes the cause; a placement density
   limit on that stretch would only spread the cells.
