@@ -75,4 +75,4 @@ top-c10-eco2,rdr_top,eco (the ECO stage again on top-c10-route with its router e
 top-c11-grt,rdr_top,grt (head counter selects registered beside the partitions; slot control comparisons and open state registered; lockup latches left to the scan clocks in the flow session; scan inputs buffered at their ports: setup after the repair -0.103 on one endpoint in C2 lane 1 (-2.030 before it); hold -0.926 at u_intake2/word_data[21] after the repair; overflow 580 in the bank channel at x 2000 to 2800),333c1f7,-0.103,-0.1,-0.926,1103,,,
 top-c11-route,rdr_top,final (router violations after 8 iterations: 741 in the intake band over partition 2 and 281 along the quality table's north edge; flow timing from its own parasitics),333c1f7,,,,1103,1027,,
 top-c11-eco,rdr_top,eco (the ECO stage on top-c11-route: 496 diodes placed and 83 removed; slew and capacitance repaired; hold +0.020 slow +0.031 fast; setup -1.530 slow by its own timing before the reroute and -3.005 after it; router 1079 violations after iteration 8; not signed off),333c1f7,-3.005,,0.020,,1079,,
-top-c11p-route,rdr_top,final (top-c11-route with each memory kind's Metal5 stripes 3.5 um inside its north edge; same placement; setup after the global route repair +0.050; router violations after 8 iterations: 328 in the intake band over partition 2 and 273 along the quality table's north edge; its ECO stage ran past the end of the session),b1d5ab3,0.050,,,1003,642,,
+top-c11p-route,rdr_top,final (top-c11-route with each memory kind's Metal5 stripes 3.5 um inside its north edge; same placement; setup after the global route repair +0.050; router violations after 8 iterations: 328 in the intake band over partition 2 and 273 along the quality table's north edge; its ECO stage reached 926 router violations after iterations 0 to 5 and was stopped at the end of the session with no database),b1d5ab3,0.050,,,1003,642,,

@@ -165,8 +165,10 @@ iterations 0 to 7 (top-c11-route: 1,810 after iteration 3 and 1,027 at
 the end). The cluster along the quality table's north edge stayed (273
 violations against 281 at x 2,000 to 2,400 um, east of the stripe
 ends), so the stripe offset is not the cause there; the intake cluster
-over partition 2 fell to 328 (741). Its ECO stage was still running at
-the end of the session.
+over partition 2 fell to 328 (741). Its ECO stage (6 threads) reached
+9,432, 1,965, 1,775, 1,048, 957 and 926 router violations after
+iterations 0 to 5 (top-c11-eco: 1,138 after iteration 5) and was
+stopped at the end of the session, with no database written.
 
 The project's own checks on top-c10-eco2
 ----------------------------------------

@@ -67,7 +67,8 @@ pins; its ECO stage (top-c11-eco) left 1,079 and timed -3.005 ns after
 rerouting, so that layout was not signed off. A trial that moves each
 memory's Metal5 stripes 3.5 um inside its north edge (top-c11p-route,
 branch s11pdn, not merged) reached 642 router violations on the same
-placement; its ECO stage was still running at the end of the session.
+placement; its ECO stage was at 926 after 6 of its 9 router iterations
+when it was stopped at the end of the session.
 
 The top's sign-off runs the kit's main DRC rules, as a release run does
 above 10,000 cells (`[decks] extra_rules = false` in
