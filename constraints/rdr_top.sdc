@@ -127,12 +127,13 @@ set_timing_derate -late -net_delay 1.05
 # ns and the flat netlist with the partition's parasitics at 0.838 ns,
 # and the worst hold slack into each intake lane's word registers differs
 # by at most 0.041 ns between the two (0.193 against 0.152 ns in lane 2).
-# The flow takes the views' early delays 0.90 in place of 0.95, about
-# 0.05 ns shorter at these outputs, which covers that difference; at 0.80
-# the hold repair put delay cells of 0.3 ns on paths that the flat timing
-# then met by 0.55 ns, among the partition's pins.
+# The flow takes the views' early delays 0.85 in place of 0.95, about
+# 0.09 ns shorter at these outputs; at 0.80 the hold repair put delay
+# cells of 0.3 ns on paths that the flat timing then met by 0.55 ns, among
+# the partition's pins, and at 0.90 the flat timing of top-c12-eco missed
+# hold by 0.042 ns at partition 2's st_wait_frame[7] at the fast corner.
 if {$sdc_mode eq "flow"} {
-  set_timing_derate -early -cell_delay 0.90 [get_cells -filter "ref_name == rdr_head" *]
+  set_timing_derate -early -cell_delay 0.85 [get_cells -filter "ref_name == rdr_head" *]
 }
 
 # Drive and load the ports

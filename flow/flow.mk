@@ -177,8 +177,9 @@ $(HEAD_VIEWS)/rdr_head.lef: $(HEAD_VIEWS)/rdr_head_slow.lib
 abstract-rdr_head: $(HEAD_VIEWS)/rdr_head_slow.lib $(HEAD_VIEWS)/rdr_head_typ.lib $(HEAD_VIEWS)/rdr_head_fast.lib $(HEAD_VIEWS)/rdr_head.lef
 
 # Top rdr_top, on the partition's views
-# Its floorplan lays the TopMetal1 tracks at the layer's line and space.
-FLOORPLAN_SCRIPTS_rdr_top := flow/rdr_top/tracks.tcl
+# Its floorplan lays the TopMetal1 tracks at the layer's line and space;
+# every stage from there estimates wires with the top's layer figures.
+FLOORPLAN_SCRIPTS_rdr_top := flow/rdr_top/tracks.tcl flow/rdr_top/layer_rc.tcl
 # Its global placement starts from a seed.
 GPLACE_SCRIPTS_rdr_top := flow/rdr_top/place_seed.tcl flow/rdr_top/placement_seed.txt flow/rdr_top/place_release.tcl flow/rdr_top/place_read_registers.tcl
 # Its placement repair also limits slew and removes repair buffer chains.
@@ -210,7 +211,7 @@ orfs_top_eco = cd $(FLOW_HOME) && $(MAKE) --no-print-directory \
   REPORTS_DIR=$(CURDIR)/$(TOP_ECO)/reports OBJECTS_DIR=$(CURDIR)/$(TOP_ECO)/objects \
   NUM_CORES=$(NUM_CORES) $(1)
 
-$(TOP)/eco.digest: $(TOP)/results/6_final.odb flow/rdr_top/eco.tcl flow/rdr_top/eco_extract.tcl flow/rdr_top/eco_parasitics.tcl flow/rdr_top/routing.tcl constraints/rdr_top.sdc flow/rdr_top/config.mk flow/rdr_top/route.mk FORCE
+$(TOP)/eco.digest: $(TOP)/results/6_final.odb flow/rdr_top/eco.tcl flow/rdr_top/eco_extract.tcl flow/rdr_top/eco_parasitics.tcl flow/rdr_top/layer_rc.tcl flow/rdr_top/routing.tcl constraints/rdr_top.sdc flow/rdr_top/config.mk flow/rdr_top/route.mk FORCE
 	$(digest)
 
 # Extract the routed top in a session of its own, then repair it

@@ -35,8 +35,11 @@ proc rdr_add_diode {block diode name net x y} {
 }
 
 # Name a diode after the pin that it serves
+# Escapes and the dollar signs of synthesized register names are left
+# out: the timer stopped with a syntax error (STA-1670) on a SPEF whose
+# diode names carried "\_" and "\$" (trial top-c12d).
 proc rdr_diode_name {inst pin} {
-  return "antenna_[string map {/ _ [ _ ] _ . _} "[$inst getName]_$pin"]"
+  return "antenna_[string map {/ _ [ _ ] _ . _ \\ {} $ _} "[$inst getName]_$pin"]"
 }
 
 # Find the point just outside a partition edge next to one of its pins

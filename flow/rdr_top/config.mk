@@ -54,6 +54,8 @@ export FASTROUTE_TCL = $(LIB_DIR)/routing.tcl
 export TAPCELL_TCL = $(LIB_DIR)/rows.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
+# Layer figures for the estimates, from the top's own extraction
+export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/layer_rc.tcl
 export MAX_ROUTING_LAYER = TopMetal1
 
 # Placement

@@ -9,7 +9,8 @@ foreach view $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $view
 }
 read_db $::env(RDR_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# Estimate new wires with the top's own layer figures, as before routing
+source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set ::step_start [clock seconds]
 

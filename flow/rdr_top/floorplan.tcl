@@ -169,7 +169,14 @@ rdr_place_memory [lindex $banks 0] $x $row_bank0 MX
 set x [expr {$x + $bank_width + $bank_gap}]
 rdr_place_memory [lindex $banks 1] $x $row_bank0 MX
 set x [expr {$x + $bank_width + $table_gap}]
-rdr_place_memory $table $x [expr {$row_bank0 + $bank_height - $table_height}] MX
+# Put the table's north edge on or below the banks' north edges
+# Rounded to the nearest row, the table stood 2.4 um above the banks and
+# into the first row of the bank channel along its whole width; on
+# top-c12-route 32 router violations lay at its north-east corner and on
+# trial top-c12d about 300 along its north edge beyond its pins.
+set core_y0 [rdr_um [[[ord::get_db_block] getCoreArea] yMin]]
+set table_y [expr {$core_y0 + floor(($row_bank0 + $bank_height - $table_height - $core_y0) / $row_height) * $row_height}]
+rdr_place_memory $table $x $table_y MX
 set table_x $x
 set x [expr {$x + $table_width + $table_gap}]
 rdr_place_memory [lindex $banks 2] $x $row_bank0 MX
@@ -219,6 +226,90 @@ create_blockage -region [list $margin_x $row_partitions $west_end $row_intake] -
 create_blockage -region [list $east_start $row_partitions [expr {$margin_x + $core_width}] $row_intake] -max_density $beside_density
 puts [format "floorplan: open core beside the partitions %.2f um wide each side, density %s%%" [expr {$west_end - $margin_x}] $beside_density]
 
+# Keep the rows in front of each dense pin row free of cells
+# The partitions' north edges and the memories' pin edges carry their
+# signal pins one or two tracks apart: partition 2's status outputs are
+# 130 Metal2 pins in 130 um. With cells placed against the edge, each pin
+# competes with the cells' own pin access for the first Metal2 and Metal3
+# tracks. On top-c12-route 302 of the router's 491 violations lay in the
+# intake band right over partition 2's status pins (x 2,629 to 2,761 um),
+# and 32 at the quality table's north-east corner; on trial top-c12d
+# (layer figures fitted to the extraction) 465 of 910 lay over those
+# pins and about 370 along the quality table's pin edge. A strip of three
+# rows in front of each dense run of pins, found from the placed pins,
+# leaves them room to reach the horizontal layers. The memories' pin
+# edges, about 2.2 um a pin on the banks and 1.8 um on the table, stay
+# open to their port logic.
+set pin_rows 3
+set pin_run_gap 20.0
+set pin_run_count 16
+set pin_run_pitch 1.5
+proc rdr_pin_runs {inst gap least} {
+  # Find the edge of each connected signal pin of a placed block
+  set box [$inst getBBox]
+  set edges {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin yMin] - [$box yMin] < 1000} {
+      dict lappend edges south [rdr_um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    } elseif {[$box yMax] - [$pin yMax] < 1000} {
+      dict lappend edges north [rdr_um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    }
+  }
+  # Group each edge's pins into runs split by wider gaps
+  set runs {}
+  dict for {edge positions} $edges {
+    set positions [lsort -real $positions]
+    set first [lindex $positions 0]
+    set last $first
+    set count 0
+    foreach position $positions {
+      if {$position - $last > $gap} {
+        if {$count >= $least} {
+          lappend runs [list $edge $first $last $count]
+        }
+        set first $position
+        set count 0
+      }
+      set last $position
+      incr count
+    }
+    if {$count >= $least} {
+      lappend runs [list $edge $first $last $count]
+    }
+  }
+  return $runs
+}
+set strip [expr {$pin_rows * $row_height}]
+set strips 0
+foreach inst [concat $heads $banks [list $table]] {
+  set box [$inst getBBox]
+  foreach run [rdr_pin_runs $inst $pin_run_gap $pin_run_count] {
+    lassign $run edge first last count
+    if {($last - $first) / ($count - 1) > $pin_run_pitch} {
+      continue
+    }
+    set west [expr {$first - 2.0}]
+    set east [expr {$last + 2.0}]
+    if {$edge eq "north"} {
+      set south [rdr_um [$box yMax]]
+      set north [expr {$south + $strip}]
+    } else {
+      set north [rdr_um [$box yMin]]
+      set south [expr {$north - $strip}]
+    }
+    create_blockage -region [list $west $south $east $north]
+    incr strips
+    puts [format "floorplan: %s %s pins %d from %.2f to %.2f um, kept free to %.2f um" [$inst getName] $edge $count $west $east [expr {$edge eq "north" ? $north : $south}]]
+  }
+}
+puts "floorplan: $strips pin rows kept free of cells"
+
+
 rdr_report_utilization "floorplan, all"
 
 # Place the read channel pins on the south edge under the channel east of
@@ -237,10 +328,28 @@ rdr_pin_span {fr_*} left [expr {$row_channel}] [expr {$row_bank1}]
 rdr_pin_span {wp_in*} left [expr {$row_bank1}] [expr {$core_top}]
 rdr_pin_span {wp_out*} right [expr {$row_bank1}] [expr {$core_top}]
 
-# Place the clock, AHB and test pins on the north edge
-# clk_core enters at the centre of the north edge, over the dividers.
+# Place the clock, AHB and test pins on the north edge, over the gap of
+# bank row 1 at the centre
+# clk_core enters at the centre of the north edge, over the dividers. The
+# AHB pins stood from 10 to 300 um east of the centre, over the west end of
+# bank 6, and their wires ran east and west over that bank on Metal5, the
+# only horizontal layer over a memory, to reach the bridge in the gap: on
+# run top-c13-grt the global route overflowed most there (133 tracks in
+# the 100 um tile at x 2,200 um, y 1,800 um). The AHB pins now take the
+# gap east of the clock pins and the test pins the gap west of them.
 set middle [expr {$die_width / 2}]
+set gap_west 0
+set gap_east $die_width
+foreach inst [lrange $banks 4 7] {
+  set box [$inst getBBox]
+  if {[rdr_um [$box xMax]] <= $middle} {
+    set gap_west [expr {max($gap_west, [rdr_um [$box xMax]])}]
+  } elseif {[rdr_um [$box xMin]] >= $middle} {
+    set gap_east [expr {min($gap_east, [rdr_um [$box xMin]])}]
+  }
+}
+puts [format "floorplan: north pins over the bank row 1 gap from %.2f to %.2f um" $gap_west $gap_east]
 rdr_pin_span {clk_core rst_core_n} top [expr {$middle - 6}] [expr {$middle + 6}]
-rdr_pin_span {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp irq} top [expr {$middle + 10}] [expr {$middle + 300}]
-rdr_pin_span {scan_clk test_mode scan_en scan_in* scan_out*} top [expr {$middle - 80}] [expr {$middle - 10}]
+rdr_pin_span {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp irq} top [expr {$middle + 8}] [expr {$gap_east - 1}]
+rdr_pin_span {scan_clk test_mode scan_en scan_in* scan_out*} top [expr {$gap_west + 1}] [expr {$middle - 8}]
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 0.84

@@ -41,7 +41,7 @@ define_pdn_grid -name partitions -macro -cells [lsort -unique $heads] -voltage_d
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # Place the memories' Metal5 stripes clear of their north and south edges
-# The stripes are 2 um wide, VDD and VSS every 6 um; the grid keeps a
+# The stripes are 2 um wide, VDD and VSS every 12 um; the grid keeps a
 # stripe while it ends within its 2 um halo. At a fixed offset the last
 # stripe lay on the memory's edge (the quality table's VSS stripe 0.03 um
 # past its north edge, the banks' 0.34 um inside), where the signal wires
@@ -52,7 +52,7 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 # 3.5 um inside the edge and the next one would end past the halo.
 proc rdr_memory_stripe_offset {master} {
   set width 2.0
-  set step 6.0
+  set step 12.0
   set inside 3.5
   set height [expr {double([$master getHeight]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
   set lowest [expr {fmod($height - $inside - $width, $step)}]
@@ -62,13 +62,18 @@ proc rdr_memory_stripe_offset {master} {
 # Reach the memories
 # Their VDD!, VDDARRAY! and VSS! pins run upright on Metal4, so Metal5
 # stripes cross them and join TopMetal1 stripes above. Each kind of
-# memory has its own grid, for its own stripe offset.
+# memory has its own grid, for its own stripe offset. Metal5 is the only
+# horizontal layer over a memory: with VDD and VSS every 6 um the stripes
+# took a third of it, and the global route of run top-c13-grt overflowed
+# by 1,000 tracks on Metal5, most over bank 6 and in the bank channel's
+# centre, while the static drop was 0.55% against the 3% limit
+# (signoff-top-ninth). The stripes now stand every 12 um.
 foreach name [lsort -unique $memories] {
   set master [[ord::get_db] findMaster $name]
   set offset [rdr_memory_stripe_offset $master]
   puts "pdn: $name Metal5 stripes from $offset um"
   define_pdn_grid -name $name -macro -cells [list $name] -voltage_domains CORE -halo {2.0 2.0}
-  add_pdn_stripe -grid $name -layer Metal5 -width 2.0 -pitch 12.0 -offset $offset
+  add_pdn_stripe -grid $name -layer Metal5 -width 2.0 -pitch 24.0 -offset $offset
   add_pdn_stripe -grid $name -layer TopMetal1 -width 2.2 -pitch 50.4 -offset 25.2
   add_pdn_connect -grid $name -layers {Metal4 Metal5}
   add_pdn_connect -grid $name -layers {Metal5 TopMetal1}

@@ -37,6 +37,52 @@ while {[gets $input line] >= 0} {
 close $input
 puts "place: [llength $seeded] cells placed from the seed, $missing seed names not in the netlist"
 
+# Start C2's cells in the bank channel
+# The seed held registers of C2 lanes 0 and 5 and of its locator, about
+# 170 of them, in the intake band under bank 0, and placement by
+# wirelength kept them there, across bank row 0 from the rest of their
+# lanes: on top-c12-eco the leaf clock nets of lane 0 that joined both
+# sides ran 1,050 to 1,580 um for pins 250 to 320 um apart, round bank 0.
+# C2 reads the banks, whose pins face the bank channel, and takes nothing
+# from the partitions, so its cells that the seed put between the
+# partitions' north edge and bank row 0 start just north of bank row 0.
+set band_south 0
+set band_north 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$master getName] eq "rdr_head"} {
+    set band_south [expr {max($band_south, [$box yMax])}]
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "rdr_head"} {
+    set box [$inst getBBox]
+    if {[$box yMin] >= $band_south && ($band_north == 0 || [$box yMin] < $band_north)} {
+      set band_north [$box yMin]
+      set row0_north [$box yMax]
+    }
+  }
+}
+set moved 0
+foreach inst $seeded {
+  if {![string match {u_c2*} [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$y >= $band_south && $y < $band_north} {
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$row0_north + 20000}]
+    $inst setPlacementStatus FIRM
+    incr moved
+  }
+}
+puts "place: $moved C2 cells moved from the intake band to the bank channel"
+
 # Place the other cells around them
 global_placement -density $::env(PLACE_DENSITY) -pad_left 0 -pad_right 0 -skip_nesterov_place
 
