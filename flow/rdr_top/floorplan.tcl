@@ -244,6 +244,20 @@ set pin_rows 3
 set pin_run_gap 20.0
 set pin_run_count 16
 set pin_run_pitch 1.5
+
+# Thin out the cells beyond each partition's status pins
+# The status run (138 pins) carries eight 16-bit counters in counter
+# order, and the head counter select takes one bit of each of the eight
+# in each of its 16 selections, so every selection draws its cells to the
+# middle of the run. On run top-c13-route, with the strip above, 314 of
+# the router's 649 violations lay in 50 by 20 um over partition 2's
+# status run (x 2,680 to 2,730 um, y 1,073 to 1,094 um), among 37 AOI22
+# and 10 NAND4 gates of that select, 25 hold delay cells and 31 antenna
+# diodes. The 8 rows beyond the strip of every run of at least 100 pins
+# take cells to 30% of their area in global placement.
+set wide_run_count 100
+set thin_depth [expr {8 * $row_height}]
+set thin_density 30
 proc rdr_pin_runs {inst gap least} {
   # Find the edge of each connected signal pin of a placed block
   set box [$inst getBBox]
@@ -305,6 +319,18 @@ foreach inst [concat $heads $banks [list $table]] {
     create_blockage -region [list $west $south $east $north]
     incr strips
     puts [format "floorplan: %s %s pins %d from %.2f to %.2f um, kept free to %.2f um" [$inst getName] $edge $count $west $east [expr {$edge eq "north" ? $north : $south}]]
+    # Thin out the cells beyond the longest runs
+    if {$count >= $wide_run_count} {
+      if {$edge eq "north"} {
+        set thin_south $north
+        set thin_north [expr {$north + $thin_depth}]
+      } else {
+        set thin_north $south
+        set thin_south [expr {$south - $thin_depth}]
+      }
+      create_blockage -region [list $west $thin_south $east $thin_north] -max_density $thin_density
+      puts [format "floorplan: %s %s pins %d, cells at most %d%% from %.2f to %.2f um" [$inst getName] $edge $count $thin_density $thin_south $thin_north]
+    }
   }
 }
 puts "floorplan: $strips pin rows kept free of cells"
