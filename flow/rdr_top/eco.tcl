@@ -229,6 +229,7 @@ set resized 0
 set driven 0
 set split 0
 set skipped 0
+set resizes {}
 dict for {net pins} [electrical_misses] {
   set driver {}
   set loads {}
@@ -261,7 +262,7 @@ dict for {net pins} [electrical_misses] {
         }
       }
       puts "eco: $name: [$inst getName] [$master getName] resized to $choice"
-      $inst swapMaster [[ord::get_db] findMaster $choice]
+      lappend resizes [list $inst $choice]
       incr resized
       continue
     }
@@ -318,6 +319,15 @@ dict for {net pins} [electrical_misses] {
   }
   puts [format "eco: %s: buffer at %.1f %.1f for %d of %d loads on %s" $name $x $y [llength $moved] [llength $loads] [$load_net getName]]
   incr split
+}
+# Resize the drivers after every buffer is in
+# A buffer inserted after a master was swapped in the database stopped the
+# stage with "[ERROR EST-0104] inconsistent parasitics state" on trial
+# top-c13e (a split after a resize); on top-c13c, whose resizes all came
+# after its buffers, the same steps ran through.
+foreach resize $resizes {
+  lassign $resize inst choice
+  $inst swapMaster [[ord::get_db] findMaster $choice]
 }
 puts "eco: $resized drivers resized, $driven buffers behind drivers, $split buffers halfway to far loads, $skipped nets left"
 report_step "electrical repair"
