@@ -83,3 +83,12 @@ top-c12b-route,rdr_top,final (top-c12's clock tree with clock nets on Metal4 and
 top-c12-eco,rdr_top,eco (the ECO stage on top-c12-route: 528 diodes placed and 69 removed; slew and capacitance repaired; hold +0.032 slow +0.030 fast by its own timing; router 362 violations after iteration 8; sign-off figures of its layout in signoff-top-ninth at b01729d: func setup at the slow corner on 579 endpoints; hold at the fast corner; recovery met; 26 antenna nets; 345 routing check violations; DRC 52; LVS 15 shorts),b01729d,-1.856,-283.1,0.028,,345,1.2949e6,
 top-c12c-cts,rdr_top,cts (trial on top-c12's placement: the top roots' sinks north of bank row 0 behind a root buffer of their own; balance target 3.509 ns at the slow corner against 2.757; 361 delay cells against 245; stopped before global routing),5de1baf,,,,,,,
 top-c12d-grt,rdr_top,grt (trial from synthesis on 6 threads with the top's layer capacitances fitted from top-c12-eco's extraction for every estimate: 15371 buffers in the placement's design repair (13958); clock balance target 2.903 ns (2.757); setup before the global route repair -2.352 on 392 endpoints (-1.732 on 217) and +0.052 after it; hold -1.123 on 1820 endpoints before that repair and -0.354 after it; its detailed route on 12 threads left 910 violations after 8 iterations; routed timing not measured),0c4257f,0.052,,-0.354,1295,910,,
+top-c13-grt,rdr_top,grt (from synthesis on 7 threads: three rows closed to cells in front of each dense pin run of the partitions and the quality table; the quality table's north edge under the banks'; the layer capacitances fitted to top-c12-eco's extraction for every estimate; plain diode names; the flow's early derate of the partitions' outputs 0.85; 1453 hold buffers in the clock tree repair; clk_core mean insertion 2.870 ns at the slow corner; setup -2.435 on 818 endpoints before the global route repair and -0.211 after it; hold -0.607 on 1562 endpoints before it and -0.290 after it; overflow 1000 of it on Metal5 most over the west end of bank 6),b60d375,-0.211,,-0.290,1474,,,
+top-c13-route,rdr_top,final (router violations after 8 iterations 64158 22647 20006 2439 1094 786 697 649: 314 in 50 by 20 um over partition 2's status pins and 146 at bank 2's north-west corner; routed timing before any ECO (flow constraints; slow corner) clk_core -1.132 clk_div2 -0.210 hclk to clk_core bound -0.438; its ECO stage was stopped after it started),b60d375,-1.132,,,1474,649,,
+top-c13b-place,rdr_top,place (trial: top-c13 with a placement density of 0.50 against 0.60; 5.19e6 um of half-perimeter wire after global placement against 4.70e6; detailed placement failed on four wire buffers of the design repair (DPL-0036); dropped),b60d375,,,,,,,
+top-c13c-grt,rdr_top,grt (trial from synthesis on 7 threads: top-c13 with the AHB and test pins over the bank row 1 gap and the memory Metal5 stripes every 12 um and C2's seeded cells started in the bank channel; 436 hold buffers in the clock tree repair; clk_core mean insertion 2.739 ns; setup -1.214 on 219 endpoints before the global route repair and -0.083 after it; hold on 1770 endpoints before it and -0.165 after it; overflow 389 of it on Metal5),64f407e,-0.083,,-0.165,537,,,
+top-c13c-route,rdr_top,final (router violations after 8 iterations 59341 20238 17454 1499 575 343 310 286: 228 over partition 2's status pins and 15 at the quality table's north-east corner; routed timing before the ECO stage clk_core -0.741 clk_div2 -2.157 hclk to clk_core bound -0.251),64f407e,-0.741,,,537,286,,
+top-c13c-eco,rdr_top,eco (the ECO stage on top-c13c-route on 7 threads: 529 diodes placed and 69 removed; slew and capacitance repaired (setup -2.725 to -0.590 by its own timing); hold +0.030 slow +0.031 fast; router 235 violations after iteration 8; sign-off figures of its layout in signoff-top-tenth at 64f407e: func setup at the slow corner on 120 endpoints; hold met; electrical met; 28 antenna nets; 227 routing check violations; DRC 43; LVS 31 shorts; 4 clock pins over 150 ps at the typical corner),64f407e,-0.646,-22.15,0.031,,227,1.31073e6,
+top-c13e-grt,rdr_top,grt (trial from the floorplan on 7 threads: top-c13c with cells at most 30% of the 8 rows beyond each partition's status pins in global placement; 1960 hold buffers in the clock tree repair; clk_core mean insertion 2.806 ns; setup -2.013 on 401 endpoints before the global route repair and +0.054 after it; hold on 2062 endpoints before it and -0.353 after it; overflow 443 of it on Metal5),24c1e5b,0.054,,-0.353,652,,,
+top-c13e-route,rdr_top,final (router violations after 8 iterations 61266 21383 18817 1615 597 387 271 250: 155 at bank 2's north-west corner and none over partition 2's status pins),24c1e5b,,,,652,250,,
+top-c13e-eco,rdr_top,eco (the ECO stage on top-c13e-route on 8 threads after its first run stopped on EST-0104: 558 diodes placed and 85 removed; slew and capacitance repaired; hold +0.030 slow +0.030 fast by its own timing; router 194 violations after iteration 8; sign-off figures of its layout in signoff-top-eleventh at 496fa9c: func setup at the slow corner on 146 endpoints and output setup -0.367 on 8; hold met; one capacitance miss (306.5 fF); 35 antenna nets; 190 routing check violations; DRC 11; LVS 21 shorts; 12 clock pins over 150 ps at the typical corner; port register skew 0.819 ns on clk_core),496fa9c,-0.708,-26.12,0.014,,190,1.33218e6,

@@ -9,7 +9,7 @@ eight 512x64 banks, corrects missing blocks with RS(128,112) C2 erasure
 decoding and streams frames on a 64-bit valid/ready port. Registers are on
 AHB-Lite, and a 144-bit write path passes through in three clk_core stages.
 
-![rdr_top routed, from the GDS of run top-c12-eco (the ECO stage's layout of top-c12-route, layout from commit b01729d): the four partitions along the south edge, bank row 0 with the quality table at its centre, the bank channel, bank row 1 and the narrow north band](runs/rdr_top_routed.png)
+![rdr_top routed, from the GDS of run top-c13e-eco (the ECO stage's layout of top-c13e-route, layout from commit 496fa9c): the four partitions along the south edge, bank row 0 with the quality table at its centre, the bank channel, bank row 1 and the narrow north band](runs/rdr_top_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is `doc/design_review.rst`.
@@ -20,60 +20,59 @@ The partition `rdr_head` is signed off: its full `signoff run` says
 SIGNOFF PASS, every check in every mode and corner, on the current RTL
 (run signoff-head-twelfth at b01729d, on its layout of 201417d; the
 partition is tested where it stands, by the top's bench, so its run was
-renewed on this pass's RTL; figures in `runs/signoff.csv`). The top
+renewed on the current RTL; figures in `runs/signoff.csv`). The top
 `rdr_top` is not signed off.
 
-The top's latest full `signoff run` (signoff-top-ninth at b01729d,
-`runs/top-eleventh-pass.rst`) read the ECO stage's layout of run
-top-c12-route (run top-c12-eco, the current RTL; picture above): SIGNOFF
-OPEN, 23 checks pass, clocks among them with every item, and every
-failure stands under its row in `signoff/pending`. Setup misses by 1.856
-ns at the slow corner (579 endpoints, u_qcheck/match[2] to bank 4's
-A_WEN); reset recovery and hold are met in every mode and corner; one
-capacitance miss (313.9 fF at u_intake3/word_data[28]); every scan input
-is buffered; routing check 345 violations, DRC 52, LVS 15 shorts,
-antenna nets 26, 302 of the routing misses in the intake band over
-partition 2 and 32 at the quality table's north-east corner. The
-previous full sign-off, on the old RTL (signoff-top-eighth, run
-top-c10-eco2, RTL a161410), had setup -1.730 ns, recovery -0.206 ns,
-routing 17, DRC 2, LVS 4 shorts and 32 antenna nets.
+The top's latest full `signoff run` (signoff-top-eleventh at 496fa9c,
+`runs/top-twelfth-pass.rst`) read the ECO stage's layout of run
+top-c13e-route (run top-c13e-eco, the current RTL and flow; picture
+above): SIGNOFF FAIL, 22 checks pass; the one failure with no pending
+row when it ran, clocks, now stands under its row in `signoff/pending`,
+as does every other open item. Setup misses by 0.708 ns at the slow
+corner (146 endpoints, intake lane 3's state to the slot control's
+frame registers) and output setup by 0.367 ns at 8 of the write path's
+outputs; hold and reset recovery are met in every mode and corner; one
+capacitance miss (306.5 fF); routing check 190 violations (126 at bank
+2's north-west corner, 25 at the quality table's north-east corner),
+DRC 11, LVS 21 shorts, antenna nets 35; clock pin slew over 150 ps at 12
+pins of the bridge's hclk leaf net, and clk_core port register skew
+0.819 ns at the frame port. Its sibling trial top-c13c-eco
+(signoff-top-tenth at 64f407e, without the status pins' spreading)
+had setup -0.646 ns at 120 endpoints, every electrical item met, routing
+227, DRC 43, LVS 31 shorts, 28 antenna nets and 4 clock pins over the
+slew limit. The previous full sign-off (signoff-top-ninth, top-c12-eco,
+same RTL) had setup -1.856 ns at 579 endpoints, routing 345, DRC 52 and
+LVS 15 shorts.
 
-This pass found two causes of the crowding in the intake band over
-partition 2 and of the late top clock sinks, each in a report of
-top-c10-eco2 or top-c11-route:
+This pass found, in reports of top-c12-route, top-c12-eco, trial
+top-c12d and its own runs:
 
-- The flow's session took the partitions' early delays at 0.80 (from a
-  comparison made while the partition's fast view still carried slow
-  delays), so its hold repair put 0.3 ns delay cells on the partitions'
-  outputs that flat timing met by 0.55 ns. The flow now takes 0.90.
-- The clock balance estimates clock wires on Metal4, but the router was
-  given Metal3 and above for clock nets; the latest clk_core sink of
-  top-c10-eco2 was reached at 4.071 ns routed against 2.939 ns on the
-  clock tree database, most of it on Metal3 (2.4 times Metal4's
-  resistance per micron). Clock nets now take Metal4 and above.
+- The router's violations lay where cells crowd dense pin rows: over
+  partition 2's 138 status pins, which carry eight 16-bit counters in
+  counter order so that every bit's selection in the head counter select
+  gathers at the run's middle (314 of top-c13-route's 649), and along
+  the quality table's north edge, which stood 2.4 um into the bank
+  channel's first row. Three rows in front of every dense pin run are now
+  closed to cells, the eight rows beyond each status run take cells to
+  30% in global placement, and the table's north edge is no higher than
+  the banks'.
+- The router's detours, not the estimates, set the routed timing: with
+  the timer able to read trial top-c12d's SPEF (its diode names carried
+  backslashes and dollar signs, now left out), its worst path ran
+  through a net of two pins 187 um apart routed over 3,830 um over
+  partition 2's status pins.
+- The AHB pins stood over bank 6, so their wires ran over the bank on
+  Metal5, of which the memories' supply stripes took a third; the pins
+  now take the bank row 1 gap and the memory stripes stand every 12 um
+  (static drop 0.41% against 3%).
+- The flow now estimates wires with the layer capacitances fitted to
+  top-c12-eco's extraction (from trial top-c12d), and takes the
+  partitions' early delays at 0.85.
 
-With these, the memory stripes ending 3.5 um inside each memory (from
-the trial top-c11p-route) and the register unit's read selects taken
-from its core-clock address copies, top-c12-route (clock nets still on
-Metal3) left 491 router violations and trial top-c12b-route (clock nets
-on Metal4 and above, same clock tree) 155, against 1,027 on top-c11-route;
-global route overflow 892 and 990 (1,103). The flat timing's register
-read bound is now met (+0.329 ns on top-c12-eco). Two things went worse:
-the ECO stage of top-c12b-route found hold -0.990 ns on its routed
-database and changed 988 nets, and its router went 46,994, 30,134,
-29,357, 26,578 and 25,958 violations in iterations 0 to 4 (the stage ran
-2 h 35 min) before it was stopped at the end of the session, so that layout has no
-ECO database and no sign-off; and the flat timing of
-top-c12-eco misses hold by 0.042 ns at a partition output, with the
-derate of 0.90.
-
-Fitted to top-c12-eco's extraction, Metal5 carries 0.222 fF per um of
-wire against the 0.086 fF that the flow's estimates take from the
-platform. Trial top-c12d (branch s13d, to global route only) set the
-fitted figures: setup read -2.352 ns before the global route repair
-(-1.732 ns on top-c12) and +0.052 ns after it, with 1,295 tracks of
-overflow (892); its detailed route left 910 violations (491), and its
-routed timing was not measured.
+With these, the global route overflowed by 652 tracks (892 on top-c12),
+the router left 250 violations (491) and the ECO stage 194 (362), and
+the ECO stage read setup -0.677 ns on the routed database against
+-3.113 ns on top-c12-route.
 
 The top's sign-off runs the kit's main DRC rules, as a release run does
 above 10,000 cells (`[decks] extra_rules = false` in
@@ -112,7 +111,10 @@ session; run again with the bound (top-c10-eco2) it ended at 17, and
 its layout is the one signoff-top-eighth read.
 On top-c12-route (top-c12-eco) it placed 528 diodes (69 removed), met
 hold by its own timing and left 362 router violations after its 9
-iterations; signoff-top-ninth read that layout.
+iterations; signoff-top-ninth read that layout. On top-c13c-route and
+top-c13e-route it left 235 and 194; since 496fa9c it resizes drivers
+only after every buffer is in, since a buffer inserted after a resize
+stopped its first run on top-c13e-route (EST-0104).
 
 Closed:
 - RTL of every unit, the reference model with its own tests, the Murphi
@@ -123,63 +125,70 @@ Closed:
   levels.
 - The partition from RTL to GDS, with its hold ECO stage and its views
   from the routed layout, one corner a session; SIGNOFF PASS, renewed on
-  this pass's RTL.
+  the current RTL.
 - The top from RTL to a routed layout and GDS, with full `signoff run`s in
   every mode and corner. Of its checks, these pass on the ECO stage's
-  layout of top-c12-route (signoff-top-ninth, the current RTL): lock,
-  design, size, structure, equivalence, crossings, bench, placement,
-  parasitics, power, corners, grid, gate-level simulation, coverage,
-  clocks, constraints, exceptions, SDC, IR drop, macros, RTL, levels and
-  goals. Reset recovery and hold are met there in every mode and corner.
+  layout of top-c13e-route (signoff-top-eleventh, the current RTL and
+  flow): lock, design, size, structure, equivalence, crossings, bench,
+  placement, parasitics, power, corners, grid, gate-level simulation,
+  coverage, constraints, exceptions, SDC, IR drop, macros, RTL, levels
+  and goals. Reset recovery and hold are met there in every mode and
+  corner.
 - The top's scan chains: the scan flush passes on every chain of both
-  levels on top-c12-eco (`make scan-flush`, 12 chains of the top).
-- TopMetal2 spacing, utilization and clock pin slew (own checks) pass on
-  top-c12-eco; the flat timing's register read bound is met there
-  (+0.329 ns).
-- CI (`.ci/run`, empty HOME, SIGNOFF_CORES=3) ran at 11bf11b, this
-  pass's RTL and flow, to its end in 2,561 s with exit status 0 (at
-  b01729d in 3,620 s beside the flow's runs).
+  levels on top-c13e-eco (`make scan-flush`, 12 chains of the top).
+- TopMetal2 spacing and clock pin slew (own checks) pass on
+  top-c13e-eco, and the flat timing's bounds (the register handshake,
+  the register read) are met there.
+- CI (`.ci/run`, empty HOME, SIGNOFF_CORES=3) ran at 24c1e5b, this
+  pass's flow and constraints (the commits after it change the ECO stage
+  and the records, which CI does not run), to its end in 2,660 s with
+  exit status 0, beside the flow's runs.
 
-Open (the top; signoff-top-ninth on top-c12-eco, layout and RTL of
-b01729d; `runs/top-eleventh-pass.rst`):
-- Routing: 345 violations in the routing check (158 shorts), 302 of them
-  in the intake band over partition 2 (x 2,700 to 2,800 um, y 1,050 to
-  1,150 um) and 32 at the quality table's north-east corner; LVS finds 15
-  shorts. Trial top-c12b-route, with clock nets on Metal4 and above, left
-  155 router violations before its ECO stage, which did not finish.
-- DRC: 52 violations with the kit's main rules (Metal2 to Metal5 spacing
-  and width, one TopMetal1 spacing), most at the same places; the kit's extra
-  rules were not run on this layout.
-- Antennas: 26 nets over the ratio.
-- Electrical: one capacitance miss, 313.9 fF at u_intake3/word_data[28]'s
-  output (limit 300 fF).
-- Slack (sign-off, by the partition's views): setup -1.856 ns at the slow
-  corner (579 endpoints; u_qcheck/match[2] to bank 4's A_WEN worst). The
-  flow's timing went from +0.056 ns after the global route repair to
-  -3.113 ns on the routed database of top-c12-route (-1.870 ns after the
-  ECO stage's slew repair); on top-c12b-route's routed database (-1.876
-  ns) the worst path runs through fanout buffers of drive 1 on routed
-  wires of 206 and 273 fF, between clock sinks 0.85 ns apart. The flow's
-  estimates before routing take the platform's layer figures, which give
-  Metal5 0.086 fF per um; fitted to top-c12-eco's extraction it is 0.222
-  fF per um (Metal4 0.204 against 0.166), so the repairs saw up to half
-  of the routed loads (`runs/top-eleventh-pass.rst`).
-- Flat timing (own check, `make check-timing` on top-c12-eco): setup at
-  the slow corner -1.505 ns on clk_core (411 endpoints), -1.006 ns on
-  clk_div2 (6, C2 lane 5); hold at the fast corner -0.047 ns on clk_core
-  (36; worst from C2 lane 1's result to a scan input of bank 4's port)
-  and -0.028 ns on clk_div2
-  (1); in shift and capture -0.281 ns (slow) and -0.193 ns (fast) on
-  scan_clk (the FIFO acknowledge synchroniser in u_head0). Boundary hold:
-  -0.042 ns at partition 2's st_wait_frame[7] output at the fast corner
-  in the test modes (-0.027 ns in func). Clock trees: clk_core top sinks
-  2.86 to 4.71 ns, skew 1.467 ns; clk_div2 top sinks 3.27 to 4.53 ns,
-  skew 0.839 ns, partition sinks 2.78 to 3.36 ns, 1.390 ns through the
-  hierarchy; clk_div4 0.277 ns through the hierarchy (limits 3.0, 5.1,
-  0.6 and 0.8 ns). The crossing-pair table is `runs/rdr_top_handoff.rst`.
-- Geometry (own check): the plain channel check fails on the open core
-  beside the partition row, under banks 0 and 3 and beside bank 4 at the
-  west edge.
+Open (the top; signoff-top-eleventh on top-c13e-eco, RTL of b01729d and
+flow of 496fa9c; `runs/top-twelfth-pass.rst`):
+- Routing: 190 violations in the routing check (173 shorts), 126 of them
+  at bank 2's north-west corner (x 2,400 to 2,450 um, y 1,300 to 1,350
+  um) and 25 at the quality table's north-east corner; LVS finds 21
+  shorts. The corner held 146 of top-c13-route's router violations and 9
+  of top-c13c-route's: it moves with small changes of the placement.
+- DRC: 11 violations with the kit's main rules (Metal2 to Metal5
+  spacing), at the same corners; the kit's extra rules were not run on
+  this layout.
+- Antennas: 35 nets over the ratio (28 on top-c13c-eco).
+- Electrical: one capacitance miss, 306.5 fF at u_intake2/word_data[9]'s
+  output (limit 300 fF), found after the ECO stage's router had run
+  (top-c13c-eco met every electrical item).
+- Clocks (sign-off): clock pin slew at the typical corner 334 ps at 12
+  pins of the bridge's read data registers (limit 150 ps), on an hclk
+  leaf net that crosses bank 6 because the placement seed still holds
+  those registers east of the bank row 1 gap that now holds the AHB
+  pins; clk_core port register skew 0.819 ns at the slow corner (limit
+  0.5 ns) at the frame port's fr_erasures[0].
+- Slack (sign-off, by the partition's views): setup -0.708 ns at the
+  slow corner (146 endpoints; intake lane 3's state to the slot
+  control's frame[31] worst) and output setup -0.367 ns at wp_out[33]
+  (8 of 283 outputs). The ECO stage read -0.677 ns on the routed
+  database, against +0.054 ns after the global route repair; the fitted
+  layer figures brought the routed database's reading from -3.113 ns
+  (top-c12-route) to -0.677 ns.
+- Flat timing (own check, `make check-timing` on top-c13e-eco): setup
+  at the slow corner -0.335 ns on clk_core (44 endpoints); hold at the
+  fast corner -0.036 ns on clk_core (43) and -0.022 ns on clk_div4 (8);
+  in shift and capture -0.254 ns (slow) and -0.175 ns (fast) on
+  scan_clk (the FIFO acknowledge synchroniser in u_head0). Hand-off:
+  clk_div2 to clk_core hold -0.019 ns and clk_div2 to clk_div4 hold
+  -0.022 ns at the fast corner (`runs/rdr_top_handoff.rst`). Boundary
+  hold: -0.001 ns at bank 2's A_DIN[46] at the fast corner. Clock trees:
+  clk_core top sinks 2.790 to 4.346 ns, skew 1.210 ns; clk_div2 top
+  sinks 3.130 to 4.508 ns, skew 0.965 ns, partition sinks 2.756 to 3.350
+  ns, 1.393 ns through the hierarchy; clk_div4 0.275 ns through the
+  hierarchy (limits 3.0, 5.1, 0.6 and 0.8 ns). Trial top-c13c-eco met the
+  hand-off and boundary hold and had clk_core skew 0.991 ns.
+- Geometry (own check): the top's final utilization outside the
+  partitions is 58.67% (58.18% on top-c13c-eco), over the check's 58.0%
+  (50% at floorplan plus 8 points for repairs, tree and hold cells); the
+  plain channel check fails on the open core beside the partition row,
+  under banks 0 and 3 and beside bank 4 at the west edge.
 - Top mutants: 25 of 30 caught (bar 26); survivors 1, 2, 26, 29 and 30,
   none of which changes a port under the specification, and the bench
   may not look inside the design, with the reason for each in
@@ -198,23 +207,23 @@ b01729d; `runs/top-eleventh-pass.rst`):
 | C1_SYMS | 3 to 8, nearest 14,000 cells | 3 | - | ecb4e09 |
 | Coverage, lines and branches, rdr_top | 90% | 99.0%, 97.9% | signoff-top-ninth | b01729d |
 | Coverage, lines and branches, rdr_head | 90% | 98.9%, 96.9% | signoff-head-twelfth | b01729d |
-| Mutants caught (all, control), rdr_top | 26 of 30, 14 of 20 | 25 of 30, 16 of 20 | signoff-top-ninth | b01729d |
+| Mutants caught (all, control), rdr_top | 26 of 30, 14 of 20 | 25 of 30, 16 of 20 | signoff-top-ninth; signoff-top-eleventh | b01729d; 496fa9c (RTL b01729d) |
 | Mutants caught (all, control), rdr_head | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | signoff-head-twelfth | b01729d |
 | rdr_head full sign-off | SIGNOFF PASS | SIGNOFF PASS (layout of 201417d; renewed on the current RTL) | signoff-head-pass; signoff-head-twelfth | 201417d; b01729d |
 | rdr_head setup, every mode and corner, sign-off | 0 or better | +0.367 ns (func, slow) | signoff-head-pass | 201417d |
 | rdr_head hold, every mode and corner, sign-off | 0 or better | +0.023 ns (shift and capture, fast) | signoff-head-pass | 201417d |
 | rdr_head DRC, LVS, IR drop | no error, 1.5% | 0, pass, 0.058% | signoff-head-pass | 201417d |
-| rdr_top full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass, clocks among them; routing, antenna, DRC, LVS, slack, electrical and mutants open under their pending rows | signoff-top-ninth (the ECO stage's layout of top-c12-route, run top-c12-eco) | b01729d |
-| rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC 52 with the kit's main rules, every other deck clean, extra rules not run; LVS 15 shorts; IR drop 0.55% (2 DRC, 4 shorts and 0.32% on top-c10-eco2, old RTL) | signoff-top-ninth; signoff-top-eighth | b01729d; 6dfecbe (layout a161410) |
+| rdr_top full sign-off | SIGNOFF PASS | SIGNOFF FAIL when run: 22 checks pass; clocks failed with no pending row (now listed); routing, antenna, DRC, LVS, slack, electrical and mutants open under their pending rows | signoff-top-eleventh (the ECO stage's layout of top-c13e-route, run top-c13e-eco) | 496fa9c |
+| rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC 11 with the kit's main rules, every other deck clean, extra rules not run; LVS 21 shorts; IR drop 0.41% (VSS); on top-c13c-eco DRC 43, LVS 31 shorts; on top-c12-eco DRC 52, LVS 15 shorts, 0.55% | signoff-top-eleventh; signoff-top-tenth; signoff-top-ninth | 496fa9c; 64f407e; b01729d |
 | rdr_top setup, slow, placed | no worse than -0.42 ns | -0.197 ns (+0.044 ns at b37b381 with the timing-driven placer) | top-c2-place | 9a4aae8 |
 | Partition utilization | 54% | 54.4% at floorplan, 61.2% routed | geometry check; signoff-head-pass | 201417d |
-| Top utilization outside partitions | 50% | 50.29% at floorplan, 57.82% routed | geometry check on top-c12-eco | b01729d |
+| Top utilization outside partitions | 50% | 50.29% at floorplan; 58.67% routed, over the own check's 58.0% (58.18% on top-c13c-eco, 57.82% on top-c12-eco) | geometry check on top-c13e-eco | 496fa9c |
 | rdr_top setup after the clock tree, flow's report | 0 or better | +0.051 ns | top-c2-cts | 3d93697 |
-| rdr_top global route overflow | 0 | 462 tracks on top-c10-grt; 892 on top-c12-grt (current RTL); 990 on trial top-c12b-grt (clock nets on Metal4 and above) | top-c10-grt; top-c12-grt; top-c12b-grt | a161410; b01729d; 0e63605 (branch s13b) |
-| rdr_top detailed route violations | 0 | 345 in the routing check after the ECO stage (491 after the flow's 8 iterations, 362 after the ECO stage's), 26 antenna nets; 155 after the flow's 8 iterations with clock nets on Metal4 and above (ECO stage not finished); 17 on top-c10-eco2 (old RTL) | signoff-top-ninth (top-c12-eco); top-c12b-route; signoff-top-eighth | b01729d; 0e63605; 6dfecbe (layout a161410) |
-| Clock period, all setup and hold at both levels, extracted | 118 MHz | rdr_head met; rdr_top setup -1.856 ns (slow; typical and fast met), recovery met, hold met in every mode (sign-off) | signoff-head-twelfth; signoff-top-ninth | b01729d |
-| Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | clk_core top sinks 2.86 to 4.71 ns, skew 1.467 ns; clk_div2 top sinks 3.27 to 4.53 ns, skew 0.839 ns, partition sinks 2.78 to 3.36 ns, through the hierarchy 1.390 ns; clk_div4 partition sinks 3.12 to 3.79 ns, through the hierarchy 0.277 ns (flat, func, slow) | check-timing on top-c12-eco | b01729d |
-| Clock pin slew (150 ps, typical) and scan_clk port skew (1.2 ns), sign-off | the specification's | met (sign-off clocks check, every item) | signoff-top-ninth | b01729d |
+| rdr_top global route overflow | 0 | 652 tracks on top-c13e-grt; 537 on trial top-c13c-grt; 1,474 on top-c13-grt; 892 on top-c12-grt | top-c13e-grt; top-c13c-grt; top-c13-grt; top-c12-grt | 24c1e5b; 64f407e; b60d375; b01729d |
+| rdr_top detailed route violations | 0 | 190 in the routing check after the ECO stage (250 after the flow's 8 iterations, 194 after the ECO stage's), 35 antenna nets; 227 and 28 on top-c13c-eco; 345 and 26 on top-c12-eco | signoff-top-eleventh (top-c13e-eco); signoff-top-tenth (top-c13c-eco); signoff-top-ninth | 496fa9c; 64f407e; b01729d |
+| Clock period, all setup and hold at both levels, extracted | 118 MHz | rdr_head met; rdr_top setup -0.708 ns and output setup -0.367 ns (slow; typical and fast met), recovery met, hold met in every mode (sign-off); -0.646 ns on top-c13c-eco, -1.856 ns on top-c12-eco | signoff-head-twelfth; signoff-top-eleventh | b01729d; 496fa9c |
+| Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | clk_core top sinks 2.790 to 4.346 ns, skew 1.210 ns; clk_div2 top sinks 3.130 to 4.508 ns, skew 0.965 ns, partition sinks 2.756 to 3.350 ns, through the hierarchy 1.393 ns; clk_div4 partition sinks 3.188 to 3.861 ns, through the hierarchy 0.275 ns (flat, func, slow); clk_core skew 0.991 ns on top-c13c-eco | check-timing on top-c13e-eco; on top-c13c-eco | 496fa9c; 64f407e |
+| Clock pin slew (150 ps, typical) and port register skew, sign-off | the specification's | slew 334 ps at 12 of 8,984 clock pins (the bridge's hclk leaf net); clk_core port register skew 0.819 ns (limit 0.5 ns) at the frame port; on top-c13c-eco 4 pins at 170 ps and port skew met; met on top-c12-eco | signoff-top-eleventh; signoff-top-tenth; signoff-top-ninth | 496fa9c; 64f407e; b01729d |
 
 The top's figures rest on the partition's timing views: the placement at
 b37b381 on the views of the partition's clock tree stage; the run at
