@@ -92,3 +92,4 @@ top-c13c-eco,rdr_top,eco (the ECO stage on top-c13c-route on 7 threads: 529 diod
 top-c13e-grt,rdr_top,grt (trial from the floorplan on 7 threads: top-c13c with cells at most 30% of the 8 rows beyond each partition's status pins in global placement; 1960 hold buffers in the clock tree repair; clk_core mean insertion 2.806 ns; setup -2.013 on 401 endpoints before the global route repair and +0.054 after it; hold on 2062 endpoints before it and -0.353 after it; overflow 443 of it on Metal5),24c1e5b,0.054,,-0.353,652,,,
 top-c13e-route,rdr_top,final (router violations after 8 iterations 61266 21383 18817 1615 597 387 271 250: 155 at bank 2's north-west corner and none over partition 2's status pins),24c1e5b,,,,652,250,,
 top-c13e-eco,rdr_top,eco (the ECO stage on top-c13e-route on 8 threads after its first run stopped on EST-0104: 558 diodes placed and 85 removed; slew and capacitance repaired; hold +0.030 slow +0.030 fast by its own timing; router 194 violations after iteration 8; sign-off figures of its layout in signoff-top-eleventh at 496fa9c: func setup at the slow corner on 146 endpoints and output setup -0.367 on 8; hold met; one capacitance miss (306.5 fF); 35 antenna nets; 190 routing check violations; DRC 11; LVS 21 shorts; 12 clock pins over 150 ps at the typical corner; port register skew 0.819 ns on clk_core),496fa9c,-0.708,-26.12,0.014,,190,1.33218e6,
+top-c13f-grt,rdr_top,grt (trial from the floorplan on 7 threads: top-c13e with each memory's sides closed to cells for 5 um and the AHB bridge left out of the placement seed; 1594 hold buffers in the clock tree repair; clk_core mean insertion 2.749 ns; setup -1.953 on 471 endpoints before the global route repair and +0.051 after it; hold on 1667 endpoints before it and -0.287 after it; overflow 334 of it on Metal5; hclk leaf nets to the bridge still 90 to 368 um),a9ced95,0.051,,-0.287,456,,,

@@ -343,3 +343,29 @@ Open after this pass
   boundary hold misses and larger skew where top-c13c-eco has none or
   less, and top-c13e's clock tree repair inserted 1,960 hold buffers
   (top-c13c: 436). The cause was not traced.
+
+Trial top-c13f (a9ced95, branch s14f): memory sides and the bridge's seed
+--------------------------------------------------------------------------
+
+Two changes on top-c13e's flow: each memory's sides are closed to cells
+for 5 um, from its far edge to one row past its pin edge (for the
+corner violations above), and the placement seed leaves the AHB
+bridge's 97 cells to the placer. From the floorplan on 7 threads
+(placement 987 s, clock tree 351 s, global route 832 s): 1,594 hold
+buffers in the clock tree repair, clk_core mean insertion 2.749 ns;
+setup -1.953 ns on 471 endpoints before the global route repair and
++0.051 ns after it; hold on 1,667 endpoints before it and -0.287 ns
+after it; overflow 456 tracks (334 on Metal5; top-c13e 652), most in the
+bank channel's centre column at x 2,200 um.
+
+Left to the placer, the bridge's read data registers still spread over
+the north band east of the gap (x 2,106 to 2,422 um on the placed
+database, against 2,087 to 2,510 um on top-c13e), and the hclk leaf
+nets that reach them still span 90 to 368 um on the clock tree database
+(55 to 432 um on top-c13e): this change does not by itself shorten the
+leaf net of the clock pin slew miss. Whether the memory sides clear the
+corners shows only after detailed routing, which was started on 12
+threads at the end of this pass.
+
+With the clocks row added to ``signoff/pending``, ``signoff run --only
+clocks`` on top-c13e-eco reads ``OPEN  clocks  12 of 18 items passed``.

@@ -27,8 +27,9 @@ The top's latest full `signoff run` (signoff-top-eleventh at 496fa9c,
 `runs/top-twelfth-pass.rst`) read the ECO stage's layout of run
 top-c13e-route (run top-c13e-eco, the current RTL and flow; picture
 above): SIGNOFF FAIL, 22 checks pass; the one failure with no pending
-row when it ran, clocks, now stands under its row in `signoff/pending`,
-as does every other open item. Setup misses by 0.708 ns at the slow
+row when it ran, clocks, now stands under its row in `signoff/pending`
+(`signoff run --only clocks` reads it OPEN), as does every other open
+item. Setup misses by 0.708 ns at the slow
 corner (146 endpoints, intake lane 3's state to the slot control's
 frame registers) and output setup by 0.367 ns at 8 of the write path's
 outputs; hold and reset recovery are met in every mode and corner; one
@@ -68,6 +69,11 @@ top-c12d and its own runs:
 - The flow now estimates wires with the layer capacitances fitted to
   top-c12-eco's extraction (from trial top-c12d), and takes the
   partitions' early delays at 0.85.
+
+Trial top-c13f (branch s14f, a9ced95: memory sides closed to cells for
+5 um, the bridge left out of the placement seed) reached global route
+with 456 tracks of overflow and setup +0.051 ns after the repair; its
+detailed route was started at the end of the pass.
 
 With these, the global route overflowed by 652 tracks (892 on top-c12),
 the router left 250 violations (491) and the ECO stage 194 (362), and
