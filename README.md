@@ -70,15 +70,15 @@ top-c12d and its own runs:
   top-c12-eco's extraction (from trial top-c12d), and takes the
   partitions' early delays at 0.85.
 
-Trial top-c13f (branch s14f, a9ced95: memory sides closed to cells for
-5 um, the bridge left out of the placement seed) reached global route
-with 456 tracks of overflow and setup +0.051 ns after the repair; its
-detailed route was started at the end of the pass.
-
 With these, the global route overflowed by 652 tracks (892 on top-c12),
 the router left 250 violations (491) and the ECO stage 194 (362), and
 the ECO stage read setup -0.677 ns on the routed database against
 -3.113 ns on top-c12-route.
+
+Trial top-c13f (branch s14f, a9ced95: memory sides closed to cells for
+5 um, the bridge left out of the placement seed) reached global route
+with 456 tracks of overflow and setup +0.051 ns after the repair; its
+detailed route was started at the end of the pass.
 
 The top's sign-off runs the kit's main DRC rules, as a release run does
 above 10,000 cells (`[decks] extra_rules = false` in
