@@ -335,6 +335,34 @@ foreach inst [concat $heads $banks [list $table]] {
 }
 puts "floorplan: $strips pin rows kept free of cells"
 
+# Keep cells off the memories' sides
+# The memories' pin edges do not end on a row boundary (the banks' north
+# edges stand 1.44 um into a row), and their first pins lie within 2 um
+# of their corners. With cells placed against a memory's side, the wires
+# that come up a gap between memories meet the memory's first pins at its
+# corner: on top-c13e-eco 126 of the routing check's 190 violations lay
+# within 15 um of bank 2's north-west corner and 25 at the quality
+# table's north-east corner. Each memory's sides are closed to cells for
+# 5 um, from its far edge to one row past its pin edge.
+set side_width 5.0
+set sides 0
+foreach inst [concat $banks [list $table]] {
+  set box [$inst getBBox]
+  set south [rdr_um [$box yMin]]
+  set north [rdr_um [$box yMax]]
+  if {[$inst getOrient] eq "MX"} {
+    set north [expr {$north + $row_height}]
+  } else {
+    set south [expr {$south - $row_height}]
+  }
+  set west [rdr_um [$box xMin]]
+  set east [rdr_um [$box xMax]]
+  create_blockage -region [list [expr {$west - $side_width}] $south $west $north]
+  create_blockage -region [list $east $south [expr {$east + $side_width}] $north]
+  incr sides 2
+}
+puts "floorplan: $sides memory sides closed to cells for $side_width um"
+
 
 rdr_report_utilization "floorplan, all"
 

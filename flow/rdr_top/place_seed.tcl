@@ -17,6 +17,7 @@ set seed_file [file join [file dirname [info script]] placement_seed.txt]
 # Place the named cells from the seed
 set seeded {}
 set missing 0
+set unseeded 0
 set input [open $seed_file r]
 while {[gets $input line] >= 0} {
   if {[string index $line 0] eq "#"} {
@@ -30,12 +31,21 @@ while {[gets $input line] >= 0} {
     incr missing
     continue
   }
+  # Leave the AHB bridge to the placer
+  # The seed holds the bridge's registers where the AHB pins stood before
+  # they moved to the bank row 1 gap, east of it over bank 6; on
+  # top-c13e-eco their hclk leaf net crossed the bank from the bank
+  # channel and 12 clock pins reached 334 ps of slew (limit 150 ps).
+  if {[string match {u_ahb_bridge*} $name]} {
+    incr unseeded
+    continue
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   lappend seeded $inst
 }
 close $input
-puts "place: [llength $seeded] cells placed from the seed, $missing seed names not in the netlist"
+puts "place: [llength $seeded] cells placed from the seed, $missing seed names not in the netlist, $unseeded bridge cells left to the placer"
 
 # Start C2's cells in the bank channel
 # The seed held registers of C2 lanes 0 and 5 and of its locator, about
