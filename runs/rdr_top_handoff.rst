@@ -1,6 +1,6 @@
 .. Written by scripts/timing/check_handoff.py (make check-timing) from the flat timing
-   sessions of run top-c13e-eco (the ECO stage's layout of top-c13e-route, layout from commit
-   496fa9c) and the partition at 201417d, with netlists that keep the antenna diodes.
+   sessions of run top-c13f-eco (the ECO stage's layout of top-c13f-route, layout from commit
+   a9ced95) and the partition at 201417d, with netlists that keep the antenna diodes.
 
 Timing between the synchronous clocks
 =====================================
@@ -13,15 +13,14 @@ and parasitics. A negative figure is a miss.
 ========  ========  ==========  =========  ==========  =========
 Launch    Capture   Setup slow  Hold slow  Setup fast  Hold fast
 ========  ========  ==========  =========  ==========  =========
-clk_core  clk_div2  0.148       1.635      4.872       0.723
-clk_core  clk_div4  1.827       0.964      4.711       0.390
-clk_div2  clk_core  0.683       0.751      5.127       -0.019
-clk_div2  clk_div4  13.801      0.193      15.063      -0.022
-clk_div4  clk_core  3.917       0.896      6.517       0.080
-clk_div4  clk_div2  4.786       0.815      11.518      0.318
+clk_core  clk_div2  -0.143      1.509      4.716       0.681
+clk_core  clk_div4  1.773       0.944      4.760       0.435
+clk_div2  clk_core  0.244       0.791      4.801       0.048
+clk_div2  clk_div4  13.706      0.279      15.002      0.029
+clk_div4  clk_core  4.047       0.944      6.579       0.031
+clk_div4  clk_div2  4.873       0.720      11.569      0.256
 ========  ========  ==========  =========  ==========  =========
 
 Not met:
 
-* clk_div2 to clk_core hold at fast: -0.019 ns at u_c2/wr_addr[4]$_DFFE_PN0P_/D
-* clk_div2 to clk_div4 hold at fast: -0.022 ns at u_head0/u_stage/busy[3]$_DFF_PN0_/D
+* clk_core to clk_div2 setup at slow: -0.143 ns at u_c2/g_lane[0].u_lane/syndrome[80]$_DFF_PN0_/D

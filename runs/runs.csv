@@ -93,3 +93,5 @@ top-c13e-grt,rdr_top,grt (trial from the floorplan on 7 threads: top-c13c with c
 top-c13e-route,rdr_top,final (router violations after 8 iterations 61266 21383 18817 1615 597 387 271 250: 155 at bank 2's north-west corner and none over partition 2's status pins),24c1e5b,,,,652,250,,
 top-c13e-eco,rdr_top,eco (the ECO stage on top-c13e-route on 8 threads after its first run stopped on EST-0104: 558 diodes placed and 85 removed; slew and capacitance repaired; hold +0.030 slow +0.030 fast by its own timing; router 194 violations after iteration 8; sign-off figures of its layout in signoff-top-eleventh at 496fa9c: func setup at the slow corner on 146 endpoints and output setup -0.367 on 8; hold met; one capacitance miss (306.5 fF); 35 antenna nets; 190 routing check violations; DRC 11; LVS 21 shorts; 12 clock pins over 150 ps at the typical corner; port register skew 0.819 ns on clk_core),496fa9c,-0.708,-26.12,0.014,,190,1.33218e6,
 top-c13f-grt,rdr_top,grt (trial from the floorplan on 7 threads: top-c13e with each memory's sides closed to cells for 5 um and the AHB bridge left out of the placement seed; 1594 hold buffers in the clock tree repair; clk_core mean insertion 2.749 ns; setup -1.953 on 471 endpoints before the global route repair and +0.051 after it; hold on 1667 endpoints before it and -0.287 after it; overflow 334 of it on Metal5; hclk leaf nets to the bridge still 90 to 368 um),a9ced95,0.051,,-0.287,456,,,
+top-c13f-route,rdr_top,final (detailed route on 12 threads; router violations after 8 iterations 59536 20453 17820 1326 134 42 22 21: no more than 4 in any 50 um tile; routed timing before the ECO stage (flow constraints; slow corner) clk_core -0.701 clk_div2 +0.041 hclk to clk_core bound -0.621),a9ced95,-0.701,,,456,21,,
+top-c13f-eco,rdr_top,eco (the ECO stage on top-c13f-route on 12 threads: 510 diodes placed and 99 removed; slew and capacitance repaired; hold +0.032 slow +0.033 fast; router 0 violations after iteration 7; its own timing of the repaired layout setup -1.011 (-0.524 before its router); sign-off figures of its layout in signoff-top-twelfth at a9ced95: func setup at the slow corner on 190 endpoints; hold met; 3 slew misses; 35 antenna nets; routing check 0; DRC 0; LVS clean; 4 clock pins over 150 ps at the typical corner),a9ced95,-0.521,-36.06,0.045,,0,1.31511e6,

@@ -364,8 +364,77 @@ database, against 2,087 to 2,510 um on top-c13e), and the hclk leaf
 nets that reach them still span 90 to 368 um on the clock tree database
 (55 to 432 um on top-c13e): this change does not by itself shorten the
 leaf net of the clock pin slew miss. Whether the memory sides clear the
-corners shows only after detailed routing, which was started on 12
-threads at the end of this pass.
+corners shows only after detailed routing (below).
 
 With the clocks row added to ``signoff/pending``, ``signoff run --only
 clocks`` on top-c13e-eco reads ``OPEN  clocks  12 of 18 items passed``.
+
+The detailed route of top-c13f and its ECO stage (run top-c13f-eco)
+----------------------------------------------------------------------
+
+Detailed route on 12 threads (1,432 s): 59,536, 20,453, 17,820, 1,326,
+134, 42, 22 and 21 violations after iterations 0 to 7 (top-c13e-route:
+250, 155 of them at bank 2's north-west corner); no more than 4 in any
+50 um tile. Its routed timing before the ECO stage (as above):
+clk_core -0.701 ns (u_slot_ctl/frame[2]), clk_div2 met (+0.041 ns), the
+hclk to clk_core bound -0.621 ns (into u_head_select0/counter_value[4]);
+65 long detours.
+
+The ECO stage (12 threads, 674 s, then its final stage): setup -0.524 ns
+at the slow corner on the routed database by its own timing, 6 slew and
+6 capacitance misses, hold -0.380 / -0.320 ns; 510 diodes placed (99
+removed); after its repairs hold +0.032 / +0.033 ns; its router went
+5,655, 633, 470, 39, 17, 12, 12 and 0 violations in iterations 0 to 7.
+On the repaired layout its own timing read setup -1.011 ns, hold 0.000
+/ +0.033 ns and 3 slew misses, against -0.524 ns before its router ran;
+the paths that lost the 0.49 ns were not traced in this pass.
+
+Sign-off of top-c13f-eco (signoff-top-twelfth, at a9ced95)
+-----------------------------------------------------------
+
+Run from branch s14f on 12 cores (about 18 minutes) with the partition's
+own run beside it: SIGNOFF FAIL when run, 22 checks pass; failed:
+routing, drc, lvs; open: mutants, antenna, slack, clocks, electrical.
+The three failures are pending rows with nothing left under them: the
+routing check, the kit's main DRC rules and LVS find no error on this
+layout. With those rows removed (``signoff/pending``), 25 checks pass.
+
+==========================  ======================  ======================
+Figure                      signoff-top-eleventh    signoff-top-twelfth
+                            (top-c13e-eco)          (top-c13f-eco)
+==========================  ======================  ======================
+setup, slow corner, func    -0.708 ns, 146          -0.521 ns, 190
+                            endpoints               endpoints
+worst setup path            u_intake3/state[3] to   u_intake1/read_pointer[0]
+                            u_slot_ctl/frame[31]    to u_bank_port4/
+                                                    write_word[34]
+output setup, slow, func    -0.367 ns (8)           met
+hold, every mode            met                     met (+0.045 ns)
+electrical                  1 capacitance miss      3 slew misses (2.618 ns,
+                                                    limit 2.507)
+routing check               190                     0
+DRC, main rules             11                      0
+LVS                         21 shorts               clean
+antenna nets                35                      35 (worst ratio 647.62)
+clock pin slew, typical     12 pins, 334 ps         4 pins, 717 ps
+port register skew          0.819 ns (clk_core)     met
+IR drop (VSS, VDD)          0.41%, 0.12%            0.18%, 0.16%
+mutants                     25 of 30                25 of 30
+==========================  ======================  ======================
+
+Own checks on top-c13f-eco (``make -j 3 -f scripts/timing/timing.mk
+check-timing``, scan flush, geometry): flat setup at the slow corner
+-0.273 ns on clk_core (29 endpoints, u_slot_ctl/frame[2]), -0.143 ns on
+clk_div2 (1, C2 lane 0), -0.033 ns on the hclk to clk_core bound (2);
+hold at the fast corner -0.006 ns on clk_core (2); scan_clk hold -0.143
+ns (slow) and -0.117 ns (fast) at u_head2's FIFO acknowledge
+synchroniser; the hand-off table misses clk_core to clk_div2 setup by
+0.143 ns at the slow corner (``runs/rdr_top_handoff.rst``); boundary
+hold passes; clk_core top sinks 2.755 to 4.120 ns, skew 0.990 ns;
+clk_div2 top sinks 3.015 to 4.199 ns, skew 0.800 ns, 1.064 ns through
+the hierarchy; clk_div4 0.297 ns through the hierarchy; clock slew
+passes.
+The scan flush passes on every chain; the top's final utilization
+outside the partitions is 58.29%, over the geometry check's 58.0%; the
+plain channel check still fails on the open core beside the partition
+row; TopMetal2 spacing passes.

@@ -9,7 +9,7 @@ eight 512x64 banks, corrects missing blocks with RS(128,112) C2 erasure
 decoding and streams frames on a 64-bit valid/ready port. Registers are on
 AHB-Lite, and a 144-bit write path passes through in three clk_core stages.
 
-![rdr_top routed, from the GDS of run top-c13e-eco (the ECO stage's layout of top-c13e-route, layout from commit 496fa9c): the four partitions along the south edge, bank row 0 with the quality table at its centre, the bank channel, bank row 1 and the narrow north band](runs/rdr_top_routed.png)
+![rdr_top routed, from the GDS of run top-c13f-eco (the ECO stage's layout of top-c13f-route, layout from commit a9ced95): the four partitions along the south edge, bank row 0 with the quality table at its centre, the bank channel, bank row 1 and the narrow north band](runs/rdr_top_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is `doc/design_review.rst`.
@@ -23,27 +23,23 @@ partition is tested where it stands, by the top's bench, so its run was
 renewed on the current RTL; figures in `runs/signoff.csv`). The top
 `rdr_top` is not signed off.
 
-The top's latest full `signoff run` (signoff-top-eleventh at 496fa9c,
+The top's latest full `signoff run` (signoff-top-twelfth at a9ced95,
 `runs/top-twelfth-pass.rst`) read the ECO stage's layout of run
-top-c13e-route (run top-c13e-eco, the current RTL and flow; picture
-above): SIGNOFF FAIL, 22 checks pass; the one failure with no pending
-row when it ran, clocks, now stands under its row in `signoff/pending`
-(`signoff run --only clocks` reads it OPEN), as does every other open
-item. Setup misses by 0.708 ns at the slow
-corner (146 endpoints, intake lane 3's state to the slot control's
-frame registers) and output setup by 0.367 ns at 8 of the write path's
-outputs; hold and reset recovery are met in every mode and corner; one
-capacitance miss (306.5 fF); routing check 190 violations (126 at bank
-2's north-west corner, 25 at the quality table's north-east corner),
-DRC 11, LVS 21 shorts, antenna nets 35; clock pin slew over 150 ps at 12
-pins of the bridge's hclk leaf net, and clk_core port register skew
-0.819 ns at the frame port. Its sibling trial top-c13c-eco
-(signoff-top-tenth at 64f407e, without the status pins' spreading)
-had setup -0.646 ns at 120 endpoints, every electrical item met, routing
-227, DRC 43, LVS 31 shorts, 28 antenna nets and 4 clock pins over the
-slew limit. The previous full sign-off (signoff-top-ninth, top-c12-eco,
-same RTL) had setup -1.856 ns at 579 endpoints, routing 345, DRC 52 and
-LVS 15 shorts.
+top-c13f-route (run top-c13f-eco, the current RTL and flow; picture
+above): the routing check, the kit's main DRC rules and LVS find no
+error, and 25 checks pass once their emptied pending rows are removed
+(the run itself, with those rows still in, said SIGNOFF FAIL, 22 passed;
+failed routing, drc and lvs for want of anything under them). Open under
+their rows: setup -0.521 ns at the slow corner (190 endpoints, intake
+lane 1's read pointer to bank port 4's write word worst); three slew
+misses (2.618 ns against 2.507 ns); 35 antenna nets; clock pin slew over
+150 ps at 4 pins of the bridge's hclk leaf nets (717 ps); mutants 25 of
+30. Hold and reset recovery are met in every mode and corner. The
+previous full sign-offs of this RTL: signoff-top-eleventh (top-c13e-eco)
+setup -0.708 ns, routing check 190, DRC 11, LVS 21 shorts;
+signoff-top-tenth (top-c13c-eco) setup -0.646 ns, routing 227, DRC 43,
+LVS 31 shorts; signoff-top-ninth (top-c12-eco) setup -1.856 ns, routing
+345, DRC 52, LVS 15 shorts.
 
 This pass found, in reports of top-c12-route, top-c12-eco, trial
 top-c12d and its own runs:
@@ -75,10 +71,9 @@ the router left 250 violations (491) and the ECO stage 194 (362), and
 the ECO stage read setup -0.677 ns on the routed database against
 -3.113 ns on top-c12-route.
 
-Trial top-c13f (branch s14f, a9ced95: memory sides closed to cells for
-5 um, the bridge left out of the placement seed) reached global route
-with 456 tracks of overflow and setup +0.051 ns after the repair; its
-detailed route was started at the end of the pass.
+Run top-c13f (a9ced95, merged: each memory's sides closed to cells for
+5 um, the bridge left out of the placement seed) then overflowed by 456
+tracks, its router left 21 violations and the ECO stage's router none.
 
 The top's sign-off runs the kit's main DRC rules, as a release run does
 above 10,000 cells (`[decks] extra_rules = false` in
@@ -118,7 +113,7 @@ its layout is the one signoff-top-eighth read.
 On top-c12-route (top-c12-eco) it placed 528 diodes (69 removed), met
 hold by its own timing and left 362 router violations after its 9
 iterations; signoff-top-ninth read that layout. On top-c13c-route and
-top-c13e-route it left 235 and 194; since 496fa9c it resizes drivers
+top-c13e-route it left 235 and 194, and on top-c13f-route none; since 496fa9c it resizes drivers
 only after every buffer is in, since a buffer inserted after a resize
 stopped its first run on top-c13e-route (EST-0104).
 
@@ -133,68 +128,59 @@ Closed:
   from the routed layout, one corner a session; SIGNOFF PASS, renewed on
   the current RTL.
 - The top from RTL to a routed layout and GDS, with full `signoff run`s in
-  every mode and corner. Of its checks, these pass on the ECO stage's
-  layout of top-c13e-route (signoff-top-eleventh, the current RTL and
-  flow): lock, design, size, structure, equivalence, crossings, bench,
+  every mode and corner. On the ECO stage's layout of top-c13f-route
+  (signoff-top-twelfth, the current RTL and flow) these checks find no
+  error: lock, design, size, structure, equivalence, crossings, bench,
   placement, parasitics, power, corners, grid, gate-level simulation,
-  coverage, constraints, exceptions, SDC, IR drop, macros, RTL, levels
-  and goals. Reset recovery and hold are met there in every mode and
-  corner.
+  coverage, constraints, exceptions, SDC, IR drop (0.18%), macros, RTL,
+  levels and goals pass, and routing, DRC (the kit's main rules) and LVS
+  find nothing (their pending rows were removed after the run). Reset
+  recovery and hold are met there in every mode and corner.
 - The top's scan chains: the scan flush passes on every chain of both
-  levels on top-c13e-eco (`make scan-flush`, 12 chains of the top).
-- TopMetal2 spacing and clock pin slew (own checks) pass on
-  top-c13e-eco, and the flat timing's bounds (the register handshake,
-  the register read) are met there.
+  levels on top-c13f-eco (`make scan-flush`, 12 chains of the top).
+- Boundary hold, TopMetal2 spacing and clock pin slew (own checks) pass
+  on top-c13f-eco.
 - CI (`.ci/run`, empty HOME, SIGNOFF_CORES=3) ran at 24c1e5b, this
-  pass's flow and constraints (the commits after it change the ECO stage
-  and the records, which CI does not run), to its end in 2,660 s with
+  pass's constraints and most of its flow (the commits after it change
+  the ECO stage, the floorplan's memory sides, the placement seed and
+  the records; CI runs the partition's flow and the top's synthesis and
+  early check, none of which reads them), to its end in 2,660 s with
   exit status 0, beside the flow's runs.
 
-Open (the top; signoff-top-eleventh on top-c13e-eco, RTL of b01729d and
-flow of 496fa9c; `runs/top-twelfth-pass.rst`):
-- Routing: 190 violations in the routing check (173 shorts), 126 of them
-  at bank 2's north-west corner (x 2,400 to 2,450 um, y 1,300 to 1,350
-  um) and 25 at the quality table's north-east corner; LVS finds 21
-  shorts. The corner held 146 of top-c13-route's router violations and 9
-  of top-c13c-route's: it moves with small changes of the placement.
-- DRC: 11 violations with the kit's main rules (Metal2 to Metal5
-  spacing), at the same corners; the kit's extra rules were not run on
-  this layout.
-- Antennas: 35 nets over the ratio (28 on top-c13c-eco).
-- Electrical: one capacitance miss, 306.5 fF at u_intake2/word_data[9]'s
-  output (limit 300 fF), found after the ECO stage's router had run
-  (top-c13c-eco met every electrical item).
-- Clocks (sign-off): clock pin slew at the typical corner 334 ps at 12
-  pins of the bridge's read data registers (limit 150 ps), on an hclk
-  leaf net that crosses bank 6 because the placement seed still holds
-  those registers east of the bank row 1 gap that now holds the AHB
-  pins; clk_core port register skew 0.819 ns at the slow corner (limit
-  0.5 ns) at the frame port's fr_erasures[0].
-- Slack (sign-off, by the partition's views): setup -0.708 ns at the
-  slow corner (146 endpoints; intake lane 3's state to the slot
-  control's frame[31] worst) and output setup -0.367 ns at wp_out[33]
-  (8 of 283 outputs). The ECO stage read -0.677 ns on the routed
-  database, against +0.054 ns after the global route repair; the fitted
-  layer figures brought the routed database's reading from -3.113 ns
-  (top-c12-route) to -0.677 ns.
-- Flat timing (own check, `make check-timing` on top-c13e-eco): setup
-  at the slow corner -0.335 ns on clk_core (44 endpoints); hold at the
-  fast corner -0.036 ns on clk_core (43) and -0.022 ns on clk_div4 (8);
-  in shift and capture -0.254 ns (slow) and -0.175 ns (fast) on
-  scan_clk (the FIFO acknowledge synchroniser in u_head0). Hand-off:
-  clk_div2 to clk_core hold -0.019 ns and clk_div2 to clk_div4 hold
-  -0.022 ns at the fast corner (`runs/rdr_top_handoff.rst`). Boundary
-  hold: -0.001 ns at bank 2's A_DIN[46] at the fast corner. Clock trees:
-  clk_core top sinks 2.790 to 4.346 ns, skew 1.210 ns; clk_div2 top
-  sinks 3.130 to 4.508 ns, skew 0.965 ns, partition sinks 2.756 to 3.350
-  ns, 1.393 ns through the hierarchy; clk_div4 0.275 ns through the
-  hierarchy (limits 3.0, 5.1, 0.6 and 0.8 ns). Trial top-c13c-eco met the
-  hand-off and boundary hold and had clk_core skew 0.991 ns.
+Open (the top; signoff-top-twelfth on top-c13f-eco, RTL of b01729d and
+flow of a9ced95; `runs/top-twelfth-pass.rst`):
+- Slack (sign-off, by the partition's views): setup -0.521 ns at the
+  slow corner (190 endpoints; intake lane 1's read pointer to bank port
+  4's write word worst). The ECO stage read -0.524 ns on the routed
+  database and -1.011 ns on its repaired layout, against +0.051 ns after
+  the global route repair.
+- Electrical: three slew misses at the slow corner (2.618 ns at
+  _161799_/B1, limit 2.507 ns), found after the ECO stage's router had
+  run.
+- Clocks (sign-off): clock pin slew at the typical corner 717 ps at 4
+  pins of the bridge's registers (limit 150 ps): the hclk leaf nets reach
+  them in the north band over bank 6 from the bank channel; leaving the
+  bridge out of the placement seed did not bring its registers into the
+  bank row 1 gap.
+- Antennas: 35 nets over the ratio (worst 647.62 on Metal5 at a C2 lane
+  clock gate's enable).
+- Flat timing (own check, `make check-timing` on top-c13f-eco): setup
+  at the slow corner -0.273 ns on clk_core (29 endpoints), -0.143 ns on
+  clk_div2 (1, C2 lane 0), -0.033 ns on the hclk to clk_core bound (2);
+  hold at the fast corner -0.006 ns on clk_core (2); in shift and
+  capture -0.143 ns (slow) and -0.117 ns (fast) on scan_clk (the FIFO
+  acknowledge synchroniser in u_head2). Hand-off: clk_core to clk_div2
+  setup -0.143 ns at the slow corner (`runs/rdr_top_handoff.rst`). Clock
+  trees: clk_core top sinks 2.755 to 4.120 ns, skew 0.990 ns; clk_div2
+  top sinks 3.015 to 4.199 ns, skew 0.800 ns, partition sinks 2.774 to
+  3.367 ns, 1.064 ns through the hierarchy; clk_div4 0.297 ns through
+  the hierarchy (limits 3.0, 5.1, 0.6 and 0.8 ns).
 - Geometry (own check): the top's final utilization outside the
-  partitions is 58.67% (58.18% on top-c13c-eco), over the check's 58.0%
-  (50% at floorplan plus 8 points for repairs, tree and hold cells); the
-  plain channel check fails on the open core beside the partition row,
-  under banks 0 and 3 and beside bank 4 at the west edge.
+  partitions is 58.29% (58.67% on top-c13e-eco, 57.82% on top-c12-eco),
+  over the check's 58.0% (50% at floorplan plus 8 points for repairs,
+  tree and hold cells); the plain channel check fails on the open core
+  beside the partition row, under banks 0 and 3 and beside bank 4 at the
+  west edge.
 - Top mutants: 25 of 30 caught (bar 26); survivors 1, 2, 26, 29 and 30,
   none of which changes a port under the specification, and the bench
   may not look inside the design, with the reason for each in
@@ -213,23 +199,23 @@ flow of 496fa9c; `runs/top-twelfth-pass.rst`):
 | C1_SYMS | 3 to 8, nearest 14,000 cells | 3 | - | ecb4e09 |
 | Coverage, lines and branches, rdr_top | 90% | 99.0%, 97.9% | signoff-top-ninth | b01729d |
 | Coverage, lines and branches, rdr_head | 90% | 98.9%, 96.9% | signoff-head-twelfth | b01729d |
-| Mutants caught (all, control), rdr_top | 26 of 30, 14 of 20 | 25 of 30, 16 of 20 | signoff-top-ninth; signoff-top-eleventh | b01729d; 496fa9c (RTL b01729d) |
+| Mutants caught (all, control), rdr_top | 26 of 30, 14 of 20 | 25 of 30, 16 of 20 | signoff-top-ninth; signoff-top-twelfth | b01729d; a9ced95 (RTL b01729d) |
 | Mutants caught (all, control), rdr_head | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | signoff-head-twelfth | b01729d |
 | rdr_head full sign-off | SIGNOFF PASS | SIGNOFF PASS (layout of 201417d; renewed on the current RTL) | signoff-head-pass; signoff-head-twelfth | 201417d; b01729d |
 | rdr_head setup, every mode and corner, sign-off | 0 or better | +0.367 ns (func, slow) | signoff-head-pass | 201417d |
 | rdr_head hold, every mode and corner, sign-off | 0 or better | +0.023 ns (shift and capture, fast) | signoff-head-pass | 201417d |
 | rdr_head DRC, LVS, IR drop | no error, 1.5% | 0, pass, 0.058% | signoff-head-pass | 201417d |
-| rdr_top full sign-off | SIGNOFF PASS | SIGNOFF FAIL when run: 22 checks pass; clocks failed with no pending row (now listed); routing, antenna, DRC, LVS, slack, electrical and mutants open under their pending rows | signoff-top-eleventh (the ECO stage's layout of top-c13e-route, run top-c13e-eco) | 496fa9c |
-| rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC 11 with the kit's main rules, every other deck clean, extra rules not run; LVS 21 shorts; IR drop 0.41% (VSS); on top-c13c-eco DRC 43, LVS 31 shorts; on top-c12-eco DRC 52, LVS 15 shorts, 0.55% | signoff-top-eleventh; signoff-top-tenth; signoff-top-ninth | 496fa9c; 64f407e; b01729d |
+| rdr_top full sign-off | SIGNOFF PASS | not signed off: 25 checks without error (routing, DRC and LVS among them, their emptied pending rows removed after the run); slack, electrical, clocks, antenna and mutants open under their pending rows | signoff-top-twelfth (the ECO stage's layout of top-c13f-route, run top-c13f-eco) | a9ced95 |
+| rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC 0 with the kit's main rules, every other deck clean, extra rules not run; LVS clean; IR drop 0.18% (VSS); on top-c13e-eco DRC 11, LVS 21 shorts; on top-c12-eco DRC 52, LVS 15 shorts | signoff-top-twelfth; signoff-top-eleventh; signoff-top-ninth | a9ced95; 496fa9c; b01729d |
 | rdr_top setup, slow, placed | no worse than -0.42 ns | -0.197 ns (+0.044 ns at b37b381 with the timing-driven placer) | top-c2-place | 9a4aae8 |
 | Partition utilization | 54% | 54.4% at floorplan, 61.2% routed | geometry check; signoff-head-pass | 201417d |
-| Top utilization outside partitions | 50% | 50.29% at floorplan; 58.67% routed, over the own check's 58.0% (58.18% on top-c13c-eco, 57.82% on top-c12-eco) | geometry check on top-c13e-eco | 496fa9c |
+| Top utilization outside partitions | 50% | 50.29% at floorplan; 58.29% routed, over the own check's 58.0% (58.67% on top-c13e-eco, 57.82% on top-c12-eco) | geometry check on top-c13f-eco | a9ced95 |
 | rdr_top setup after the clock tree, flow's report | 0 or better | +0.051 ns | top-c2-cts | 3d93697 |
-| rdr_top global route overflow | 0 | 652 tracks on top-c13e-grt; 537 on trial top-c13c-grt; 1,474 on top-c13-grt; 892 on top-c12-grt | top-c13e-grt; top-c13c-grt; top-c13-grt; top-c12-grt | 24c1e5b; 64f407e; b60d375; b01729d |
-| rdr_top detailed route violations | 0 | 190 in the routing check after the ECO stage (250 after the flow's 8 iterations, 194 after the ECO stage's), 35 antenna nets; 227 and 28 on top-c13c-eco; 345 and 26 on top-c12-eco | signoff-top-eleventh (top-c13e-eco); signoff-top-tenth (top-c13c-eco); signoff-top-ninth | 496fa9c; 64f407e; b01729d |
-| Clock period, all setup and hold at both levels, extracted | 118 MHz | rdr_head met; rdr_top setup -0.708 ns and output setup -0.367 ns (slow; typical and fast met), recovery met, hold met in every mode (sign-off); -0.646 ns on top-c13c-eco, -1.856 ns on top-c12-eco | signoff-head-twelfth; signoff-top-eleventh | b01729d; 496fa9c |
-| Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | clk_core top sinks 2.790 to 4.346 ns, skew 1.210 ns; clk_div2 top sinks 3.130 to 4.508 ns, skew 0.965 ns, partition sinks 2.756 to 3.350 ns, through the hierarchy 1.393 ns; clk_div4 partition sinks 3.188 to 3.861 ns, through the hierarchy 0.275 ns (flat, func, slow); clk_core skew 0.991 ns on top-c13c-eco | check-timing on top-c13e-eco; on top-c13c-eco | 496fa9c; 64f407e |
-| Clock pin slew (150 ps, typical) and port register skew, sign-off | the specification's | slew 334 ps at 12 of 8,984 clock pins (the bridge's hclk leaf net); clk_core port register skew 0.819 ns (limit 0.5 ns) at the frame port; on top-c13c-eco 4 pins at 170 ps and port skew met; met on top-c12-eco | signoff-top-eleventh; signoff-top-tenth; signoff-top-ninth | 496fa9c; 64f407e; b01729d |
+| rdr_top global route overflow | 0 | 456 tracks on top-c13f-grt; 652 on top-c13e-grt; 537 on trial top-c13c-grt; 1,474 on top-c13-grt; 892 on top-c12-grt | top-c13f-grt; top-c13e-grt; top-c13c-grt; top-c13-grt; top-c12-grt | a9ced95; 24c1e5b; 64f407e; b60d375; b01729d |
+| rdr_top detailed route violations | 0 | 0 in the routing check after the ECO stage (21 after the flow's 8 iterations, 0 after the ECO stage's), 35 antenna nets; 190 and 35 on top-c13e-eco; 345 and 26 on top-c12-eco | signoff-top-twelfth (top-c13f-eco); signoff-top-eleventh (top-c13e-eco); signoff-top-ninth | a9ced95; 496fa9c; b01729d |
+| Clock period, all setup and hold at both levels, extracted | 118 MHz | rdr_head met; rdr_top setup -0.521 ns (slow; typical and fast met, outputs met), recovery met, hold met in every mode (sign-off); -0.708 ns on top-c13e-eco, -1.856 ns on top-c12-eco | signoff-head-twelfth; signoff-top-twelfth | b01729d; a9ced95 |
+| Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | clk_core top sinks 2.755 to 4.120 ns, skew 0.990 ns; clk_div2 top sinks 3.015 to 4.199 ns, skew 0.800 ns, partition sinks 2.774 to 3.367 ns, through the hierarchy 1.064 ns; clk_div4 partition sinks 3.108 to 3.797 ns, through the hierarchy 0.297 ns (flat, func, slow) | check-timing on top-c13f-eco | a9ced95 |
+| Clock pin slew (150 ps, typical) and port register skew, sign-off | the specification's | slew 717 ps at 4 of 8,984 clock pins (the bridge's hclk leaf nets); port register skew met; on top-c13e-eco 12 pins at 334 ps and clk_core port skew 0.819 ns; met on top-c12-eco | signoff-top-twelfth; signoff-top-eleventh; signoff-top-ninth | a9ced95; 496fa9c; b01729d |
 
 The top's figures rest on the partition's timing views: the placement at
 b37b381 on the views of the partition's clock tree stage; the run at
