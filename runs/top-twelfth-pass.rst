@@ -438,3 +438,7 @@ The scan flush passes on every chain; the top's final utilization
 outside the partitions is 58.29%, over the geometry check's 58.0%; the
 plain channel check still fails on the open core beside the partition
 row; TopMetal2 spacing passes.
+
+With those three rows removed, ``signoff run --only routing,drc,lvs`` on
+top-c13f-eco (at d042018) reads ``PASS  routing  6 of 6``, ``PASS  lvs
+12 of 12`` and ``PASS  drc  3 of 3``.

@@ -29,7 +29,8 @@ top-c13f-route (run top-c13f-eco, the current RTL and flow; picture
 above): the routing check, the kit's main DRC rules and LVS find no
 error, and 25 checks pass once their emptied pending rows are removed
 (the run itself, with those rows still in, said SIGNOFF FAIL, 22 passed;
-failed routing, drc and lvs for want of anything under them). Open under
+failed routing, drc and lvs for want of anything under them; with the
+rows removed, `signoff run --only routing,drc,lvs` passes all three). Open under
 their rows: setup -0.521 ns at the slow corner (190 endpoints, intake
 lane 1's read pointer to bank port 4's write word worst); three slew
 misses (2.618 ns against 2.507 ns); 35 antenna nets; clock pin slew over
