@@ -44,10 +44,14 @@ endef
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 RTL := $(sort $(wildcard rtl/*.sv))
 
+# The partition's synthesis reads its own hierarchy's files alone
+include flow/rdr_head/rtl_files.mk
+RTL_rdr_head := $(addprefix rtl/,$(RDR_HEAD_RTL)) flow/rdr_head/rtl_files.mk
+
 # Stages of one block, each saving its database
 # $(1) block, $(2) further synthesis inputs
 define block_stages
-build/$(1)/synth.digest: $(RTL) flow/$(1)/config.mk constraints/$(1).sdc $(2) FORCE
+build/$(1)/synth.digest: $(or $(RTL_$(1)),$(RTL)) flow/$(1)/config.mk constraints/$(1).sdc $(2) FORCE
 	$$(digest)
 
 build/$(1)/results/1_synth.odb: build/$(1)/synth.digest

@@ -12,7 +12,8 @@ export DESIGN_NICKNAME = rdr_head
 
 # Design and constraints
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(PROJECT_DIR)/rtl/rdr_gf_pkg.sv $(filter-out %/rdr_gf_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+include $(BLOCK_DIR)/rtl_files.mk
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/,$(RDR_HEAD_RTL))
 export SDC_FILE = $(PROJECT_DIR)/constraints/rdr_head.sdc
 export RDR_SDC = $(SDC_FILE)
 export RDR_FLOW_LIB = $(LIB_DIR)
