@@ -706,6 +706,264 @@ def gap():
     return tape, config, outcome, summary
 
 
+# Registers read back at the end of a stepped case
+FRAMES_SENT = 0x028
+FRAMES_UNCORR = 0x02C
+FRAMES_SKIPPED = 0x030
+DROPS_LATE = 0x03C
+LAST_FRAME = 0x04C
+STATUS = 0x008
+IRQ_STATUS = 0x020
+STAGE_DROPS = 0x114
+
+
+class Steps:
+    """Fragments that the bench sends in steps, each started when its test is ready.
+
+    Each channel holds a list of steps. A step is a run of bursts, one fragment
+    each, timed from its own start and closed by an end mark.
+    """
+
+    def __init__(self, tape):
+        self.tape = tape
+        self.channels = [[] for _ in range(block.HEADS)]
+
+    def step(self, head, items):
+        """Add a step of (frame, block) fragments to a channel and return its number there."""
+        channel = fragment.Channel()
+        for frame, number in items:
+            data = self.tape.fragment(frame, number, self.tape.rng.randrange(0, 3))
+            channel.burst([(self.tape.rng.randrange(0, 24), data, self.tape.quality())],
+                          tail_bits=self.tape.rng.randrange(0, 9))
+        self.channels[head].append(channel)
+        return len(self.channels[head]) - 1
+
+    def spread(self, heads, items):
+        """Add one step on each head, dealing the fragments to the heads in turn."""
+        return [self.step(head, items[index::len(heads)]) for index, head in enumerate(heads)]
+
+    def hex_lines(self, head):
+        lines = []
+        for channel in self.channels[head]:
+            lines += channel.hex_lines()
+        return lines or ["FFFFFFFF"]
+
+
+def whole_frame(tape, number):
+    return block.Frame(number, 0, False, tape.frame(number))
+
+
+def one_block_frame(tape, number, present):
+    """A frame of which one block arrived, sent uncorrectable with the others as zeros."""
+    blocks = [[0] * block.PAYLOAD_BYTES for _ in range(block.BLOCKS)]
+    blocks[present] = list(tape.frame(number)[present])
+    return block.Frame(number, block.BLOCKS - 1, True, blocks)
+
+
+def last_frame(frame):
+    return frame.number | (frame.erasures << 16) | (int(frame.uncorrectable) << 24)
+
+
+def write_stepped_case(name, steps, config, frames, registers, summary):
+    """Write a case that the bench sends step by step, with its expected frames and final registers."""
+    folder = CASES / name
+    folder.mkdir(parents=True, exist_ok=True)
+    lines = 0
+    for head in range(block.HEADS):
+        lines += write_lines(folder / ("rd%d.hex" % head), steps.hex_lines(head))
+    setup = []
+    for address, value in setup_writes(config):
+        setup += ["%08X" % address, "%08X" % value]
+    lines += write_lines(folder / "setup.hex", setup + ["FFFFFFFF"])
+    lines += write_lines(folder / "frames.hex", ["%08X" % last_frame(f) for f in frames] + ["FFFFFFFF"])
+    lines += write_lines(folder / "words.hex", ["%016X" % word for f in frames for word in f.words()])
+    checks = [(0x000, 0x52445231, 0xFFFFFFFF), (0x004, 0x1, 0xFFFFFFFF)] + registers
+    lines += write_lines(folder / "regs.hex",
+                         ["%08X" % item for check in checks for item in check] + ["FFFFFFFF"])
+    meta = [BANNER[3:]]
+    meta += summary
+    meta.append("Steps per channel: %s." % ", ".join(str(len(c)) for c in steps.channels))
+    meta.append("Frames out: %s." % ", ".join(
+        "%d (%d erasures%s)" % (f.number, f.erasures, ", uncorrectable" if f.uncorrectable else "") for f in frames))
+    (folder / "meta.txt").write_text("\n".join(meta) + "\n")
+    lines += len(meta)
+    print("case %-20s %6d lines, %d frames" % (name, lines, len(frames)))
+    return lines
+
+
+def full_newer_write():
+    tape = Tape(11)
+    steps = Steps(tape)
+    config = block.Config(close_timeout=0xFFFF, gap_timeout=0xFFFF)
+
+    # fill head 1 with the frame after the one that NEXT_FRAME will name
+    steps.step(1, [(0x1203, b) for b in range(8)])
+    steps.step(2, [(0x1202, b) for b in range(3)])
+    rest = [(0x1202, b) for b in range(3, block.BLOCKS)] + [(0x1203, b) for b in range(8, block.BLOCKS)]
+    steps.spread([0, 2, 3], rest)
+
+    # start up with head 0 full of frame g + 1 when the gap timer loads g
+    first = 0x2A40
+    steps.step(0, [(first + 1, b) for b in range(8)])
+    steps.spread([1, 2, 3], [(first, b) for b in range(9)])
+    rest = [(first, b) for b in range(9, block.BLOCKS)] + [(first + 1, b) for b in range(8, block.BLOCKS)]
+    steps.spread([1, 2, 3], rest)
+
+    frames = [whole_frame(tape, n) for n in (0x1202, 0x1203, first, first + 1)]
+    registers = [
+        (CLOSE_TIMEOUT, 0xFFFF, 0xFFFF),
+        (GAP_TIMEOUT, 0x0900, 0xFFFF),
+        (FRAMES_SENT, 2, 0xFFFF),
+        (FRAMES_UNCORR, 0, 0xFFFF),
+        (FRAMES_SKIPPED, 0, 0xFFFF),
+        (DROPS_LATE, 0, 0xFFFF),
+        (LAST_FRAME, last_frame(frames[-1]), 0x1FFFFFF),
+    ]
+    registers += [(STAGE_DROPS + 0x20 * head, 0, 0xFFFF) for head in range(block.HEADS)]
+    registers += [(NEXT_FRAME, 0x10000 | (first + 2), 0x1FFFF), (STATUS, 0x100, 0x177)]
+    summary = [
+        "NEXT_FRAME changes while a head is full of fragments of the frame after it.",
+        "Part 1, NEXT_FRAME not valid: head 1 takes blocks 0 to 7 of frame 0x1203 (staging full) and head 2",
+        "blocks 0 to 2 of 0x1202, which all wait. NEXT_FRAME is written 0x1202, then the other blocks of",
+        "0x1202 and 0x1203 arrive on heads 0, 2 and 3 (steps 0 of channels 1 and 2, then step 0 of",
+        "channels 0 and 3 and step 1 of channel 2).",
+        "Part 2, after a core reset with GAP_TIMEOUT 0x900: head 0 takes blocks 0 to 7 of 0x%04X and heads" % (first + 1),
+        "1 to 3 blocks 0 to 8 of 0x%04X; the gap timer loads 0x%04X while head 0 is full. Then the other" % (first, first),
+        "blocks of both frames arrive on heads 1 to 3 (step 1 of channel 0, steps 1 and 2 of channels 1",
+        "and 3, steps 2 and 3 of channel 2).",
+        "Every frame is sent whole. The registers are those after part 2.",
+    ]
+    return steps, config, frames, registers, summary
+
+
+def gap_short():
+    tape = Tape(12)
+    steps = Steps(tape)
+    config = block.Config(close_timeout=0xFFFF, gap_timeout=0xFFFF, next_frame=0x3109)
+    steps.step(0, [(0x310B, 3)])
+    steps.step(0, [(0x3108, 9)])
+    frames = [one_block_frame(tape, 0x310B, 3)]
+    registers = [
+        (GAP_TIMEOUT, 3, 0xFFFF),
+        (FRAMES_SENT, 1, 0xFFFF),
+        (FRAMES_UNCORR, 1, 0xFFFF),
+        (FRAMES_SKIPPED, 2, 0xFFFF),
+        (DROPS_LATE, 0, 0xFFFF),
+        (LAST_FRAME, last_frame(frames[0]), 0x1FFFFFF),
+        (IRQ_STATUS, 0, 0x1F),
+        (NEXT_FRAME, 0x13108, 0x1FFFF),
+        (STATUS, 0x101, 0x177),
+    ]
+    summary = [
+        "The gap timer at GAP_TIMEOUT 0 to 3, one trial each after a core reset.",
+        "NEXT_FRAME 0x3109 is valid and one fragment of 0x310B (block 3) arrives on head 0 (step 0):",
+        "NEXT_FRAME is loaded with 0x310B and FRAMES_SKIPPED counts 2. CLOSE0 and CLOSE1 send 0x310B",
+        "with 127 erasures. NEXT_FRAME is written 0x3100, RESTART is written, and one fragment of",
+        "0x3108 (block 9) arrives on head 0 (step 1): NEXT_FRAME is loaded with 0x3108 and nothing is",
+        "counted, since NEXT_FRAME was not valid. The registers are those after the last trial.",
+    ]
+    return steps, config, frames, registers, summary
+
+
+def header_at_step():
+    tape = Tape(13)
+    steps = Steps(tape)
+    first = 0x4400
+    config = block.Config(close_timeout=0x0200, gap_timeout=0xFFFF, next_frame=first)
+    steps.step(0, [(first, 7)])
+    steps.step(1, [(first + 1, 20)])
+    steps.step(2, [(first + 1, 21)])
+    steps.step(2, [(first + 1, 22)])
+    frames = [one_block_frame(tape, first, 7)]
+    registers = [
+        (CLOSE_TIMEOUT, 0x0200, 0xFFFF),
+        (FRAMES_SENT, 1, 0xFFFF),
+        (FRAMES_UNCORR, 1, 0xFFFF),
+        (FRAMES_SKIPPED, 0, 0xFFFF),
+        (DROPS_LATE, 0, 0xFFFF),
+        (LAST_FRAME, last_frame(frames[0]), 0x1FFFFFF),
+        (NEXT_FRAME, 0x10000 | (first + 1), 0x1FFFF),
+        (STATUS, 0x110, 0x177),
+    ]
+    summary = [
+        "A header of frame f + 1 decided as NEXT_FRAME steps from f to f + 1 (f = 0x%04X)." % first,
+        "One fragment of f arrives on head 0 (step 0) and binds slot 0, then one of f + 1 on each of",
+        "heads 1 and 2 (step 0). CLOSE0 sends f with 127 erasures, and fr_ready is held low at its last",
+        "word. A third fragment of f + 1 arrives on head 2 (step 1), and fr_ready rises at a swept time",
+        "after its last byte, so that NEXT_FRAME steps about when its header is decided. The slot of",
+        "f + 1 must stay open, since no newer frame arrives. The registers are those after the last trial.",
+    ]
+    return steps, config, frames, registers, summary
+
+
+def next_write_at_gap():
+    tape = Tape(14)
+    steps = Steps(tape)
+    first = 0x5A30
+    config = block.Config(close_timeout=0xFFFF, gap_timeout=0x0200)
+    steps.step(0, [(first, 5)])
+    frames = [one_block_frame(tape, first, 5)]
+    registers = [
+        (GAP_TIMEOUT, 0x0200, 0xFFFF),
+        (FRAMES_SKIPPED, 0, 0xFFFF),
+        (IRQ_STATUS, 0, 0x4),
+    ]
+    summary = [
+        "A NEXT_FRAME write near the gap timer's load. After RESTART one fragment of frame a = 0x%04X" % first,
+        "(block 5) waits on head 0 (step 0), and NEXT_FRAME is written a + 5 at a swept time around the",
+        "load. NEXT_FRAME must end at a + 5 with a's fragment dropped as late, or at a with a slot bound",
+        "to it, and nothing is counted as skipped. In the second outcome CLOSE0 sends a with 127",
+        "erasures. The registers are those after the last trial.",
+    ]
+    return steps, config, frames, registers, summary
+
+
+def oldest_after_restart():
+    tape = Tape(15)
+    steps = Steps(tape)
+    config = block.Config(close_timeout=0xFFFF, gap_timeout=0x3000, next_frame=0x5000)
+    steps.step(0, [(0x2100, 0)])
+    steps.step(1, [(0x6100, 0)])
+    steps.spread([0, 2, 3], [(0x2100, b) for b in range(1, block.BLOCKS)])
+    steps.step(0, [(0xFFFF, 0)])
+    steps.step(1, [(0x0000, 0)])
+    steps.step(2, [(0x0001, 0)])
+    steps.spread([0, 1, 3], [(0xFFFF, b) for b in range(1, block.BLOCKS)])
+    frames = [whole_frame(tape, 0x2100), whole_frame(tape, 0xFFFF)]
+    registers = [
+        (GAP_TIMEOUT, 0x3000, 0xFFFF),
+        (FRAMES_SENT, 1, 0xFFFF),
+        (FRAMES_UNCORR, 0, 0xFFFF),
+        (FRAMES_SKIPPED, 0, 0xFFFF),
+        (DROPS_LATE, 0, 0xFFFF),
+        (LAST_FRAME, last_frame(frames[-1]), 0x1FFFFFF),
+        (NEXT_FRAME, 0x10000, 0x1FFFF),
+        (STATUS, 0x111, 0x177),
+    ]
+    summary = [
+        "The gap timer loads the oldest waiting frame while NEXT_FRAME is not valid.",
+        "Part 1: NEXT_FRAME 0x5000 is written, then RESTART. One fragment of 0x2100 arrives on head 0",
+        "(step 0) and, 3.75 us later, one of 0x6100 on head 1 (step 0). NEXT_FRAME is loaded with",
+        "0x2100, which 0x6100 lies 0x4000 ahead of, and the rest of 0x2100 follows on heads 0, 2 and 3",
+        "(step 1 of channel 0, step 0 of channels 2 and 3).",
+        "Part 2, after a core reset: NEXT_FRAME 0x0000 is written, then RESTART. One fragment each of",
+        "0xFFFF, 0x0000 and 0x0001 arrives on heads 0, 1 and 2 (step 2 of channel 0, step 1 of channels 1",
+        "and 2). NEXT_FRAME is loaded with 0xFFFF, and the rest of 0xFFFF follows on heads 0, 1 and 3",
+        "(step 3 of channel 0, step 2 of channel 1, step 1 of channel 3).",
+        "Both frames are sent whole. The registers are those after part 2.",
+    ]
+    return steps, config, frames, registers, summary
+
+
+STEPPED = {
+    "full_newer_write": full_newer_write,
+    "gap_short": gap_short,
+    "header_at_step": header_at_step,
+    "next_write_at_gap": next_write_at_gap,
+    "oldest_after_restart": oldest_after_restart,
+}
+
+
 GENERATORS = {
     "workload": workload,
     "frame_rate": frame_rate,
@@ -722,10 +980,13 @@ GENERATORS = {
 
 def main(names):
     total = 0
-    for name in names or GENERATORS:
+    for name in names or list(GENERATORS) + list(STEPPED):
         print("generating %s" % name)
-        tape, config, outcome, summary = GENERATORS[name]()
-        total += write_case(name, tape, config, outcome, summary)
+        if name in STEPPED:
+            total += write_stepped_case(name, *STEPPED[name]())
+        else:
+            tape, config, outcome, summary = GENERATORS[name]()
+            total += write_case(name, tape, config, outcome, summary)
     print("%d lines in all" % total)
 
 
