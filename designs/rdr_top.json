@@ -131,7 +131,12 @@
       "+test=gap",
       "+test=resets_alone",
       "+test=resets_min +seed=3",
-      "+test=regs_backpressure +seed=2"
+      "+test=regs_backpressure +seed=2",
+      "+test=full_newer_write",
+      "+test=gap_short",
+      "+test=header_at_step",
+      "+test=next_write_at_gap",
+      "+test=oldest_after_restart"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1387,6 +1387,481 @@ module rdr_tb;
     $display("%0.1f ns: capture mode done (STATUS %h, HEAD3 SYNC_FOUND %0d)", $realtime, status, data[15:0]);
   endtask
 
+  // Frame slot control tests
+  // Their cases hold steps of fragments on each channel, each step closed by
+  // an end mark, and a test starts each step when it is ready for it.
+  localparam logic [11:0] REG_FRAMES_UNCORR = 12'h02C;
+  localparam logic [11:0] REG_FRAMES_SKIPPED = 12'h030;
+  localparam logic [11:0] REG_DROPS_LATE = 12'h03C;
+  localparam logic [31:0] SLOT_STATUS_MASK = 32'h0000_0177;
+  localparam int STEP_FIRST_CYCLES = 609;
+  localparam int STEP_TRIALS = 30;
+  localparam real STEP_PLACE_NS [2] = '{1.6, 27.022};
+  localparam int WRITE_FIRST_NS = 7140;
+  localparam real WRITE_SPACING_NS = 8.0;
+  localparam int WRITE_TRIALS = 50;
+  realtime core_origin = 0.0;
+
+  // Take a sweep's start and length from the plusargs, if given
+  function automatic int sweep_first(input int first);
+    int value;
+    value = first;
+    void'($value$plusargs("sweep_first=%d", value));
+    return value;
+  endfunction
+
+  function automatic int sweep_trials(input int trials);
+    int value;
+    value = trials;
+    void'($value$plusargs("sweep_trials=%d", value));
+    return value;
+  endfunction
+
+  // Give a slot control test the time that its trials take
+  function automatic real slot_test_ns(input string name);
+    case (name)
+      "full_newer_write": return 600000.0;
+      "gap_short": return 300000.0;
+      "header_at_step": return 2.0 * 50000.0 * real'(sweep_trials(STEP_TRIALS));
+      "next_write_at_gap": return 50000.0 * real'(sweep_trials(WRITE_TRIALS));
+      "oldest_after_restart": return 600000.0;
+      default: return 0.0;
+    endcase
+  endfunction
+
+  // Start a channel at one step of its stream
+  task automatic start_step(input int c, input int step);
+    int entry;
+    entry = 0;
+    for (int n = 0; n < step && entry < CHANNEL_DEPTH; n++) begin
+      while (entry < CHANNEL_DEPTH && rd_mem[c][entry] != END_MARK) begin
+        entry++;
+      end
+      entry++;
+    end
+    if (entry >= CHANNEL_DEPTH || rd_mem[c][entry] == END_MARK) begin
+      fail($sformatf("bench: channel %0d has no step %0d in case %s", c, step, case_name));
+      return;
+    end
+    rd_pos[c] = entry;
+    rd_stop[c] = CHANNEL_DEPTH;
+    rd_idle[c] = int'(rd_mem[c][entry][31:16]);
+    rd_pause[c] = 1'b0;
+    rd_parked[c] = 1'b0;
+    rd_done[c] = 1'b0;
+    rd_active[c] = 1'b1;
+  endtask
+
+  // Start a step with its first byte driven at a fixed place in the core phase
+  // The core phase counts from the origin, so the step crosses into the core
+  // domain alike in every trial.
+  task automatic start_step_in_phase(input int c, input int step, input real place_ns, output realtime first_byte);
+    realtime last;
+    realtime next;
+    real frame_ns;
+    real place;
+    int edges;
+    frame_ns = 4.0 * core_period;
+    @(negedge channel_clk[c]);
+    last = $realtime;
+    edges = 0;
+    do begin
+      @(negedge channel_clk[c]);
+      next = 2.0 * $realtime - last;
+      last = $realtime;
+      place = (next - core_origin) - frame_ns * $floor((next - core_origin) / frame_ns);
+      edges++;
+    end while (!(place >= place_ns && place < place_ns + 0.6) && edges < 4000);
+    if (edges >= 4000) begin
+      fail($sformatf("bench: channel %0d never reached %0.1f ns into the core phase", c, place_ns));
+    end
+    #1.0;
+    start_step(c, step);
+    first_byte = next;
+  endtask
+
+  task automatic wait_channels();
+    while (!channels_done()) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Read a register until it matches, for at most a time
+  task automatic poll_reg(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                          input real limit_ns, input string what);
+    logic [31:0] data;
+    realtime start;
+    start = $realtime;
+    ahb_read(address, data);
+    while ((data & mask) != (expected & mask) && $realtime - start < limit_ns) begin
+      ahb_read(address, data);
+    end
+    if ((data & mask) != (expected & mask)) begin
+      fail($sformatf("%s: register %h reads %h after %0.0f ns, expected %h under mask %h", what, address, data,
+                     $realtime - start, expected, mask));
+    end
+  endtask
+
+  // Wait until a number of frames have left, for at most a time
+  task automatic wait_frames_within(input int count, input real limit_ns, input string what);
+    realtime start;
+    start = $realtime;
+    while (frames_out < count && $realtime - start < limit_ns) begin
+      @(posedge clk_core);
+    end
+    if (frames_out < count) begin
+      fail($sformatf("%s: %0d frames out after %0.0f ns, expected %0d", what, frames_out, limit_ns, count));
+    end
+  endtask
+
+  // Wait until the frame port has taken every word before a given one, for at most a time
+  // The wait ends in the time step that counts the word, ahead of the next
+  // fr_ready choice, so a caller can still hold that word.
+  task automatic wait_word(input int index, input real limit_ns);
+    realtime start;
+    start = $realtime;
+    while (!(in_frame && word_index >= index) && $realtime - start < limit_ns) begin
+      @(word_index or posedge clk_core);
+    end
+    if (!(in_frame && word_index >= index)) begin
+      fail($sformatf("bench: the frame port did not reach word %0d within %0.0f ns", index, limit_ns));
+    end
+  endtask
+
+  // Check the interrupt pin once its synchroniser has settled
+  task automatic expect_irq(input bit level, input string what);
+    repeat (6) @(posedge hclk);
+    if (irq != level) begin
+      fail($sformatf("%s: irq %0d, expected %0d", what, irq, level));
+    end
+  endtask
+
+  // Reset the core between trials and write the case's setup again
+  // The first core edge after the reset is the origin of the core phase.
+  task automatic restart_trial(input string what);
+    backpressure_percent = 0;
+    reset_core(random_fraction());
+    @(posedge clk_core);
+    core_origin = $realtime;
+    check_access_after_reset(what);
+    do_setup();
+    port_idle_expected = 1'b0;
+  endtask
+
+  // NEXT_FRAME changes while a head is full of fragments of the frame after it
+  task automatic full_newer_write_test();
+    int sent;
+
+    // Fill head 1 with 0x1203 and give head 2 three fragments of 0x1202
+    $display("%0.1f ns: part 1, NEXT_FRAME written while head 1 is full of the frame after it", $realtime);
+    do_setup();
+    port_idle_expected = 1'b0;
+    next_index = 0;
+    sent = frames_out;
+    start_step(1, 0);
+    start_step(2, 0);
+    wait_channels();
+    poll_reg(REG_STATUS, 32'h0026_0000, 32'h00FF_0177, 20000.0, "bench: heads 1 and 2 waiting, head 1 full");
+
+    // Name 0x1202, then send the rest of both frames
+    ahb_write(REG_NEXT_FRAME, 32'h0000_1202);
+    start_step(0, 0);
+    start_step(2, 1);
+    start_step(3, 0);
+    wait_frames_within(sent + 2, 400000.0, "frames 0x1202 and 0x1203 after the NEXT_FRAME write");
+    wait_channels();
+    repeat (400) @(posedge clk_core);
+    expect_reg(REG_FRAMES_SENT, 32'd2, 32'h0000_FFFF, "part 1: FRAMES_SENT");
+    expect_reg(REG_FRAMES_UNCORR, 32'd0, 32'h0000_FFFF, "part 1: FRAMES_UNCORR");
+    expect_reg(REG_DROPS_LATE, 32'd0, 32'h0000_FFFF, "part 1: DROPS_LATE");
+    expect_reg(REG_NEXT_FRAME, 32'h0001_1204, 32'h0001_FFFF, "part 1: NEXT_FRAME");
+
+    // Start up with head 0 full of 0x2A41 when the gap timer loads 0x2A40
+    $display("%0.1f ns: part 2, gap timer loads NEXT_FRAME while head 0 is full of the frame after it", $realtime);
+    restart_trial("part 2");
+    ahb_write(REG_GAP_TIMEOUT, 32'h0000_0900);
+    next_index = 2;
+    sent = frames_out;
+    start_step(0, 1);
+    start_step(1, 1);
+    start_step(2, 2);
+    start_step(3, 1);
+    wait_channels();
+    poll_reg(REG_STATUS, 32'h001F_0000, 32'h00FF_0177, 6000.0, "bench: every head waiting, head 0 full");
+    poll_reg(REG_NEXT_FRAME, 32'h0001_2A40, 32'h0001_FFFF, 40000.0, "part 2: NEXT_FRAME loaded by the gap timer");
+    start_step(1, 2);
+    start_step(2, 3);
+    start_step(3, 2);
+    wait_frames_within(sent + 2, 400000.0, "frames 0x2A40 and 0x2A41 after the gap timer's load");
+    wait_channels();
+    repeat (400) @(posedge clk_core);
+    check_case_registers();
+  endtask
+
+  // The gap timer at GAP_TIMEOUT 0 to 3 loads once, and counts only from a valid NEXT_FRAME
+  task automatic gap_short_test();
+    int sent;
+    for (int timeout = 0; timeout < 4; timeout++) begin
+      $display("%0.1f ns: GAP_TIMEOUT %0d", $realtime, timeout);
+      restart_trial("gap_short");
+      ahb_write(REG_GAP_TIMEOUT, 32'(timeout));
+      ahb_write(REG_IRQ_ENABLE, 32'h0000_0004);
+      expect_reg(REG_NEXT_FRAME, 32'h0001_3109, 32'h0001_FFFF, "bench: NEXT_FRAME written");
+      next_index = 0;
+      sent = frames_out;
+
+      // Pass over 0x3109 and 0x310A to 0x310B
+      start_step(0, 0);
+      wait_channels();
+      poll_reg(REG_STATUS, 32'h0000_0101, SLOT_STATUS_MASK, 10000.0,
+               $sformatf("GAP_TIMEOUT %0d: slot 0 bound to 0x310B", timeout));
+      expect_reg(REG_NEXT_FRAME, 32'h0001_310B, 32'h0001_FFFF, $sformatf("GAP_TIMEOUT %0d: NEXT_FRAME", timeout));
+      expect_reg(REG_FRAMES_SKIPPED, 32'd2, 32'h0000_FFFF,
+                 $sformatf("GAP_TIMEOUT %0d: FRAMES_SKIPPED after 0x3109 to 0x310B", timeout));
+      expect_reg(REG_IRQ_STATUS, 32'h0000_0004, 32'h0000_0004,
+                 $sformatf("GAP_TIMEOUT %0d: FRAMES_SKIPPED interrupt", timeout));
+      expect_irq(1'b1, $sformatf("GAP_TIMEOUT %0d: after frames were skipped", timeout));
+
+      // Send 0x310B, then write 0x3100 and RESTART
+      ahb_write(REG_CTRL, 32'h0000_000D);
+      wait_frames_within(sent + 1, 40000.0, $sformatf("GAP_TIMEOUT %0d: frame 0x310B after CLOSE0", timeout));
+      poll_reg(REG_STATUS, 32'h0000_0100, SLOT_STATUS_MASK, 10000.0,
+               $sformatf("GAP_TIMEOUT %0d: slots free after 0x310B", timeout));
+      ahb_write(REG_NEXT_FRAME, 32'h0000_3100);
+      ahb_write(REG_CTRL, 32'h0000_0003);
+      expect_reg(REG_NEXT_FRAME, 32'h0000_3100, 32'h0001_FFFF,
+                 $sformatf("GAP_TIMEOUT %0d: NEXT_FRAME after RESTART", timeout));
+      ahb_write(REG_IRQ_STATUS, 32'h0000_001F);
+      expect_irq(1'b0, $sformatf("GAP_TIMEOUT %0d: after IRQ_STATUS was cleared", timeout));
+
+      // Load 0x3108 from a NEXT_FRAME that is not valid
+      start_step(0, 1);
+      wait_channels();
+      poll_reg(REG_STATUS, 32'h0000_0101, SLOT_STATUS_MASK, 10000.0,
+               $sformatf("GAP_TIMEOUT %0d: slot 0 bound to 0x3108", timeout));
+      expect_reg(REG_NEXT_FRAME, 32'h0001_3108, 32'h0001_FFFF,
+                 $sformatf("GAP_TIMEOUT %0d: NEXT_FRAME loaded after RESTART", timeout));
+      expect_reg(REG_FRAMES_SKIPPED, 32'd2, 32'h0000_FFFF,
+                 $sformatf("GAP_TIMEOUT %0d: FRAMES_SKIPPED after a load from a NEXT_FRAME that was not valid", timeout));
+      expect_reg(REG_IRQ_STATUS, 32'h0000_0000, 32'h0000_0004,
+                 $sformatf("GAP_TIMEOUT %0d: FRAMES_SKIPPED interrupt after a load from a NEXT_FRAME that was not valid",
+                           timeout));
+      expect_irq(1'b0, $sformatf("GAP_TIMEOUT %0d: after a load from a NEXT_FRAME that was not valid", timeout));
+    end
+    check_case_registers();
+  endtask
+
+  // A header of f + 1 decided as NEXT_FRAME steps to f + 1 does not start f + 1's close timer
+  // The third fragment of f + 1 starts at a fixed place in the core phase,
+  // and the last word of f is taken a swept number of core cycles after its
+  // first byte, so the step meets the header's lookup in one trial of each
+  // sweep.
+  task automatic header_at_step_test();
+    realtime first_byte;
+    realtime fragment_end;
+    realtime release_time;
+    int first;
+    int trials;
+    int cycles;
+    int sent;
+    int closed;
+    logic [31:0] status;
+    first = sweep_first(STEP_FIRST_CYCLES);
+    trials = sweep_trials(STEP_TRIALS);
+    closed = 0;
+    for (int place = 0; place < 2; place++) begin
+      for (int trial = 0; trial < trials; trial++) begin
+        cycles = first + trial;
+        restart_trial("header_at_step");
+        next_index = 0;
+        sent = frames_out;
+
+        // Bind slot 0 to f, then slot 1 to f + 1
+        start_step(0, 0);
+        #1000.0;
+        start_step(1, 0);
+        start_step(2, 0);
+        wait_channels();
+        poll_reg(REG_STATUS, 32'h0000_0111, SLOT_STATUS_MASK, 10000.0, "bench: slot 0 bound to f and slot 1 to f + 1");
+
+        // Close f, send a third fragment of f + 1 and hold the last word of f
+        ahb_write(REG_CTRL, 32'h0000_0005);
+        wait_word(1400, 40000.0);
+        start_step_in_phase(2, 1, STEP_PLACE_NS[place], first_byte);
+        fork
+          begin
+            wait (rd_done[2]);
+            fragment_end = $realtime;
+          end
+          begin
+            wait_word(WORDS_PER_FRAME - 1, 20000.0);
+            backpressure_percent = 100;
+          end
+        join
+
+        // Take the last word the chosen number of core cycles after the first byte
+        release_time = first_byte + real'(cycles) * core_period;
+        if (release_time > $realtime) begin
+          #(release_time - $realtime);
+        end
+        if (!(stalled && word_index == WORDS_PER_FRAME - 1)) begin
+          fail($sformatf("bench: the last word of f is not held %0d cycles after the fragment", cycles));
+        end
+        backpressure_percent = 0;
+
+        // f + 1 stays open, since no newer frame arrives
+        repeat (640) @(posedge clk_core);
+        ahb_read(REG_STATUS, status);
+        $display("%0.1f ns: place %0.1f ns, fr_ready %0d cycles after the first byte, %0.0f ns after the last, STATUS %h",
+                 $realtime, STEP_PLACE_NS[place], cycles, release_time - fragment_end, status);
+        if ((status & SLOT_STATUS_MASK) != 32'h0000_0110) begin
+          closed++;
+          fail($sformatf("fr_ready %0d cycles after the first byte: STATUS %h 640 core cycles after f was sent, expected slot 1 OPEN with f + 1 and slot 0 FREE (110)",
+                         cycles, status & SLOT_STATUS_MASK));
+        end
+        expect_reg(REG_NEXT_FRAME, 32'h0001_4401, 32'h0001_FFFF, $sformatf("fr_ready %0d cycles after the first byte: NEXT_FRAME",
+                                                                          cycles));
+        if (frames_out != sent + 1) begin
+          fail($sformatf("fr_ready %0d cycles after the first byte: %0d frames sent, expected f alone", cycles,
+                         frames_out - sent));
+        end
+      end
+    end
+    $display("%0.1f ns: %0d of %0d trials closed the slot of f + 1", $realtime, closed, 2 * trials);
+    check_case_registers();
+  endtask
+
+  // A NEXT_FRAME write near the gap timer's load either wins or is ignored for a bound slot
+  task automatic next_write_at_gap_test();
+    realtime fragment_end;
+    real first_ns;
+    real delay;
+    int trials;
+    int sent;
+    int wins;
+    logic [31:0] next;
+    logic [31:0] status;
+    logic [31:0] skipped;
+    logic [31:0] late;
+    logic [31:0] interrupts;
+    first_ns = real'(sweep_first(WRITE_FIRST_NS));
+    trials = sweep_trials(WRITE_TRIALS);
+    wins = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      delay = first_ns + WRITE_SPACING_NS * real'(trial);
+      restart_trial("next_write_at_gap");
+      ahb_write(REG_CTRL, 32'h0000_0003);
+      expect_reg(REG_NEXT_FRAME, 32'h0000_0000, 32'h0001_0000, "bench: NEXT_FRAME not valid after RESTART");
+      next_index = 0;
+      sent = frames_out;
+
+      // Let frame a wait, then write a + 5 near the gap timer's load
+      start_step(0, 0);
+      wait_channels();
+      fragment_end = $realtime;
+      if (fragment_end + delay > $realtime) begin
+        #(fragment_end + delay - $realtime);
+      end
+      ahb_write(REG_NEXT_FRAME, 32'h0000_5A35);
+      $display("%0.1f ns: write from %0.0f to %0.0f ns after the fragment", $realtime, delay, $realtime - fragment_end);
+
+      // Give the gap timer time to load again if it were still running
+      repeat (768) @(posedge clk_core);
+      ahb_read(REG_NEXT_FRAME, next);
+      ahb_read(REG_STATUS, status);
+      ahb_read(REG_FRAMES_SKIPPED, skipped);
+      ahb_read(REG_DROPS_LATE, late);
+      ahb_read(REG_IRQ_STATUS, interrupts);
+      if (next[16:0] == 17'h1_5A35) begin
+        wins++;
+        if ((status & SLOT_STATUS_MASK) != 32'h0000_0100) begin
+          fail($sformatf("delay %0.0f ns: STATUS %h with NEXT_FRAME a + 5, expected every slot FREE", delay, status));
+        end
+        if (late[15:0] != 16'd1) begin
+          fail($sformatf("delay %0.0f ns: DROPS_LATE %0d with NEXT_FRAME a + 5, expected a's fragment dropped", delay,
+                         late[15:0]));
+        end
+      end else if (next[16:0] == 17'h1_5A30) begin
+        if ((status & SLOT_STATUS_MASK) != 32'h0000_0101) begin
+          fail($sformatf("delay %0.0f ns: STATUS %h with NEXT_FRAME a, expected slot 0 OPEN", delay, status));
+        end
+        if (late[15:0] != 16'd0) begin
+          fail($sformatf("delay %0.0f ns: DROPS_LATE %0d with NEXT_FRAME a, expected 0", delay, late[15:0]));
+        end
+
+        // Send a, whose slot was bound before the write
+        ahb_write(REG_CTRL, 32'h0000_0005);
+        wait_frames_within(sent + 1, 40000.0, $sformatf("delay %0.0f ns: frame a after CLOSE0", delay));
+      end else begin
+        fail($sformatf("delay %0.0f ns: NEXT_FRAME %h, expected a + 5 (15A35) or a (15A30)", delay, next));
+      end
+      if (skipped[15:0] != 16'd0) begin
+        fail($sformatf("delay %0.0f ns: FRAMES_SKIPPED %0d, expected 0 since NEXT_FRAME was not valid", delay,
+                       skipped[15:0]));
+      end
+      if (interrupts[2]) begin
+        fail($sformatf("delay %0.0f ns: FRAMES_SKIPPED interrupt raised", delay));
+      end
+      if (next[16:0] != 17'h1_5A30 && frames_out != sent) begin
+        fail($sformatf("delay %0.0f ns: %0d frames sent, expected none", delay, frames_out - sent));
+      end
+    end
+    $display("%0.1f ns: the write won in %0d of %0d trials", $realtime, wins, trials);
+    check_case_registers();
+  endtask
+
+  // The gap timer loads the oldest waiting frame while NEXT_FRAME is not valid
+  task automatic oldest_after_restart_test();
+    int sent;
+
+    // Load from 0x2100 and 0x6100 after 0x5000 was named
+    $display("%0.1f ns: part 1, frames 0x2100 and 0x6100 wait after RESTART from 0x5000", $realtime);
+    do_setup();
+    port_idle_expected = 1'b0;
+    ahb_write(REG_CTRL, 32'h0000_0003);
+    expect_reg(REG_NEXT_FRAME, 32'h0000_5000, 32'h0001_FFFF, "bench: NEXT_FRAME 0x5000 not valid after RESTART");
+    next_index = 0;
+    sent = frames_out;
+    start_step(0, 0);
+    #3750.0;
+    start_step(1, 0);
+    wait_channels();
+    poll_reg(REG_NEXT_FRAME, 32'h0001_0000, 32'h0001_0000, 120000.0, "part 1: NEXT_FRAME loaded by the gap timer");
+    expect_reg(REG_NEXT_FRAME, 32'h0001_2100, 32'h0001_FFFF, "part 1: NEXT_FRAME loaded with the oldest waiting frame");
+    start_step(0, 1);
+    start_step(2, 0);
+    start_step(3, 0);
+    wait_frames_within(sent + 1, 150000.0, "frame 0x2100");
+    wait_channels();
+    repeat (400) @(posedge clk_core);
+    expect_reg(REG_FRAMES_SENT, 32'd1, 32'h0000_FFFF, "part 1: FRAMES_SENT");
+    expect_reg(REG_FRAMES_SKIPPED, 32'd0, 32'h0000_FFFF, "part 1: FRAMES_SKIPPED");
+    expect_reg(REG_DROPS_LATE, 32'd0, 32'h0000_FFFF, "part 1: DROPS_LATE");
+    expect_reg(REG_NEXT_FRAME, 32'h0001_2101, 32'h0001_FFFF, "part 1: NEXT_FRAME after 0x2100");
+
+    // Load from 0xFFFF, 0x0000 and 0x0001 after 0x0000 was named
+    $display("%0.1f ns: part 2, frames 0xFFFF, 0x0000 and 0x0001 wait after RESTART from 0x0000", $realtime);
+    restart_trial("part 2");
+    ahb_write(REG_NEXT_FRAME, 32'h0000_0000);
+    ahb_write(REG_CTRL, 32'h0000_0003);
+    expect_reg(REG_NEXT_FRAME, 32'h0000_0000, 32'h0001_FFFF, "bench: NEXT_FRAME 0x0000 not valid after RESTART");
+    next_index = 1;
+    sent = frames_out;
+    start_step(0, 2);
+    start_step(1, 1);
+    start_step(2, 1);
+    wait_channels();
+    poll_reg(REG_NEXT_FRAME, 32'h0001_0000, 32'h0001_0000, 120000.0, "part 2: NEXT_FRAME loaded by the gap timer");
+    expect_reg(REG_NEXT_FRAME, 32'h0001_FFFF, 32'h0001_FFFF, "part 2: NEXT_FRAME loaded with the oldest waiting frame");
+    start_step(0, 3);
+    start_step(1, 2);
+    start_step(3, 1);
+    wait_frames_within(sent + 1, 150000.0, "frame 0xFFFF");
+    wait_channels();
+    repeat (400) @(posedge clk_core);
+    check_case_registers();
+  endtask
+
   // Stop a run that hangs
   task automatic start_watchdog(input real limit_ns);
     fork
@@ -1449,6 +1924,7 @@ module rdr_tb;
     if (test_name == "regs_backpressure") begin
       limit_ns = limit_ns * 1.3 + 40000.0;
     end
+    limit_ns = limit_ns + slot_test_ns(test_name);
     start_watchdog(limit_ns);
 
     initial_reset();
@@ -1463,6 +1939,11 @@ module rdr_tb;
         interrupt_test();
         capture_test();
       end
+      "full_newer_write": full_newer_write_test();
+      "gap_short": gap_short_test();
+      "header_at_step": header_at_step_test();
+      "next_write_at_gap": next_write_at_gap_test();
+      "oldest_after_restart": oldest_after_restart_test();
       default: run_case(1'b1);
     endcase
     $display("%0.1f ns: test %s finished", $realtime, test_name);
