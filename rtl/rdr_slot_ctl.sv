@@ -125,15 +125,27 @@ module rdr_slot_ctl (
   logic [3:0]   full_seen;
   logic [3:0]   wait_ahead;
   logic [15:0]  difference [4];
-  logic [15:0]  distance [4];
   logic [3:0]   newer_than_next;
   logic [3:0]   newer_than_after;
   logic [1:0]   pair_valid;
-  logic [15:0]  pair_distance [2];
-  logic [1:0]   pair_head [2];
+  logic [15:0]  pair_frame [2];
+  logic [15:0]  pair_difference [2];
+  logic [1:0]   pair_second_older;
   logic         oldest_valid;
+  logic [15:0]  oldest_frame;
+  logic [15:0]  oldest_difference;
+  logic         oldest_second_older;
   logic [15:0]  oldest_distance;
-  logic [1:0]   oldest_head;
+
+  // Age of the head status
+  logic         next_changed;
+  logic         next_moved;
+  logic [3:0]   status_age;
+  logic         status_current;
+  logic         oldest_current;
+  logic [3:0]   newer_next_now;
+  logic [3:0]   newer_after_now;
+  logic         newer_header_now;
 
   // Next frame
   logic         binding;
@@ -148,7 +160,6 @@ module rdr_slot_ctl (
   logic         write_ok;
   logic         step;
   logic         load;
-  logic [15:0]  oldest_frame;
   logic [15:0]  oldest_frame_plus_one;
   logic [15:0]  command_plus_one;
   logic [15:0]  next_after_plus_one;
@@ -235,21 +246,17 @@ module rdr_slot_ctl (
     end
   end
 
-  // Register the distances and their comparisons together
-  // The comparisons are decoded here from the difference, so that the
-  // close rules start from registers.
+  // Register the comparisons with the next frame
+  // They are decoded here from the difference, so that the close rules
+  // start from registers.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       wait_ahead <= '0;
       newer_than_next <= '0;
       newer_than_after <= '0;
-      for (int h = 0; h < 4; h++) begin
-        distance[h] <= '0;
-      end
     end else begin
       wait_ahead <= wait_seen;
       for (int h = 0; h < 4; h++) begin
-        distance[h] <= difference[h];
         newer_than_next[h] <= wait_seen[h] && (difference[h] != 16'd0) && !difference[h][15];
         newer_than_after[h] <= wait_seen[h] && (difference[h] != 16'd0) && !difference[h][15] && (difference[h] != 16'd1);
       end
@@ -257,47 +264,111 @@ module rdr_slot_ctl (
   end
 
   // Find the oldest waiting frame in two steps
+  // Frame numbers are ordered modulo 2^16: a frame is older than another
+  // that lies 1 to 0x7FFF ahead of it. Each step keeps the older of two
+  // reported frames, so the result is the reported frame that every other
+  // lies 1 to 0x7FFF ahead of, where there is one. With the next frame
+  // valid and the status current, every waiting frame lies 2 to 0x7FFF
+  // ahead of it, so this is also the nearest one ahead.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      pair_difference[p] = wait_frame[2*p] - wait_frame[2*p+1];
+      pair_second_older[p] = (pair_difference[p] != 16'd0) && !pair_difference[p][15];
+    end
+    oldest_difference = pair_frame[0] - pair_frame[1];
+    oldest_second_older = (oldest_difference != 16'd0) && !oldest_difference[15];
+  end
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= '0;
       oldest_valid <= 1'b0;
-      oldest_distance <= '0;
-      oldest_head <= '0;
+      oldest_frame <= '0;
       for (int p = 0; p < 2; p++) begin
-        pair_distance[p] <= '0;
-        pair_head[p] <= '0;
+        pair_frame[p] <= '0;
       end
     end else begin
       for (int p = 0; p < 2; p++) begin
-        pair_valid[p] <= wait_ahead[2*p] || wait_ahead[2*p+1];
-        if (wait_ahead[2*p+1] && (!wait_ahead[2*p] || (distance[2*p+1] < distance[2*p]))) begin
-          pair_distance[p] <= distance[2*p+1];
-          pair_head[p] <= 2'(2*p+1);
+        pair_valid[p] <= wait_seen[2*p] || wait_seen[2*p+1];
+        if (wait_seen[2*p+1] && (!wait_seen[2*p] || pair_second_older[p])) begin
+          pair_frame[p] <= wait_frame[2*p+1];
         end else begin
-          pair_distance[p] <= distance[2*p];
-          pair_head[p] <= 2'(2*p);
+          pair_frame[p] <= wait_frame[2*p];
         end
       end
       oldest_valid <= |pair_valid;
-      if (pair_valid[1] && (!pair_valid[0] || (pair_distance[1] < pair_distance[0]))) begin
-        oldest_distance <= pair_distance[1];
-        oldest_head <= pair_head[1];
+      if (pair_valid[1] && (!pair_valid[0] || oldest_second_older)) begin
+        oldest_frame <= pair_frame[1];
       end else begin
-        oldest_distance <= pair_distance[0];
-        oldest_head <= pair_head[0];
+        oldest_frame <= pair_frame[0];
       end
     end
   end
+
+  // Count the frames that a gap load passes over
+  assign oldest_distance = oldest_frame - next_frame;
+
+  // Keep the age of the head status
+  // The heads measure their waiting fragments against the open frame that
+  // this unit presents. A new next frame reaches cfg_open_frame at the end
+  // of the next phase 0 (at most 4 core edges), the heads' open frame
+  // register at the next clk_div2 edge (1), their waiting mask at the one
+  // after (2) and st_wait and st_wait_frame at the one after that (2); the
+  // capture at the end of phase 0 or 2 takes them one edge later (1) and
+  // the distances and comparisons one edge after that (1). So the
+  // comparisons describe the current next frame once 11 core edges have
+  // passed since it last changed, and the oldest waiting frame, two steps
+  // from the capture, once 12 have. Until then no close rule, close timer
+  // start, gap timer or skip count uses them: the status is a level that
+  // the heads keep reporting, so the decision is only put off. The
+  // assertion below checks the count: a status taken as current never
+  // reports a waiting frame that the heads would offer.
+  localparam logic [3:0] STATUS_AGE = 4'd11;
+  localparam logic [3:0] OLDEST_AGE = 4'd12;
+
+  assign next_changed = step || load || (cmd_restart && command_ok);
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      next_moved <= 1'b0;
+      status_age <= '0;
+    end else begin
+      next_moved <= next_changed;
+      if (next_changed) begin
+        status_age <= '0;
+      end else if (status_age != 4'd15) begin
+        status_age <= status_age + 4'd1;
+      end
+    end
+  end
+
+  assign status_current = (status_age >= STATUS_AGE);
+  assign oldest_current = (status_age >= OLDEST_AGE);
+
+  // verilator lint_off SYNCASYNCNET
+  assert property (
+    @(posedge clk_core) disable iff (!rst_n || test_mode)
+    (status_current && next_valid) |-> ((wait_ahead & ~newer_than_after) == 4'b0000)
+  );
+  // verilator lint_on SYNCASYNCNET
+
+  // Take the comparisons only while they describe the current next frame
+  // The quality check registers newer_header one edge after it classified
+  // the header against next_after, so a header reported in the cycle after
+  // the next frame changed was classified against the previous one.
+  assign newer_next_now = status_current ? newer_than_next : 4'b0000;
+  assign newer_after_now = status_current ? newer_than_after : 4'b0000;
+  assign newer_header_now = newer_header && !next_moved;
 
   // Decide the close rules per slot
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       if (after[s]) begin
-        newer_seen[s] = |newer_than_after;
-        full_close[s] = (|(full_seen & newer_than_after)) && !(holds_next[1-s] && (state[1-s] == OPEN));
+        newer_seen[s] = |newer_after_now;
+        full_close[s] = (|(full_seen & newer_after_now)) && !(holds_next[1-s] && (state[1-s] == OPEN));
       end else begin
-        newer_seen[s] = newer_header || (|newer_than_next);
-        full_close[s] = |(full_seen & newer_than_next);
+        newer_seen[s] = newer_header_now || (|newer_next_now);
+        full_close[s] = |(full_seen & newer_next_now);
       end
       close[s] = open_now[s] && (all_good[s] || (timer_running[s] && close_timer_zero[s]) || full_close[s] || cmd_close[s]);
     end
@@ -540,7 +611,7 @@ module rdr_slot_ctl (
 
   // Run the gap timer while heads wait and no slot holds the next frame
   assign binding = |bind_valid;
-  assign gap_waiting = !(|holds_next) && ((|wait_ahead) || (|holds_after));
+  assign gap_waiting = !(|holds_next) && ((status_current && (|wait_ahead)) || (|holds_after));
   assign gap_active = gap_waiting && !binding;
   assign command_ok = !any_bound && !binding;
 
@@ -570,14 +641,13 @@ module rdr_slot_ctl (
   // A bind arrives late, after the quality check's arbitration and frame
   // compares, so it only gates the update. With a bind only a step can update
   // the next frame, and a step takes next_after, so the value needs no bind.
-  assign gap_ready = gap_waiting && gap_running && gap_timer_zero && ((|holds_after) || oldest_valid);
+  assign gap_ready = gap_waiting && gap_running && gap_timer_zero && ((|holds_after) || (oldest_current && oldest_valid));
   assign write_ok = cmd_next_write && !any_bound;
   assign gap_load = gap_ready && !write_ok && !binding;
   assign step = |release_slot;
   assign load = (gap_ready || write_ok) && !binding;
 
   // Add one to every candidate ahead of the choice
-  assign oldest_frame = wait_frame[oldest_head];
   assign oldest_frame_plus_one = oldest_frame + 16'd1;
   assign command_plus_one = cmd_next_value + 16'd1;
   assign next_after_plus_one = next_after + 16'd1;
