@@ -76,9 +76,6 @@ module rdr_tb;
   logic [11:0] scan_in = '0;
   logic [11:0] scan_out;
 
-  // A single slave: the bus ready is the slave's own
-  assign hready = hreadyout;
-
   // Drive and check each port on the clock that the design uses for it
   // In the test modes every clock root inside the design is scan_clk.
   wire bus_clk = test_mode ? scan_clk : hclk;
@@ -334,8 +331,8 @@ module rdr_tb;
   // Skip the event at time 0, which comes before the reset has acted.
   always @(negedge bus_clk) begin
     if (!hresetn && $realtime > 0.0) begin
-      if (hreadyout) begin
-        fail("hreadyout high while hresetn is low");
+      if (!hreadyout) begin
+        fail("hreadyout low while hresetn is low");
       end
       if (hrdata !== 32'd0) begin
         fail($sformatf("hrdata %h while hresetn is low, expected 0", hrdata));
@@ -986,10 +983,10 @@ module rdr_tb;
     #(0.5 + random_fraction() * 8.0);
     hresetn = 1'b1;
 
-    // Start a read in the first cycle after the release: it must wait, then finish
+    // Start a read in the first cycle after the release: it must be taken, then finish
     @(negedge hclk);
-    if (hreadyout) begin
-      fail("hreadyout high in the first cycle after hresetn");
+    if (!hreadyout) begin
+      fail("hreadyout low in the first cycle after hresetn");
     end
     ahb_transfer(1'b0, REG_IRQ_ENABLE, 32'd0, 3'd2, data, error, aborted);
     if (error || aborted) begin
@@ -999,6 +996,101 @@ module rdr_tb;
     end
     ahb_write(REG_IRQ_ENABLE, enable);
     $display("%0.1f ns: reset hresetn alone done", $realtime);
+  endtask
+
+  // Model a second slave on the fabric for ahb_after_reset
+  // hready at this slave is then the HREADY of the slave that owns the data
+  // phase. The second slave owns it after reset and answers with no wait
+  // state, so the fabric takes a transfer whatever this slave drives.
+  bit fabric_on = 1'b0;
+  logic data_phase_ours;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      data_phase_ours <= 1'b0;
+    end else if (hready) begin
+      data_phase_ours <= hsel;
+    end
+  end
+
+  assign hready = (fabric_on && !data_phase_ours) ? 1'b1 : hreadyout;
+
+  // Run one transfer on the fabric, called at a falling hclk edge
+  task automatic fabric_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data, output bit error);
+    int waits;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = write;
+    hsize = 3'd2;
+    waits = 0;
+    while (!hready && waits < 2000) begin
+      @(negedge hclk);
+      waits++;
+    end
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = write ? data : 32'd0;
+    while (!hready && waits < 2000) begin
+      @(negedge hclk);
+      waits++;
+    end
+    if (waits >= 2000) begin
+      fail($sformatf("fabric transfer at %h never finished", address));
+    end
+    read_data = hrdata;
+    error = hresp;
+  endtask
+
+  // Hold hresetn low for 8 hclk cycles, release it just after edge R and
+  // stop at the falling edge before R+offset
+  task automatic fabric_reset(input int offset);
+    @(posedge hclk);
+    #0.5;
+    hresetn = 1'b0;
+    repeat (8) @(posedge hclk);
+    #(0.5 + random_fraction() * 4.0);
+    hresetn = 1'b1;
+    repeat (offset) @(negedge hclk);
+    if (!hready) begin
+      fail($sformatf("fabric: hready low at edge R+%0d", offset));
+    end
+  endtask
+
+  // Take a read of ID and a write of TRACK_SPAN at edges R+1 to R+3 after hresetn
+  task automatic ahb_after_reset_test();
+    logic [31:0] span;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit error;
+    ahb_read(REG_TRACK_SPAN, span);
+    fabric_on = 1'b1;
+    for (int offset = 1; offset <= 3; offset++) begin
+      fabric_reset(offset);
+      fabric_transfer(1'b0, REG_ID, 32'd0, data, error);
+      if (error || data != ID_VALUE) begin
+        fail($sformatf("read of ID taken at edge R+%0d after hresetn: hresp %0d, hrdata %h, expected OKAY with %h",
+                       offset, error, data, ID_VALUE));
+      end
+
+      value = 32'h0000_5A00 + offset;
+      fabric_reset(offset);
+      fabric_transfer(1'b1, REG_TRACK_SPAN, value, data, error);
+      if (error) begin
+        fail($sformatf("write of TRACK_SPAN taken at edge R+%0d after hresetn answered ERROR", offset));
+      end
+      @(negedge hclk);
+      fabric_transfer(1'b0, REG_TRACK_SPAN, 32'd0, data, error);
+      if (error || data[15:0] != value[15:0]) begin
+        fail($sformatf("write of TRACK_SPAN taken at edge R+%0d after hresetn: reads %h, expected %h", offset,
+                       data[15:0], value[15:0]));
+      end
+      $display("%0.1f ns: transfers taken at edge R+%0d after hresetn done", $realtime, offset);
+    end
+    fabric_on = 1'b0;
+    ahb_write(REG_TRACK_SPAN, span);
   endtask
 
   // Reset the core alone in mid-traffic
@@ -1433,7 +1525,7 @@ module rdr_tb;
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($urandom(seed));
     case (test_name)
-      "resets_alone", "regs_backpressure": case_name = "workload";
+      "resets_alone", "regs_backpressure", "ahb_after_reset": case_name = "workload";
       "resets_min": case_name = "bit_offsets";
       default: case_name = test_name;
     endcase
@@ -1454,7 +1546,11 @@ module rdr_tb;
     initial_reset();
     $display("%0.1f ns: reset done", $realtime);
     case (test_name)
-      "resets_alone": test_resets_alone();
+      "resets_alone": begin
+        ahb_after_reset_test();
+        test_resets_alone();
+      end
+      "ahb_after_reset": ahb_after_reset_test();
       "resets_min": test_resets_min();
       "regs_backpressure": begin
         register_test();
