@@ -75,13 +75,18 @@ module rdr_ahb_bridge (
   // to see a core reset and drop the request, and the core release takes
   // seven core edges (59 ns), so rst_core_n must last at least three core
   // cycles. A bridge reset clears the request at once and the registers drop
-  // the acknowledge within six core cycles (51 ns), before the bridge samples
-  // it two hclk cycles after hresetn rises, so one hclk cycle of hresetn is
-  // enough. The specified 32 core and 8 hclk cycles cover both.
+  // the acknowledge within six core cycles (51 ns). The bridge runs from the
+  // first hclk edge after hresetn rises and can raise the next request at the
+  // second, while the acknowledge synchroniser still holds its reset value,
+  // so hresetn must last at least 51 ns. The specified 32 core and 8 hclk
+  // cycles cover both.
+  // hreadyout is high in reset, as the AMBA AHB protocol asks, so that a
+  // transfer that the fabric takes at the first edge after the release
+  // starts here in IDLE.
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      hreadyout <= 1'b0;
+      hreadyout <= 1'b1;
       hresp <= 1'b0;
       hrdata <= '0;
       reg_req <= 1'b0;

@@ -82,16 +82,12 @@ module rdr_rst_ctl #(
     assign head_rst_n[i] = test_mode ? div_rst_n : head_release_n[i];
   end
 
-  // Release the AHB domain
-  rdr_reset_sync #(
-    .STAGES      (2),
-    .ASYNC_ASSERT(1'b1)
-  ) u_ahb_sync (
-    .clk      (hclk),
-    .rst_in_n (hresetn),
-    .test_mode(test_mode),
-    .rst_out_n(ahb_rst_n)
-  );
+  // Take hresetn into the AHB domain as it is
+  // The AHB system releases hresetn synchronously to hclk (AMBA AHB
+  // protocol, Reset), and its release is timed against hclk as an AHB input.
+  // The bridge must take a transfer at the first hclk edge after the
+  // release, which a reset synchroniser here would hold in reset.
+  assign ahb_rst_n = hresetn;
 
   // Carry the core family reset into the AHB domain
   rdr_reset_sync #(
