@@ -177,6 +177,13 @@ if {$functional} {
   set_input_delay {*}$outside -min 0.0 $ahb_inputs
   set_output_delay {*}$outside -max 10.0 $ahb_outputs
   set_output_delay {*}$outside -min 0.0 $ahb_outputs
+
+  # Time the release of hresetn as an AHB input
+  # The AHB system releases hresetn synchronously to hclk (AMBA AHB
+  # protocol, Reset), and the bridge's registers take it with no reset
+  # synchroniser, so recovery and removal are checked against hclk.
+  set_input_delay {*}$outside -max 10.0 [get_ports hresetn]
+  set_input_delay {*}$outside -min 0.0 [get_ports hresetn]
 }
 
 # Test ports, and every port in the test modes, at 40% of scan_clk
@@ -190,7 +197,7 @@ if {$functional} {
 # input stopped the timer in global routing (a crash in
 # enqueueRefPinInputDelays), so the functional inputs keep one.
 if {$sdc_mode eq "flow"} {
-  set tester_inputs [get_ports {rst_core_n hresetn rst_rd* test_mode scan_en scan_in*}]
+  set tester_inputs [get_ports {rst_core_n rst_rd* test_mode scan_en scan_in*}]
 } else {
   set tester_inputs [get_ports {rst_core_n hresetn rst_rd* rd0_* rd1_* rd2_* rd3_* hsel haddr* htrans* hwrite hsize* hwdata* hready wp_in* fr_ready test_mode scan_en scan_in*}]
 }
@@ -239,8 +246,8 @@ if {$functional} {
   # drives them in the test modes: there the bound from the port would
   # count the tester's budget too and fail every register's reset pin.
   if {$sdc_mode ne "flow"} {
-    set_max_delay 8.474 -ignore_clock_latency -from [get_ports {rst_core_n hresetn}]
-    set_false_path -hold -from [get_ports {rst_core_n hresetn}]
+    set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_core_n]
+    set_false_path -hold -from [get_ports rst_core_n]
     set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_rd0_n rst_rd1_n rst_rd2_n rst_rd3_n}]
     set_false_path -hold -from [get_ports {rst_rd0_n rst_rd1_n rst_rd2_n rst_rd3_n}]
   }

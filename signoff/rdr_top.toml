@@ -82,11 +82,10 @@ modes = ["func"]
 reason = "core family reset: asserts at once and is released on clk_core by rdr_reset_sync, the dividers first (specification, Resets)"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["hresetn"]
-to = ["u_rst_ctl.u_ahb_sync.stage"]
 modes = ["func"]
-reason = "AHB reset: asserts at once and is released on hclk by rdr_reset_sync (specification, Resets)"
+reason = "AHB reset: asserts at once and is released by the AHB system synchronously to hclk (AMBA AHB protocol, Reset), so it reaches the bridge's registers with no synchroniser and its release is timed against hclk as an AHB input (specification, Resets)"
 
 # The partition is a hardened block here, so the reset chains behind its
 # pins are judged by the crossings check at its own level.
