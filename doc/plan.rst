@@ -390,7 +390,8 @@ Resets
 ------
 
 Each reset asserts asynchronously in its own domain and is released
-synchronously through ``rdr_reset_sync``. The dividers are released first.
+synchronously through ``rdr_reset_sync``, except hresetn. The dividers are
+released first.
 The core family (clk_core, clk_div2, clk_div4 and every partition's
 ``rst_n``) is released together at the start of a phase-1 core cycle, the
 core edge after one where both divided clocks rise, so no flop sees its
@@ -405,6 +406,12 @@ domain that it meets at a crossing, through a synchroniser whose assertion
 and release are both synchronous; there it blocks the crossing first and
 then clears that end, so the logic still running never sees a pointer,
 request or flag change outside its own clock.
+
+The AHB system releases hresetn synchronously to hclk (AMBA AHB protocol,
+Reset), so hresetn reaches the AHB bridge directly and its release is
+timed against hclk as an AHB input. The bridge holds ``hreadyout`` high
+while hresetn is low and takes a transfer at the first hclk edge after
+hresetn rises.
 
 =============  =================================  =====================
 Reset          Domains                            Minimum length
