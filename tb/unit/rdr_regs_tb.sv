@@ -446,6 +446,11 @@ module rdr_regs_tb;
       end
       @(negedge hclk);
     end
+    if (!hresetn) begin
+      hsel = 1'b0;
+      htrans = 2'b00;
+      return;
+    end
     @(negedge hclk);
     hsel = 1'b0;
     htrans = 2'b00;
@@ -467,6 +472,9 @@ module rdr_regs_tb;
         return;
       end
       @(negedge hclk);
+    end
+    if (!hresetn) begin
+      return;
     end
     if (hresp && !error_first) begin
       fail("ERROR response without its first cycle");
@@ -1074,20 +1082,14 @@ module rdr_regs_tb;
         ahb(1'b0, TRACK_SPAN, 3'd2, 32'h0, data, resp);
       end
       begin
-        @(posedge hclk);
-        #1000;
-        if (hreadyout !== 1'b0) begin
-          fail("hreadyout high in the first cycle after hresetn");
-        end
-        @(posedge hclk);
-        #1000;
-        if (hreadyout !== 1'b0) begin
-          fail("hreadyout high in the second cycle after hresetn");
-        end
-        @(posedge hclk);
-        #1000;
+        @(negedge hclk);
         if (hreadyout !== 1'b1) begin
-          fail("hreadyout low in the third cycle after hresetn");
+          fail("hreadyout low in the first cycle after hresetn");
+        end
+        @(posedge hclk);
+        #1000;
+        if (hreadyout !== 1'b0) begin
+          fail("transfer in the first cycle after hresetn not taken");
         end
       end
     join
