@@ -16,7 +16,7 @@ hclk                      in   1      -         AHB clock, 50 MHz
 scan_clk                  in   1      -         tester clock, test modes only
 clk_rd0 .. clk_rd3        in   1      -         read channel clocks, 80 MHz
 rst_core_n                in   1      async     core family reset
-hresetn                   in   1      async     AHB reset
+hresetn                   in   1      hclk      AHB reset; asserts at any time, released on hclk
 rst_rd0_n .. rst_rd3_n    in   1      async     read channel resets
 rdN_data                  in   8      clk_rdN   channel byte
 rdN_valid                 in   1      clk_rdN   byte valid
@@ -81,14 +81,16 @@ A transfer is taken when ``hsel``, ``htrans[1]`` and ``hready`` are high at
 an hclk edge. Registers are 32 bits wide. A transfer answers ERROR (the
 two-cycle ERROR response) when ``hsize`` is not 2, ``haddr[1:0]`` is not 0,
 the address is not in the map, or the core family is in reset at any time
-during the transfer. Every other transfer is answered OKAY after wait states
+during the transfer. A transfer that ends within three hclk cycles after
+rst_core_n falls may still be answered OKAY; its access was made before the
+reset. Every other transfer is answered OKAY after wait states
 (``hreadyout`` low) while it is carried to the core domain and back.
 Transfers complete in order. A write to a read-only register or field is
 ignored.
 
-``hreadyout`` is low while hresetn is low and for the two hclk cycles after
-it rises, so a transfer started in the first cycle after the reset waits
-and then completes normally. ``hrdata`` is 0 while hresetn is low.
+``hreadyout`` is high while hresetn is low, as the AMBA AHB protocol asks,
+and a transfer taken at any hclk edge after hresetn rises completes
+normally. ``hrdata`` is 0 while hresetn is low.
 
 Registers
 ~~~~~~~~~
@@ -116,7 +118,9 @@ Offset   Name            Acc   Reset       Fields
 0x034    COMMITS         RO    0           15:0 counter
 0x038    DROPS_WORSE     RO    0           15:0 counter
 0x03C    DROPS_LATE      RO    0           15:0 counter
-0x040    C2_CYCLES       RO    0           15:0 last decode; 31:16 largest, clk_div2 cycles
+0x040    C2_CYCLES       RO    0           15:0 length of the last DECODE, also one in
+                                           which C2 does not run; 31:16 largest,
+                                           clk_div2 cycles
 0x044    SLOT_CYCLES     RO    0           15:0 last; 31:16 largest, clk_div2 cycles
 0x048    COMMIT_CYCLES   RO    0           3:0 largest, core cycles
 0x04C    LAST_FRAME      RO    0           15:0 frame; 23:16 erasures; 24 uncorrectable
@@ -134,12 +138,14 @@ Offset  Name            Counts
 ======  ==============  ==================================================
 0x00    SYNC_FOUND      sync words found
 0x04    CRC_ERRORS      headers with a CRC mismatch
-0x08    RANGE_ERRORS    headers with a block above 127 or a track outside
-                        the window
+0x08    RANGE_ERRORS    headers with a matching CRC and a block above 127
+                        or a track outside the window
 0x0C    C1_CORRECTED    codewords corrected (one error or more)
 0x10    C1_FAILED       codewords that failed C1
-0x14    STAGE_DROPS     fragments dropped because staging was full
-0x18    TRUNCATED       fragments cut off by the end of a burst
+0x14    STAGE_DROPS     fragments dropped because staging was full (their
+                        headers are still checked and counted)
+0x18    TRUNCATED       fragments cut off by the end of a burst or by
+                        clearing CTRL.ENABLE
 0x1C    C1_INTERVAL     7:0 the largest c1_interval seen, clk_div4 cycles
 ======  ==============  ==================================================
 
@@ -153,9 +159,12 @@ An interrupt status bit is set by its event and cleared by writing 1 to it.
 synchronised to hclk and is 0 while hresetn is low.
 
 Writing NEXT_FRAME sets the frame number and makes it valid. It is ignored
-while a slot is not FREE. RESTART makes NEXT_FRAME not valid; it is ignored
-while a slot is not FREE. CLOSE0 and CLOSE1 close an OPEN slot and do
+while a slot is not FREE. RESTART makes NEXT_FRAME not valid and keeps its
+number; it is ignored while a slot is not FREE. CLOSE0 and CLOSE1 close an OPEN slot and do
 nothing in any other state.
+
+A new CLOSE_TIMEOUT or GAP_TIMEOUT applies to timers that start after the
+write; a running timer keeps the value it started with.
 
 Requests that meet
 ------------------
@@ -181,8 +190,9 @@ cycle                                               write (the pending write is 
 An AHB access while the core family is in reset     Answered ERROR; no register changes.
 A register written over AHB in the cycle that the   For IRQ_STATUS, an event that sets a bit wins over
 core updates it                                     a write of 1 to that bit. For NEXT_FRAME the write
-                                                    is ignored unless every slot is FREE, so the core
-                                                    never updates it in that cycle. Counters are not
+                                                    is ignored unless every slot is FREE. A write
+                                                    taken in the cycle of a gap timer load wins, and
+                                                    the gap timer starts again. Counters are not
                                                     writable.
 Bank access by scatter, C2 and drain                Scatter uses only the banks of an OPEN or CLOSING
                                                     slot, C2 and drain only those of a DECODE or DRAIN
@@ -190,8 +200,7 @@ Bank access by scatter, C2 and drain                Scatter uses only the banks 
                                                     one bank take turns by round robin.
 Frame port in the first cycle after rst_core_n      ``fr_valid`` is 0 during reset and stays 0 until a
 ends                                                frame is complete.
-AHB port in the first cycle after hresetn ends      ``hreadyout`` is low; the transfer waits, then
-                                                    completes.
+AHB port in the first cycle after hresetn ends      The transfer is taken and completes normally.
 Read channel in the first cycle after rst_rdN_n     The byte is ignored until both ends of the FIFO are
 ends                                                out of reset; the first sync is found in bytes that
                                                     follow.

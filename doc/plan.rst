@@ -51,7 +51,7 @@ A frame holds 128 blocks of 128 bytes. Blocks 0 to 111 carry data and blocks
 byte k of every block, block b being the coefficient of x^(127-b). C2 is used
 for erasure decoding only. A block is an erasure when no copy of it arrived
 or its best copy failed C1. Up to 16 erasures are corrected; with more, the
-frame is sent unchanged and flagged uncorrectable.
+frame is not corrected and is flagged uncorrectable.
 
 Blocks and words
 ----------------
@@ -135,8 +135,9 @@ so shorter gaps do not break a word. It flushes a part-filled last word when
 the burst ends and marks the last word of a burst with the end-of-burst
 flag. Each FIFO word carries the lowest quality byte of its bytes. A fragment
 that is still incomplete at the end of its burst is abandoned and counted as
-truncated, and the sync search starts afresh with each burst, so a sync word
-and its fragment must lie within one burst.
+truncated; whether its header is also counted in CRC_ERRORS or RANGE_ERRORS
+is free. The sync search starts afresh with each burst, so a sync word and
+its fragment must lie within one burst.
 
 The sync finder keeps the last 32 bits of the stream and compares them with
 the sync word at every bit position. After a match it outputs the next 148
@@ -201,6 +202,8 @@ When C1 has finished and every correction is written, the slot is ready with
 its rank:
 
 ``rank[7:0] = {c1_ok, c1_ok ? (6 - c1_errors) : 0 (3 bits), qual_min[7:4]}``
+
+``qual_min`` is the fragment's ``fs_qual``.
 
 A copy is better than another when its rank is higher as an unsigned number.
 
@@ -296,14 +299,14 @@ An open slot closes when:
 
 * all 128 blocks are good;
 * ``CLOSE_TIMEOUT`` core cycles have passed since a header or waiting
-  fragment of a newer frame was first seen;
+  fragment of a newer frame was first seen while the slot is OPEN;
 * a head reports its staging buffer full while fragments of a newer frame
   wait (``st_full`` with ``st_wait``);
 * software writes its close bit.
 
 A closed slot drops every further header of its frame. CLOSING ends when no
 committed copy is still being written. DECODE counts the erasures: with none
-it ends at once, with up to 16 it runs C2, with more it marks the frame
+it ends without C2, with up to 16 it runs C2, with more it marks the frame
 uncorrectable. DRAIN waits until the slot's frame is ``NEXT_FRAME``, sends
 its 112 data blocks and clears the slot's 128 table entries in free table
 cycles. The slot is then FREE and ``NEXT_FRAME`` steps by one. The figure
@@ -314,11 +317,19 @@ cycles. The slot is then FREE and ``NEXT_FRAME`` steps by one. The figure
 timer counts core cycles while no slot is bound to ``NEXT_FRAME`` (or it is
 not valid) and either a head waits (``st_wait``) or a slot is bound to
 another frame. After ``GAP_TIMEOUT`` cycles, ``NEXT_FRAME`` is loaded with
-the oldest frame among those waiting in the heads and those bound to slots,
-which is the nearest one ahead of ``NEXT_FRAME`` when it was valid. If it
-was valid, the frames passed over are added to ``FRAMES_SKIPPED`` and the
-skip interrupt is raised. The timer restarts whenever its condition
-lapses.
+the oldest frame among those that the heads report waiting
+(``st_wait_frame``) and those bound to slots: the nearest one ahead of
+``NEXT_FRAME`` when it was valid, and otherwise the one that every other
+lies 1 to 0x7FFF ahead of, modulo 2^16 (any one if none is). If it was
+valid, the frames passed over are added to ``FRAMES_SKIPPED`` and the skip
+interrupt is raised. The timer restarts whenever its condition lapses.
+
+The close rules, the close timers' starts, the gap timer and the skip count
+use head status and header classes measured against the current
+``NEXT_FRAME`` only: the heads' status describes a new ``NEXT_FRAME`` 11
+core cycles after it changes (12 for the oldest waiting frame), and until
+then the rules that read it wait, the gap timer with its condition
+lapsed.
 
 C2 decoder
 ~~~~~~~~~~
