@@ -34,7 +34,9 @@ echo "fourstate: elaborating ${#sources[@]} files from $rtl"
   if [ -n "$head_netlist" ]; then
     echo "read_verilog -lib $head_netlist"
   fi
-  echo "read_slang --top rdr_top ${sources[*]}"
+  # Assertions are left out, as in synthesis: the benches check them, and
+  # this Yosys's read_slang stops at an assertion with $past.
+  echo "read_slang --ignore-assertions --top rdr_top ${sources[*]}"
   echo "hierarchy -top rdr_top"
   echo "proc"
   echo "pmuxtree"
