@@ -128,15 +128,10 @@
       "+test=c1_limits",
       "+test=uncorrectable",
       "+test=crc_range",
-      "+test=gap",
+      "+test=gap +slot_control",
       "+test=resets_alone",
       "+test=resets_min +seed=3",
-      "+test=regs_backpressure +seed=2",
-      "+test=full_newer_write",
-      "+test=gap_short",
-      "+test=header_at_step",
-      "+test=next_write_at_gap",
-      "+test=oldest_after_restart"
+      "+test=regs_backpressure +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

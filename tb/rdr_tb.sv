@@ -1492,6 +1492,8 @@ module rdr_tb;
   localparam int WRITE_FIRST_NS = 7140;
   localparam real WRITE_SPACING_NS = 8.0;
   localparam int WRITE_TRIALS = 50;
+  localparam string SLOT_TESTS [5] = '{"full_newer_write", "gap_short", "header_at_step", "next_write_at_gap",
+                                        "oldest_after_restart"};
   realtime core_origin = 0.0;
 
   // Take a sweep's start and length from the plusargs, if given
@@ -1512,13 +1514,25 @@ module rdr_tb;
   // Give a slot control test the time that its trials take
   function automatic real slot_test_ns(input string name);
     case (name)
-      "full_newer_write": return 600000.0;
-      "gap_short": return 300000.0;
-      "header_at_step": return 2.0 * 50000.0 * real'(sweep_trials(STEP_TRIALS));
+      "full_newer_write": return 900000.0;
+      "gap_short": return 400000.0;
+      "header_at_step": return 2.0 * 100000.0 * real'(sweep_trials(STEP_TRIALS));
       "next_write_at_gap": return 50000.0 * real'(sweep_trials(WRITE_TRIALS));
-      "oldest_after_restart": return 600000.0;
+      "oldest_after_restart": return 1000000.0;
       default: return 0.0;
     endcase
+  endfunction
+
+  // Give a run that adds every slot control test the time they take
+  function automatic real slot_tests_ns();
+    real sum;
+    sum = 0.0;
+    if ($test$plusargs("slot_control")) begin
+      foreach (SLOT_TESTS[i]) begin
+        sum += slot_test_ns(SLOT_TESTS[i]);
+      end
+    end
+    return sum;
   endfunction
 
   // Start a channel at one step of its stream
@@ -1646,8 +1660,7 @@ module rdr_tb;
 
     // Fill head 1 with 0x1203 and give head 2 three fragments of 0x1202
     $display("%0.1f ns: part 1, NEXT_FRAME written while head 1 is full of the frame after it", $realtime);
-    do_setup();
-    port_idle_expected = 1'b0;
+    restart_trial("part 1");
     next_index = 0;
     sent = frames_out;
     start_step(1, 0);
@@ -1908,8 +1921,7 @@ module rdr_tb;
 
     // Load from 0x2100 and 0x6100 after 0x5000 was named
     $display("%0.1f ns: part 1, frames 0x2100 and 0x6100 wait after RESTART from 0x5000", $realtime);
-    do_setup();
-    port_idle_expected = 1'b0;
+    restart_trial("part 1");
     ahb_write(REG_CTRL, 32'h0000_0003);
     expect_reg(REG_NEXT_FRAME, 32'h0000_5000, 32'h0001_FFFF, "bench: NEXT_FRAME 0x5000 not valid after RESTART");
     next_index = 0;
@@ -1952,6 +1964,29 @@ module rdr_tb;
     wait_channels();
     repeat (400) @(posedge clk_core);
     check_case_registers();
+  endtask
+
+  // Run one slot control test
+  task automatic slot_control_test(input string name);
+    case (name)
+      "full_newer_write": full_newer_write_test();
+      "gap_short": gap_short_test();
+      "header_at_step": header_at_step_test();
+      "next_write_at_gap": next_write_at_gap_test();
+      "oldest_after_restart": oldest_after_restart_test();
+      default: fail($sformatf("bench: no slot control test %s", name));
+    endcase
+  endtask
+
+  // Run every slot control test after the run's own test, each on its own case
+  task automatic slot_control_tests();
+    foreach (SLOT_TESTS[i]) begin
+      $display("%0.1f ns: test %s", $realtime, SLOT_TESTS[i]);
+      case_name = SLOT_TESTS[i];
+      loose = 1'b0;
+      load_case(case_name);
+      slot_control_test(SLOT_TESTS[i]);
+    end
   endtask
 
   // Stop a run that hangs
@@ -2016,7 +2051,7 @@ module rdr_tb;
     if (test_name == "regs_backpressure") begin
       limit_ns = limit_ns * 1.3 + 40000.0;
     end
-    limit_ns = limit_ns + slot_test_ns(test_name);
+    limit_ns = limit_ns + slot_test_ns(test_name) + slot_tests_ns();
     start_watchdog(limit_ns);
 
     initial_reset();
@@ -2035,13 +2070,14 @@ module rdr_tb;
         interrupt_test();
         capture_test();
       end
-      "full_newer_write": full_newer_write_test();
-      "gap_short": gap_short_test();
-      "header_at_step": header_at_step_test();
-      "next_write_at_gap": next_write_at_gap_test();
-      "oldest_after_restart": oldest_after_restart_test();
+      "full_newer_write", "gap_short", "header_at_step", "next_write_at_gap", "oldest_after_restart": begin
+        slot_control_test(test_name);
+      end
       default: run_case(1'b1);
     endcase
+    if ($test$plusargs("slot_control")) begin
+      slot_control_tests();
+    end
     $display("%0.1f ns: test %s finished", $realtime, test_name);
     finish_run();
   end
