@@ -1,0 +1,110 @@
+Top, thirteenth pass: the top-level repairs and one layout of the top
+=====================================================================
+
+The top-level repairs
+---------------------
+
+Black-box tests of ``rdr_top`` at d5b1301 found three groups of defects
+in the top level; the partition needed no change. Each has a bench test
+that fails on d5b1301's RTL and passes on the repaired RTL (Verilator,
+assertions on; outputs quoted from the runs):
+
+========================  ===============================================  =================
+Test (bench run)          Fails on d5b1301's RTL with                      Repaired RTL
+========================  ===============================================  =================
+``ahb_after_reset``       ``read of ID taken at edge R+1 after hresetn:    PASS (also seeds
+(in ``resets_alone``)     hresp 0, hrdata 00000000, expected OKAY with     2 to 9)
+                          52445231``; the write of TRACK_SPAN at R+1 and
+                          R+2 does not land; ``hreadyout low while
+                          hresetn is low``
+``full_newer_write``      ``frame 4610 erasures 128 uncorr 1, expected     PASS
+(in ``gap``)              erasures 0 uncorr 0``; the start-up part fails
+                          the same way on frame 0x2A40; DROPS_LATE 0x80
+``gap_short``             ``FRAMES_SKIPPED reads 00000004, expected        PASS
+(in ``gap``)              00000002``, then ``0000000c``; at GAP_TIMEOUT 2
+                          and 3 the skip interrupt alone
+``header_at_step``        slot 1 leaves OPEN at two of the swept cycles    PASS, 0 of 60
+(in ``gap``)              (623 and 624); f + 1 is sent with 125 erasures   trials close it
+``next_write_at_gap``     13 of 50 trials (writes 7,300 to 7,396 ns after  PASS
+(in ``gap``)              the fragment): ``NEXT_FRAME 00010000``,
+                          ``FRAMES_SKIPPED 65531`` or ``23088``
+``oldest_after_restart``  ``reads 00016100, expected 00012100``; ``reads   PASS
+(in ``gap``)              00010000, expected 0001ffff``
+========================  ===============================================  =================
+
+The sign-off's design check allows twelve bench runs, and the list held
+twelve, so the five slot control tests run after the gap case in the
+``+test=gap +slot_control`` run and the AHB test at the start of
+``resets_alone``; each also runs alone with ``+test=NAME``. The bench's
+runs now take 88 s in all (the sign-off's note asks for 40 s).
+
+The repairs:
+
+* AHB bridge (``rdr_ahb_bridge``, ``rdr_rst_ctl``): the bridge is released
+  by hresetn itself, which the AHB system releases synchronously to hclk
+  (AMBA AHB protocol, Reset), instead of through a two-stage synchroniser
+  that held it in reset at the first two hclk edges after the release;
+  ``hreadyout`` resets to 1. The synchroniser served nothing else and was
+  removed. hresetn's release is timed against hclk as an AHB input
+  (recovery and removal), not cut from timing.
+* Slot control (``rdr_slot_ctl``): a status age counts core edges since
+  NEXT_FRAME or its valid bit last changed. The comparisons of the heads'
+  waiting frames are taken once 11 edges have passed and the oldest
+  waiting frame once 12 have (the latency from NEXT_FRAME to the heads'
+  registered status and its capture); until then the close rules, the
+  close timers' starts, the gap timer and the skip count wait, and the
+  gap timer's condition lapses, so a NEXT_FRAME write restarts it. A
+  header that the quality check reports in the cycle after NEXT_FRAME
+  changed was classified against the previous NEXT_FRAME and is not taken
+  as newer. An assertion checks the age: status taken as current never
+  reports a waiting frame that the heads would offer; with the ages set
+  to 6 and 7 it fails in the gap and late_copy runs, with 10 and 11 it
+  did not fail in six runs (the bound of 11 is the worst case of the
+  phase at which NEXT_FRAME changes).
+* The oldest waiting frame is chosen in two steps that each keep the
+  older of two reported frames modulo 2^16, with the frames carried
+  through the steps, so a NEXT_FRAME that is not valid no longer orders
+  them.
+
+The specification and the interface were brought to the repaired design
+in the same pass, with the other open points of their reading.
+
+Four-state check: this machine's Yosys stops ``read_slang`` at
+assertions with ``$past``; the check now elaborates without assertions,
+as synthesis does, and passes on the RTL and with the partition's
+netlist.
+
+The partition on a new machine
+------------------------------
+
+The build folder was empty on this machine, so the partition was built
+again from the committed flow (its synthesis now reads only the files of
+its own hierarchy): from synthesis to its views in about an hour on 8
+threads. Its full sign-off (signoff-head-thirteenth, at ef23ec8) says
+SIGNOFF PASS, 29 checks passed, with every recorded figure equal to
+``runs/signoff.csv`` (setup +0.367 ns, hold +0.023 ns): the same layout
+as before, at the same thread count.
+
+The top on the repaired RTL (run top-c14)
+-----------------------------------------
+
+From synthesis on main at ef23ec8 (the flow of a9ced95 with the partition's
+file list; the RTL above), on 8 threads to the global route and 12 from
+the detailed route on. This machine ran the stages about twice as long
+as the previous one at the same thread counts (placement 2,751 s, clock
+tree 983 s, global route 2,299 s).
+
+* Placement: 9,601 cells from the placement seed; 1,098 seed names are
+  not in the netlist (463 in C2 and 432 in the write path pipeline,
+  names of earlier netlists, 124 in the slot control, whose distance
+  registers the repair replaced). The placement repair ended at -0.49 ns
+  on its estimates.
+* Clock tree: clk_core mean insertion 2.822 ns at the slow corner
+  (top-c13f 2.749 ns), clk_div2 2.828 ns, hclk 0.833 ns; 478 hold
+  buffers in the tree's repair (top-c13f 1,594).
+* Global route: overflow 641 tracks (Metal5 411, Metal3 116, Metal4 84,
+  TopMetal1 28; top-c13f 456). After its repair, setup -0.490 ns on the
+  estimates at C2 lane 1's syndrome registers, the bank ports' write
+  words and C2's write data (536 endpoints before it; top-c13f +0.051
+  ns), and hold -0.335 ns at u_intake1/word_data[29] (803 endpoints
+  before it; the ECO stage repairs hold on the extracted wires).

@@ -94,9 +94,16 @@ the head counter selects) from top-c9e-route's setup report and global
 route, those at 333c1f7 (the registered head counter selects, the slot
 control's registered comparisons and open state) from top-c10-route's
 setup report, the one at f85ccdd (the open state's assertion) from
-a failing gate-level simulation of the partition's sign-off, and the one
+a failing gate-level simulation of the partition's sign-off, the one
 at b01729d (the register unit's read selects) from the flat timing of
-top-c10-eco2 (-0.890 ns on the register read's bound).
+top-c10-eco2 (-0.890 ns on the register read's bound), and the top-level
+repairs of the thirteenth pass, each with a bench test that fails on the
+RTL before it (`runs/top-thirteenth-pass.rst`): the AHB bridge released
+by hresetn itself, so that a transfer taken at the first hclk edges
+after hresetn rises completes normally (88c958e), and the slot control's
+decisions taken only on head status and header classes measured against
+the current NEXT_FRAME, with the gap timer's oldest frame ordered modulo
+2^16 (9d635a0).
 
 The ECO stage on the routed top (`flow/rdr_top/eco.tcl`, target
 `eco-rdr_top`) routes the nets it changes inside the flow's own global
