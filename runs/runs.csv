@@ -95,3 +95,5 @@ top-c13e-eco,rdr_top,eco (the ECO stage on top-c13e-route on 8 threads after its
 top-c13f-grt,rdr_top,grt (trial from the floorplan on 7 threads: top-c13e with each memory's sides closed to cells for 5 um and the AHB bridge left out of the placement seed; 1594 hold buffers in the clock tree repair; clk_core mean insertion 2.749 ns; setup -1.953 on 471 endpoints before the global route repair and +0.051 after it; hold on 1667 endpoints before it and -0.287 after it; overflow 334 of it on Metal5; hclk leaf nets to the bridge still 90 to 368 um),a9ced95,0.051,,-0.287,456,,,
 top-c13f-route,rdr_top,final (detailed route on 12 threads; router violations after 8 iterations 59536 20453 17820 1326 134 42 22 21: no more than 4 in any 50 um tile; routed timing before the ECO stage (flow constraints; slow corner) clk_core -0.701 clk_div2 +0.041 hclk to clk_core bound -0.621),a9ced95,-0.701,,,456,21,,
 top-c13f-eco,rdr_top,eco (the ECO stage on top-c13f-route on 12 threads: 510 diodes placed and 99 removed; slew and capacitance repaired; hold +0.032 slow +0.033 fast; router 0 violations after iteration 7; its own timing of the repaired layout setup -1.011 (-0.524 before its router); sign-off figures of its layout in signoff-top-twelfth at a9ced95: func setup at the slow corner on 190 endpoints; hold met; 3 slew misses; 35 antenna nets; routing check 0; DRC 0; LVS clean; 4 clock pins over 150 ps at the typical corner),a9ced95,-0.521,-36.06,0.045,,0,1.31511e6,
+top-c14-grt,rdr_top,grt (from synthesis on this machine on 8 threads: the RTL with the AHB bridge released by hresetn and the slot control's status age; flow of a9ced95; 1098 seed names not in the netlist; 478 hold buffers in the clock tree repair; clk_core mean insertion 2.822 ns; setup -0.490 after the global route repair on 536 endpoints before it; hold -0.335 at u_intake1/word_data[29] after it; overflow 411 of it on Metal5),ef23ec8,-0.490,,-0.335,641,,,
+top-c14-route,rdr_top,final (detailed route on 12 threads, 5871 s with its fill stages; router violations after 8 iterations 58309 19533 17460 1848 474 174 112 77),ef23ec8,,,,641,77,,

@@ -92,7 +92,7 @@ From synthesis on main at ef23ec8 (the flow of a9ced95 with the partition's
 file list; the RTL above), on 8 threads to the global route and 12 from
 the detailed route on. This machine ran the stages about twice as long
 as the previous one at the same thread counts (placement 2,751 s, clock
-tree 983 s, global route 2,299 s).
+tree 983 s, global route 2,301 s, detailed route 5,871 s).
 
 * Placement: 9,601 cells from the placement seed; 1,098 seed names are
   not in the netlist (463 in C2 and 432 in the write path pipeline,
