@@ -108,3 +108,51 @@ tree 983 s, global route 2,301 s, detailed route 5,871 s).
   words and C2's write data (536 endpoints before it; top-c13f +0.051
   ns), and hold -0.335 ns at u_intake1/word_data[29] (803 endpoints
   before it; the ECO stage repairs hold on the extracted wires).
+* Detailed route: 58,309, 19,533, 17,460, 1,848, 474, 174, 112 and 77
+  violations after iterations 0 to 7 (top-c13f-route: 21).
+
+The ECO stage (run top-c14-eco, 12 threads, 2,355 s, then its final
+stage in 434 s): setup -0.492 ns at the slow corner on the routed
+database by its own timing (top-c13f -0.524 ns), hold -0.355 / -0.108 ns,
+12 slew and 5 capacitance misses, 213 nets over the antenna ratio; 449
+diodes placed (79 removed); after its repairs hold +0.031 / +0.030 ns and
+no slew or capacitance miss; its router went 6,450, 682, 617, 125, 90,
+18, 12, 12 and 0 violations in iterations 0 to 8; on the repaired layout
+its own timing read setup -0.663 ns, hold +0.036 / -0.007 ns, one
+capacitance miss, and 26 nets over the antenna ratio.
+
+A trial of the ECO stage with a setup repair on the extracted wires
+before the hold repair (branch eco_setup, not merged) ran beside it on 4
+threads at the lowest priority: the repair took the routed database's
+-0.492 ns to -0.285 ns by the stage's own timing before its router.
+
+Own checks on top-c14-eco
+-------------------------
+
+``make -j 2 check-timing``, ``make scan-flush`` and ``make
+check-geometry`` on the ECO stage's layout:
+
+* Flat timing, func: setup at the slow corner -0.238 ns on clk_core (40
+  endpoints; u_slot_ctl/next_after[4] to u_slot_ctl/frame[21]), clk_div2
+  +0.133 ns, the hclk to clk_core bound +0.538 ns, hclk +6.009 ns,
+  recovery +0.910 ns; hold at the fast corner -0.048 ns on clk_core (14,
+  C2 lane 3's result into C2's write data) and -0.006 ns on clk_div4 (2,
+  u_head1/u_stage/busy[3]); shift and capture hold on scan_clk -0.286 ns
+  (slow) and -0.187 ns (fast), the FIFO acknowledge synchroniser in
+  u_head1, as before in u_head0 and u_head2. hresetn's release is timed
+  against hclk: recovery and removal met (+0.849 ns hold at the slow
+  corner, +0.307 ns fast, at u_ahb_bridge/u_irq_sync).
+* Hand-off: FAIL, clk_div2 to clk_div4 hold at the fast corner -0.006
+  ns (the same endpoint).
+* Boundary hold: PASS.
+* Clock trees (limits 3.0 ns insertion at top sinks, 0.6 ns skew in a
+  domain, 0.8 ns through the hierarchy): FAIL. clk_core top sinks 2.755
+  to 3.815 ns, skew 0.688 ns (top-c13f-eco 2.755 to 4.120, 0.990);
+  clk_div2 top sinks 3.008 to 4.213 ns, skew 0.831 ns, 1.213 ns through
+  the hierarchy; clk_div4 0.268 ns in each partition; hclk 72 sinks
+  0.754 to 1.025 ns, skew 0.159 ns (the bridge's registers no longer
+  pass through a synchroniser's reset tree, and the tree is shorter).
+* Clock slew: the check reports PASS, but no SDC sets a clock-path slew
+  limit, so it judged nothing (slowest clock pin 0.879 ns at the slow
+  corner).
+* Scan flush: SCAN FLUSH PASS, 12 chains of the top.
