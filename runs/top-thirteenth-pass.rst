@@ -156,3 +156,7 @@ check-geometry`` on the ECO stage's layout:
   limit, so it judged nothing (slowest clock pin 0.879 ns at the slow
   corner).
 * Scan flush: SCAN FLUSH PASS, 12 chains of the top.
+* Geometry: the top's final utilization outside the partitions 58.04%,
+  over the check's 58.0% (top-c13f-eco 58.29%): FAIL; the plain channel
+  check fails as before on the open core beside the partition row;
+  TopMetal2 spacing and the partition's checks pass.
