@@ -17,16 +17,27 @@ The specification is `doc/plan.rst`, the ports and registers are in
 ## Status
 
 The partition `rdr_head` is signed off: its full `signoff run` says
-SIGNOFF PASS, every check in every mode and corner, on the current RTL
-(run signoff-head-twelfth at b01729d, on its layout of 201417d; the
-partition is tested where it stands, by the top's bench, so its run was
-renewed on the current RTL; figures in `runs/signoff.csv`). The top
-`rdr_top` is not signed off.
+SIGNOFF PASS, every check in every mode and corner (run
+signoff-head-thirteenth at ef23ec8, on its layout rebuilt from the
+committed flow on this machine, equal in every recorded figure to the
+layout of 201417d; figures in `runs/signoff.csv`). The top `rdr_top` is
+not signed off.
 
-The top's latest full `signoff run` (signoff-top-twelfth at a9ced95,
+Thirteenth pass (`runs/top-thirteenth-pass.rst`): the top-level repairs
+(the AHB bridge after hresetn; the slot control's decisions on head
+status and header classes measured against the current NEXT_FRAME; the
+gap timer's oldest frame modulo 2^16), each with a bench test that fails
+on the RTL before it, and one layout of the top on that RTL, run top-c14
+from synthesis to its ECO stage (top-c14-eco: global route overflow 641,
+router 77 violations, the ECO stage's router 0). Its full `signoff run` (signoff-top-thirteenth) was still running when
+this was written; the own checks on its layout are in the record:
+flat setup -0.238 ns at the slow corner (40 endpoints), hold -0.048 ns
+at the fast corner (14), scan flush pass, boundary hold pass, clock
+trees, hand-off, final utilization (58.04%) and channels fail.
+
+The previous layout's full `signoff run` (signoff-top-twelfth at a9ced95,
 `runs/top-twelfth-pass.rst`) read the ECO stage's layout of run
-top-c13f-route (run top-c13f-eco, the current RTL and flow; picture
-above): the routing check, the kit's main DRC rules and LVS find no
+top-c13f-route (run top-c13f-eco, RTL of b01729d): the routing check, the kit's main DRC rules and LVS find no
 error, and 25 checks pass once their emptied pending rows are removed
 (the run itself, with those rows still in, said SIGNOFF FAIL, 22 passed;
 failed routing, drc and lvs for want of anything under them; with the
