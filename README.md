@@ -9,7 +9,7 @@ eight 512x64 banks, corrects missing blocks with RS(128,112) C2 erasure
 decoding and streams frames on a 64-bit valid/ready port. Registers are on
 AHB-Lite, and a 144-bit write path passes through in three clk_core stages.
 
-![rdr_top routed, from the GDS of run top-c13f-eco (the ECO stage's layout of top-c13f-route, layout from commit a9ced95): the four partitions along the south edge, bank row 0 with the quality table at its centre, the bank channel, bank row 1 and the narrow north band](runs/rdr_top_routed.png)
+![rdr_top routed, from the GDS of run top-c14-eco (the ECO stage's layout of top-c14-route, RTL and flow of ef23ec8): the four partitions along the south edge, bank row 0 with the quality table at its centre, the bank channel, bank row 1 and the narrow north band](runs/rdr_top_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is `doc/design_review.rst`.
