@@ -124,7 +124,12 @@ capacitance miss, and 26 nets over the antenna ratio.
 A trial of the ECO stage with a setup repair on the extracted wires
 before the hold repair (branch eco_setup, not merged) ran beside it on 4
 threads at the lowest priority: the repair took the routed database's
--0.492 ns to -0.285 ns by the stage's own timing before its router.
+-0.492 ns to -0.285 ns by the stage's own timing before its router, and
+its router also ended at 0 violations, but on its repaired layout the
+stage's own timing read -0.638 ns (top-c14-eco -0.663 ns): the router's
+new wires took back all but 0.025 ns of the gain, as they took 0.17 ns
+from top-c14-eco's own -0.492 ns. Setup on this layout is set by the ECO
+router's wires, not by the repairs before them.
 
 Own checks on top-c14-eco
 -------------------------
