@@ -22,16 +22,16 @@ rdr_top,bench_c2_cycles,9
 rdr_top,bench_commit_cycles,4
 rdr_top,bench_frames_per_ms,13.93
 rdr_top,bench_slot_cycles,910
-rdr_top,cell_area_um2,1.31511e+06
+rdr_top,cell_area_um2,1.30414e+06
 rdr_top,core_area_um2,7.72981e+06
 rdr_top,die_area_um2,7.85998e+06
-rdr_top,excepted_endpoints,524
+rdr_top,excepted_endpoints,512
 rdr_top,exceptions,23
-rdr_top,hold_slack_ns,0.045468
+rdr_top,hold_slack_ns,0.029818
 rdr_top,max_delays_ns,20.974
 rdr_top,period_ns,8.474
-rdr_top,power_mw,105.189
-rdr_top,setup_slack_ns,-0.521271
-rdr_top,synth_cells,99684
-rdr_top,timed_endpoints,83056
-rdr_top,wire_length_um,7.4173e+06
+rdr_top,power_mw,104.989
+rdr_top,setup_slack_ns,-0.493465
+rdr_top,synth_cells,99249
+rdr_top,timed_endpoints,82467
+rdr_top,wire_length_um,7.36248e+06

@@ -152,3 +152,13 @@ scheme = "static"
 from = ["scan_en"]
 modes = ["func"]
 reason = "held low for the whole of the functional mode (specification, Test modes)"
+
+# hresetn's release, on hclk
+# The AHB system releases hresetn synchronously to hclk (AMBA AHB
+# protocol, Reset), and it reaches the bridge's flops without a
+# synchroniser (specification, Resets), so it takes the requirements' AHB
+# input budget of 10 ns, as the other AHB inputs do in the limits.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
