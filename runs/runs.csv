@@ -97,3 +97,4 @@ top-c13f-route,rdr_top,final (detailed route on 12 threads; router violations af
 top-c13f-eco,rdr_top,eco (the ECO stage on top-c13f-route on 12 threads: 510 diodes placed and 99 removed; slew and capacitance repaired; hold +0.032 slow +0.033 fast; router 0 violations after iteration 7; its own timing of the repaired layout setup -1.011 (-0.524 before its router); sign-off figures of its layout in signoff-top-twelfth at a9ced95: func setup at the slow corner on 190 endpoints; hold met; 3 slew misses; 35 antenna nets; routing check 0; DRC 0; LVS clean; 4 clock pins over 150 ps at the typical corner),a9ced95,-0.521,-36.06,0.045,,0,1.31511e6,
 top-c14-grt,rdr_top,grt (from synthesis on this machine on 8 threads: the RTL with the AHB bridge released by hresetn and the slot control's status age; flow of a9ced95; 1098 seed names not in the netlist; 478 hold buffers in the clock tree repair; clk_core mean insertion 2.822 ns; setup -0.490 after the global route repair on 536 endpoints before it; hold -0.335 at u_intake1/word_data[29] after it; overflow 411 of it on Metal5),ef23ec8,-0.490,,-0.335,641,,,
 top-c14-route,rdr_top,final (detailed route on 12 threads, 5871 s with its fill stages; router violations after 8 iterations 58309 19533 17460 1848 474 174 112 77),ef23ec8,,,,641,77,,
+top-c14-eco,rdr_top,eco (the ECO stage on top-c14-route on 12 threads: 449 diodes placed and 79 removed; 12 slew and 5 capacitance misses repaired; hold +0.031 slow +0.030 fast; router 0 violations after iteration 8; its own timing of the repaired layout setup -0.663 (-0.492 before its router); sign-off figures of its layout in signoff-top-thirteenth at 0488bd0: func setup at the slow corner on 119 endpoints; hold met; one capacitance miss (312.8 fF); 26 antenna nets; routing check 0; DRC 0; LVS clean; clock pin slew met),0488bd0,-0.493,-22.06,0.030,,0,1.30414e6,

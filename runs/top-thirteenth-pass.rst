@@ -165,3 +165,36 @@ check-geometry`` on the ECO stage's layout:
   over the check's 58.0% (top-c13f-eco 58.29%): FAIL; the plain channel
   check fails as before on the open core beside the partition row;
   TopMetal2 spacing and the partition's checks pass.
+
+Sign-off of top-c14-eco (signoff-top-thirteenth, at 0488bd0)
+------------------------------------------------------------
+
+``signoff run signoff/rdr_top.toml -j 10 --record`` from main, with the
+partition's own run signoff-head-thirteenth linked (2,990 s): SIGNOFF
+FAIL, 24 checks passed; failed: clocks, sdc; open under their rows:
+mutants, antenna, slack, electrical.
+
+* Routing check, DRC (the kit's main rules) and LVS: no error.
+* Slack: setup -0.493 ns at the slow corner, 119 of 18,860 endpoints,
+  22.06 ns in all, worst u_frame_out/word_count[8] to bank 0's A_MEN
+  (signoff-top-twelfth -0.521 ns at 190); typical and fast met, output
+  setup +2.04 ns; hold +0.030 ns, recovery +0.596 ns and removal +0.897
+  ns (hresetn to u_ahb_bridge/u_irq_sync) met.
+* Clocks: every clock item passes, the clock pin slew at the typical
+  corner among them (717 ps at 4 of the bridge's pins on top-c13f-eco);
+  the check failed only because its pending row had nothing left under
+  it, and the row is removed.
+* SDC: one item failed, ``hresetn: no [[timing.port]] gives input_ns``.
+  The locked limits give the AHB inputs 10 ns by name and do not name
+  hresetn, which had no budget while it entered through a synchroniser.
+  The project's configuration now gives it the requirements' AHB input
+  budget (10 ns, func mode), as the bridge's flops now take its release
+  directly.
+* Electrical: one capacitance miss, 312.8 fF at hold19389/X (300 fF), in
+  every mode at the slow corner; no slew miss.
+* Antenna: 26 nets over the ratio (35 on top-c13f-eco).
+* Mutants: 25 of 30 (bar 26), the same five survivors as before; control
+  15 of 20 (bar 14).
+* Bench 21 of 21, gate-level simulation 24 of 24, coverage, equivalence,
+  crossings, placement, parasitics, power, IR drop, grid, macros, levels
+  and goals pass.
