@@ -170,7 +170,7 @@ Sign-off of top-c14-eco (signoff-top-thirteenth, at 0488bd0)
 ------------------------------------------------------------
 
 ``signoff run signoff/rdr_top.toml -j 10 --record`` from main, with the
-partition's own run signoff-head-thirteenth linked (2,990 s): SIGNOFF
+partition's own run signoff-head-thirteenth linked (00:56 to 01:47, about 3,060 s): SIGNOFF
 FAIL, 24 checks passed; failed: clocks, sdc; open under their rows:
 mutants, antenna, slack, electrical.
 
@@ -196,5 +196,6 @@ mutants, antenna, slack, electrical.
 * Mutants: 25 of 30 (bar 26), the same five survivors as before; control
   15 of 20 (bar 14).
 * Bench 21 of 21, gate-level simulation 24 of 24, coverage, equivalence,
-  crossings, placement, parasitics, power, IR drop, grid, macros, levels
-  and goals pass.
+  crossings, placement, parasitics, power, IR drop, grid, macros,
+  corners, constraints, exceptions, structure, size, RTL, levels and
+  goals pass.
