@@ -29,11 +29,17 @@ status and header classes measured against the current NEXT_FRAME; the
 gap timer's oldest frame modulo 2^16), each with a bench test that fails
 on the RTL before it, and one layout of the top on that RTL, run top-c14
 from synthesis to its ECO stage (top-c14-eco: global route overflow 641,
-router 77 violations, the ECO stage's router 0). Its full `signoff run` (signoff-top-thirteenth) was still running when
-this was written; the own checks on its layout are in the record:
-flat setup -0.238 ns at the slow corner (40 endpoints), hold -0.048 ns
-at the fast corner (14), scan flush pass, boundary hold pass, clock
-trees, hand-off, final utilization (58.04%) and channels fail.
+router 77 violations, the ECO stage's router 0). Its full `signoff run` (signoff-top-thirteenth at 0488bd0, picture
+above) said SIGNOFF FAIL with 24 checks passed: the routing check, the
+kit's main DRC rules and LVS find no error, the clock pin slew is met
+(the clocks check failed only on its emptied pending row, now removed),
+and the SDC check failed on one item, hresetn without a port budget,
+which the project's configuration now gives (the requirements' AHB 10
+ns; the locked port list does not name hresetn, which had none while it
+entered through a synchroniser). Open under their rows: setup -0.493 ns
+at the slow corner (119 endpoints), one capacitance miss (312.8 fF
+against 300 fF), 26 antenna nets, mutants 25 of 30. Hold, recovery and
+removal are met in every mode and corner.
 
 The previous layout's full `signoff run` (signoff-top-twelfth at a9ced95,
 `runs/top-twelfth-pass.rst`) read the ECO stage's layout of run
@@ -144,21 +150,27 @@ Closed:
 - Constraints by mode at both levels; `signoff run --early` passes at both
   levels.
 - The partition from RTL to GDS, with its hold ECO stage and its views
-  from the routed layout, one corner a session; SIGNOFF PASS, renewed on
-  the current RTL.
+  from the routed layout, one corner a session; SIGNOFF PASS
+  (signoff-head-thirteenth, rebuilt on this machine from the committed
+  flow).
+- The top-level repairs of the thirteenth pass, each with a bench test
+  that fails on the RTL before it and passes now (bench 21 of 21 in
+  signoff-top-thirteenth).
 - The top from RTL to a routed layout and GDS, with full `signoff run`s in
-  every mode and corner. On the ECO stage's layout of top-c13f-route
-  (signoff-top-twelfth, the current RTL and flow) these checks find no
-  error: lock, design, size, structure, equivalence, crossings, bench,
+  every mode and corner. On the ECO stage's layout of top-c14-route
+  (signoff-top-thirteenth, the current RTL and flow) these checks find
+  no error: lock, design, size, structure, equivalence, crossings, bench,
   placement, parasitics, power, corners, grid, gate-level simulation,
-  coverage, constraints, exceptions, SDC, IR drop (0.18%), macros, RTL,
-  levels and goals pass, and routing, DRC (the kit's main rules) and LVS
-  find nothing (their pending rows were removed after the run). Reset
-  recovery and hold are met there in every mode and corner.
+  coverage, constraints, exceptions, IR drop (0.38%), macros, RTL,
+  levels, goals, routing, DRC (the kit's main rules) and LVS; every
+  clock item (clock pin slew 87.6 ps at the typical corner, port register
+  skew) passes. Reset recovery and removal and hold are met there in
+  every mode and corner.
 - The top's scan chains: the scan flush passes on every chain of both
-  levels on top-c13f-eco (`make scan-flush`, 12 chains of the top).
-- Boundary hold, TopMetal2 spacing and clock pin slew (own checks) pass
-  on top-c13f-eco.
+  levels on top-c14-eco (`make scan-flush`, 12 chains of the top).
+- Boundary hold and TopMetal2 spacing (own checks) pass on top-c14-eco;
+  the four-state check passes on the RTL and with the partition's
+  netlist.
 - CI (`.ci/run`, empty HOME, SIGNOFF_CORES=3) ran at 24c1e5b, this
   pass's constraints and most of its flow (the commits after it change
   the ECO stage, the floorplan's memory sides, the placement seed and
@@ -166,40 +178,39 @@ Closed:
   early check, none of which reads them), to its end in 2,660 s with
   exit status 0, beside the flow's runs.
 
-Open (the top; signoff-top-twelfth on top-c13f-eco, RTL of b01729d and
-flow of a9ced95; `runs/top-twelfth-pass.rst`):
-- Slack (sign-off, by the partition's views): setup -0.521 ns at the
-  slow corner (190 endpoints; intake lane 1's read pointer to bank port
-  4's write word worst). The ECO stage read -0.524 ns on the routed
-  database and -1.011 ns on its repaired layout, against +0.051 ns after
-  the global route repair.
-- Electrical: three slew misses at the slow corner (2.618 ns at
-  _161799_/B1, limit 2.507 ns), found after the ECO stage's router had
-  run.
-- Clocks (sign-off): clock pin slew at the typical corner 717 ps at 4
-  pins of the bridge's registers (limit 150 ps): the hclk leaf nets reach
-  them in the north band over bank 6 from the bank channel; leaving the
-  bridge out of the placement seed did not bring its registers into the
-  bank row 1 gap.
-- Antennas: 35 nets over the ratio (worst 647.62 on Metal5 at a C2 lane
-  clock gate's enable).
-- Flat timing (own check, `make check-timing` on top-c13f-eco): setup
-  at the slow corner -0.273 ns on clk_core (29 endpoints), -0.143 ns on
-  clk_div2 (1, C2 lane 0), -0.033 ns on the hclk to clk_core bound (2);
-  hold at the fast corner -0.006 ns on clk_core (2); in shift and
-  capture -0.143 ns (slow) and -0.117 ns (fast) on scan_clk (the FIFO
-  acknowledge synchroniser in u_head2). Hand-off: clk_core to clk_div2
-  setup -0.143 ns at the slow corner (`runs/rdr_top_handoff.rst`). Clock
-  trees: clk_core top sinks 2.755 to 4.120 ns, skew 0.990 ns; clk_div2
-  top sinks 3.015 to 4.199 ns, skew 0.800 ns, partition sinks 2.774 to
-  3.367 ns, 1.064 ns through the hierarchy; clk_div4 0.297 ns through
-  the hierarchy (limits 3.0, 5.1, 0.6 and 0.8 ns).
+Open (the top; signoff-top-thirteenth on top-c14-eco, RTL and flow of
+ef23ec8; `runs/top-thirteenth-pass.rst`):
+- Slack (sign-off, by the partition's views): setup -0.493 ns at the
+  slow corner (119 endpoints; the frame output's word count to bank 0's
+  A_MEN worst; -0.521 ns at 190 on top-c13f-eco). The ECO stage read
+  -0.492 ns on the routed database and -0.663 ns on its repaired layout;
+  a trial setup repair in the ECO stage gained 0.21 ns before its router
+  and kept 0.025 ns after it: the ECO router's wires set this figure.
+- SDC: the item for hresetn's input budget failed in
+  signoff-top-thirteenth; the budget is now given in
+  `signoff/rdr_top.toml` and the check was run again with `--only
+  sdc,clocks` (result in `runs/top-thirteenth-pass.rst`).
+- Electrical: one capacitance miss at the slow corner (312.8 fF at a
+  hold delay cell's output, limit 300 fF), found after the ECO stage's
+  router had run.
+- Antennas: 26 nets over the ratio (worst 359.81 on Metal5).
+- Flat timing (own check, `make check-timing` on top-c14-eco): setup at
+  the slow corner -0.238 ns on clk_core (40 endpoints, the slot control's
+  frame registers from next_after); hold at the fast corner -0.048 ns on
+  clk_core (14, C2's write data) and -0.006 ns on clk_div4 (2); in shift
+  and capture -0.286 ns (slow) and -0.187 ns (fast) on scan_clk (the
+  FIFO acknowledge synchroniser in u_head1). Hand-off: clk_div2 to
+  clk_div4 hold -0.006 ns at the fast corner (`runs/rdr_top_handoff.rst`).
+  Clock trees: clk_core top sinks 2.755 to 3.815 ns, skew 0.688 ns;
+  clk_div2 top sinks 3.008 to 4.213 ns, skew 0.831 ns, 1.213 ns through
+  the hierarchy; clk_core to clk_div2 0.889 ns (limits 3.0, 5.1, 0.6 and
+  0.8 ns). The own clock slew check judges nothing: no SDC sets a
+  clock-path slew limit.
 - Geometry (own check): the top's final utilization outside the
-  partitions is 58.29% (58.67% on top-c13e-eco, 57.82% on top-c12-eco),
-  over the check's 58.0% (50% at floorplan plus 8 points for repairs,
-  tree and hold cells); the plain channel check fails on the open core
-  beside the partition row, under banks 0 and 3 and beside bank 4 at the
-  west edge.
+  partitions is 58.04% (58.29% on top-c13f-eco), over the check's 58.0%
+  (50% at floorplan plus 8 points for repairs, tree and hold cells); the
+  plain channel check fails on the open core beside the partition row,
+  under banks 0 and 3 and beside bank 4 at the west edge.
 - Top mutants: 25 of 30 caught (bar 26); survivors 1, 2, 26, 29 and 30,
   none of which changes a port under the specification, and the bench
   may not look inside the design, with the reason for each in
@@ -218,23 +229,23 @@ flow of a9ced95; `runs/top-twelfth-pass.rst`):
 | C1_SYMS | 3 to 8, nearest 14,000 cells | 3 | - | ecb4e09 |
 | Coverage, lines and branches, rdr_top | 90% | 99.0%, 97.9% | signoff-top-ninth | b01729d |
 | Coverage, lines and branches, rdr_head | 90% | 98.9%, 96.9% | signoff-head-twelfth | b01729d |
-| Mutants caught (all, control), rdr_top | 26 of 30, 14 of 20 | 25 of 30, 16 of 20 | signoff-top-ninth; signoff-top-twelfth | b01729d; a9ced95 (RTL b01729d) |
+| Mutants caught (all, control), rdr_top | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 (16 of 20 in signoff-top-twelfth) | signoff-top-thirteenth; signoff-top-twelfth | 0488bd0 (RTL ef23ec8); a9ced95 (RTL b01729d) |
 | Mutants caught (all, control), rdr_head | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | signoff-head-twelfth | b01729d |
-| rdr_head full sign-off | SIGNOFF PASS | SIGNOFF PASS (layout of 201417d; renewed on the current RTL) | signoff-head-pass; signoff-head-twelfth | 201417d; b01729d |
+| rdr_head full sign-off | SIGNOFF PASS | SIGNOFF PASS (layout rebuilt on this machine, every recorded figure as on the layout of 201417d) | signoff-head-thirteenth; signoff-head-pass | ef23ec8; 201417d |
 | rdr_head setup, every mode and corner, sign-off | 0 or better | +0.367 ns (func, slow) | signoff-head-pass | 201417d |
 | rdr_head hold, every mode and corner, sign-off | 0 or better | +0.023 ns (shift and capture, fast) | signoff-head-pass | 201417d |
 | rdr_head DRC, LVS, IR drop | no error, 1.5% | 0, pass, 0.058% | signoff-head-pass | 201417d |
-| rdr_top full sign-off | SIGNOFF PASS | not signed off: 25 checks without error (routing, DRC and LVS among them, their emptied pending rows removed after the run); slack, electrical, clocks, antenna and mutants open under their pending rows | signoff-top-twelfth (the ECO stage's layout of top-c13f-route, run top-c13f-eco) | a9ced95 |
-| rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC 0 with the kit's main rules, every other deck clean, extra rules not run; LVS clean; IR drop 0.18% (VSS); on top-c13e-eco DRC 11, LVS 21 shorts; on top-c12-eco DRC 52, LVS 15 shorts | signoff-top-twelfth; signoff-top-eleventh; signoff-top-ninth | a9ced95; 496fa9c; b01729d |
+| rdr_top full sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 24 passed (routing, DRC and LVS among them); clocks failed on its emptied pending row (removed) and SDC on hresetn's missing port budget (now given); slack, electrical, antenna and mutants open under their pending rows | signoff-top-thirteenth (the ECO stage's layout of top-c14-route, run top-c14-eco) | 0488bd0 |
+| rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC 0 with the kit's main rules, extra rules not run; LVS clean; IR drop 0.38% (VSS); the same DRC and LVS on top-c13f-eco; on top-c13e-eco DRC 11, LVS 21 shorts | signoff-top-thirteenth; signoff-top-twelfth; signoff-top-eleventh | 0488bd0; a9ced95; 496fa9c |
 | rdr_top setup, slow, placed | no worse than -0.42 ns | -0.197 ns (+0.044 ns at b37b381 with the timing-driven placer) | top-c2-place | 9a4aae8 |
 | Partition utilization | 54% | 54.4% at floorplan, 61.2% routed | geometry check; signoff-head-pass | 201417d |
-| Top utilization outside partitions | 50% | 50.29% at floorplan; 58.29% routed, over the own check's 58.0% (58.67% on top-c13e-eco, 57.82% on top-c12-eco) | geometry check on top-c13f-eco | a9ced95 |
+| Top utilization outside partitions | 50% | 50.29% at floorplan; 58.04% routed, over the own check's 58.0% (58.29% on top-c13f-eco, 57.82% on top-c12-eco) | geometry check on top-c14-eco | 0488bd0 (RTL ef23ec8) |
 | rdr_top setup after the clock tree, flow's report | 0 or better | +0.051 ns | top-c2-cts | 3d93697 |
-| rdr_top global route overflow | 0 | 456 tracks on top-c13f-grt; 652 on top-c13e-grt; 537 on trial top-c13c-grt; 1,474 on top-c13-grt; 892 on top-c12-grt | top-c13f-grt; top-c13e-grt; top-c13c-grt; top-c13-grt; top-c12-grt | a9ced95; 24c1e5b; 64f407e; b60d375; b01729d |
-| rdr_top detailed route violations | 0 | 0 in the routing check after the ECO stage (21 after the flow's 8 iterations, 0 after the ECO stage's), 35 antenna nets; 190 and 35 on top-c13e-eco; 345 and 26 on top-c12-eco | signoff-top-twelfth (top-c13f-eco); signoff-top-eleventh (top-c13e-eco); signoff-top-ninth | a9ced95; 496fa9c; b01729d |
-| Clock period, all setup and hold at both levels, extracted | 118 MHz | rdr_head met; rdr_top setup -0.521 ns (slow; typical and fast met, outputs met), recovery met, hold met in every mode (sign-off); -0.708 ns on top-c13e-eco, -1.856 ns on top-c12-eco | signoff-head-twelfth; signoff-top-twelfth | b01729d; a9ced95 |
-| Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | clk_core top sinks 2.755 to 4.120 ns, skew 0.990 ns; clk_div2 top sinks 3.015 to 4.199 ns, skew 0.800 ns, partition sinks 2.774 to 3.367 ns, through the hierarchy 1.064 ns; clk_div4 partition sinks 3.108 to 3.797 ns, through the hierarchy 0.297 ns (flat, func, slow) | check-timing on top-c13f-eco | a9ced95 |
-| Clock pin slew (150 ps, typical) and port register skew, sign-off | the specification's | slew 717 ps at 4 of 8,984 clock pins (the bridge's hclk leaf nets); port register skew met; on top-c13e-eco 12 pins at 334 ps and clk_core port skew 0.819 ns; met on top-c12-eco | signoff-top-twelfth; signoff-top-eleventh; signoff-top-ninth | a9ced95; 496fa9c; b01729d |
+| rdr_top global route overflow | 0 | 641 tracks on top-c14-grt; 456 on top-c13f-grt; 652 on top-c13e-grt; 1,474 on top-c13-grt; 892 on top-c12-grt | top-c14-grt; top-c13f-grt; top-c13e-grt; top-c13-grt; top-c12-grt | ef23ec8; a9ced95; 24c1e5b; b60d375; b01729d |
+| rdr_top detailed route violations | 0 | 0 in the routing check after the ECO stage (77 after the flow's 8 iterations, 0 after the ECO stage's 9), 26 antenna nets; 0 and 35 on top-c13f-eco; 190 and 35 on top-c13e-eco | signoff-top-thirteenth (top-c14-eco); signoff-top-twelfth (top-c13f-eco); signoff-top-eleventh | 0488bd0; a9ced95; 496fa9c |
+| Clock period, all setup and hold at both levels, extracted | 118 MHz | rdr_head met; rdr_top setup -0.493 ns (slow, 119 endpoints; typical and fast met, outputs met), recovery and removal met, hold met in every mode (sign-off); -0.521 ns on top-c13f-eco, -0.708 ns on top-c13e-eco | signoff-head-thirteenth; signoff-top-thirteenth | ef23ec8; 0488bd0 |
+| Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | clk_core top sinks 2.755 to 3.815 ns, skew 0.688 ns; clk_div2 top sinks 3.008 to 4.213 ns, skew 0.831 ns, through the hierarchy 1.213 ns; clk_div4 0.268 ns in each partition; hclk 0.754 to 1.025 ns, skew 0.159 ns (flat, func, slow); on top-c13f-eco clk_core 2.755 to 4.120 ns, skew 0.990 ns | check-timing on top-c14-eco; on top-c13f-eco | 0488bd0; a9ced95 |
+| Clock pin slew (150 ps, typical) and port register skew, sign-off | the specification's | slew 87.6 ps at worst (u_ahb_bridge's hrdata[0]), 0 of 8,918 pins over; port register skew met (clk_core 0.363 ns at the slow corner); on top-c13f-eco 717 ps at 4 of 8,984 pins | signoff-top-thirteenth; signoff-top-twelfth | 0488bd0; a9ced95 |
 
 The top's figures rest on the partition's timing views: the placement at
 b37b381 on the views of the partition's clock tree stage; the run at
