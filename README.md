@@ -171,12 +171,14 @@ Closed:
 - Boundary hold and TopMetal2 spacing (own checks) pass on top-c14-eco;
   the four-state check passes on the RTL and with the partition's
   netlist.
-- CI (`.ci/run`, empty HOME, SIGNOFF_CORES=3) ran at 24c1e5b, this
-  pass's constraints and most of its flow (the commits after it change
-  the ECO stage, the floorplan's memory sides, the placement seed and
-  the records; CI runs the partition's flow and the top's synthesis and
-  early check, none of which reads them), to its end in 2,660 s with
-  exit status 0, beside the flow's runs.
+- CI (`.ci/run`, empty HOME, SIGNOFF_CORES=3) last ran at 24c1e5b, to
+  its end in 2,660 s with exit status 0. It was not run on this pass's
+  commits (the top-level repairs, the new bench tests, the partition's
+  file list, the four-state check and hresetn's constraints), for want of
+  time beside the top's layout on this machine; the same bench, mutants,
+  coverage and the partition's flow ran in the sign-off runs above
+  (`signoff run --only lock,design,bench,mutants,coverage` at ef23ec8 and
+  signoff-top-thirteenth), but `make ci` itself is unverified here.
 
 Open (the top; signoff-top-thirteenth on top-c14-eco, RTL and flow of
 ef23ec8; `runs/top-thirteenth-pass.rst`):
@@ -227,7 +229,7 @@ ef23ec8; `runs/top-thirteenth-pass.rst`):
 | rdr_head logic cells | plan 14,000, ceiling 28,000 | 22,269 after synthesis | head-c1s3-place | 6932882 |
 | rdr_top own logic cells | plan 17,000, ceiling 34,000 | about 46,000 | first synthesis | 780c913 |
 | C1_SYMS | 3 to 8, nearest 14,000 cells | 3 | - | ecb4e09 |
-| Coverage, lines and branches, rdr_top | 90% | 99.0%, 97.9% | signoff-top-ninth | b01729d |
+| Coverage, lines and branches, rdr_top | 90% | 99.0%, 98.0% | signoff-top-thirteenth | 0488bd0 |
 | Coverage, lines and branches, rdr_head | 90% | 98.9%, 96.9% | signoff-head-twelfth | b01729d |
 | Mutants caught (all, control), rdr_top | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 (16 of 20 in signoff-top-twelfth) | signoff-top-thirteenth; signoff-top-twelfth | 0488bd0 (RTL ef23ec8); a9ced95 (RTL b01729d) |
 | Mutants caught (all, control), rdr_head | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | signoff-head-twelfth | b01729d |
