@@ -177,7 +177,7 @@ Closed:
   file list, the four-state check and hresetn's constraints), for want of
   time beside the top's layout on this machine; the same bench, mutants,
   coverage and the partition's flow ran in the sign-off runs above
-  (`signoff run --only lock,design,bench,mutants,coverage` at ef23ec8 and
+  (`signoff run --only lock,design,bench,mutants,coverage` at 507526b and
   signoff-top-thirteenth), but `make ci` itself is unverified here.
 
 Open (the top; signoff-top-thirteenth on top-c14-eco, RTL and flow of
