@@ -199,3 +199,10 @@ mutants, antenna, slack, electrical.
   crossings, placement, parasitics, power, IR drop, grid, macros,
   corners, constraints, exceptions, structure, size, RTL, levels and
   goals pass.
+
+With hresetn's budget in ``signoff/rdr_top.toml`` and the clocks row
+removed (30f07a7), ``signoff run signoff/rdr_top.toml --only sdc,clocks
+-j 12`` on the same layout: PASS clocks 18 of 18, PASS sdc 35 of 35
+(SIGNOFF PARTIAL, as for any ``--only`` run). With these, 26 checks are
+without error on top-c14-eco; slack, electrical, antenna and mutants
+stay open.

@@ -36,7 +36,10 @@ kit's main DRC rules and LVS find no error, the clock pin slew is met
 and the SDC check failed on one item, hresetn without a port budget,
 which the project's configuration now gives (the requirements' AHB 10
 ns; the locked port list does not name hresetn, which had none while it
-entered through a synchroniser). Open under their rows: setup -0.493 ns
+entered through a synchroniser). Run again on the same layout with
+that budget and without the clocks row, `signoff run --only sdc,clocks`
+passes both (sdc 35 of 35, clocks 18 of 18). So 26 checks are without
+error on this layout; it is not signed off. Open under their rows: setup -0.493 ns
 at the slow corner (119 endpoints), one capacitance miss (312.8 fF
 against 300 fF), 26 antenna nets, mutants 25 of 30. Hold, recovery and
 removal are met in every mode and corner.
@@ -162,8 +165,8 @@ Closed:
   no error: lock, design, size, structure, equivalence, crossings, bench,
   placement, parasitics, power, corners, grid, gate-level simulation,
   coverage, constraints, exceptions, IR drop (0.38%), macros, RTL,
-  levels, goals, routing, DRC (the kit's main rules) and LVS; every
-  clock item (clock pin slew 87.6 ps at the typical corner, port register
+  levels, goals, routing, DRC (the kit's main rules) and LVS, and SDC
+  and clocks in their run again with hresetn's budget; every clock item (clock pin slew 87.6 ps at the typical corner, port register
   skew) passes. Reset recovery and removal and hold are met there in
   every mode and corner.
 - The top's scan chains: the scan flush passes on every chain of both
@@ -188,10 +191,6 @@ ef23ec8; `runs/top-thirteenth-pass.rst`):
   -0.492 ns on the routed database and -0.663 ns on its repaired layout;
   a trial setup repair in the ECO stage gained 0.21 ns before its router
   and kept 0.025 ns after it: the ECO router's wires set this figure.
-- SDC: the item for hresetn's input budget failed in
-  signoff-top-thirteenth; the budget is now given in
-  `signoff/rdr_top.toml` and the check was run again with `--only
-  sdc,clocks` (result in `runs/top-thirteenth-pass.rst`).
 - Electrical: one capacitance miss at the slow corner (312.8 fF at a
   hold delay cell's output, limit 300 fF), found after the ECO stage's
   router had run.
