@@ -236,7 +236,7 @@ ef23ec8; `runs/top-thirteenth-pass.rst`):
 | rdr_head setup, every mode and corner, sign-off | 0 or better | +0.367 ns (func, slow) | signoff-head-pass | 201417d |
 | rdr_head hold, every mode and corner, sign-off | 0 or better | +0.023 ns (shift and capture, fast) | signoff-head-pass | 201417d |
 | rdr_head DRC, LVS, IR drop | no error, 1.5% | 0, pass, 0.058% | signoff-head-pass | 201417d |
-| rdr_top full sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 24 passed (routing, DRC and LVS among them); clocks failed on its emptied pending row (removed) and SDC on hresetn's missing port budget (now given); slack, electrical, antenna and mutants open under their pending rows | signoff-top-thirteenth (the ECO stage's layout of top-c14-route, run top-c14-eco) | 0488bd0 |
+| rdr_top full sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 24 passed (routing, DRC and LVS among them); clocks failed on its emptied pending row (removed) and SDC on hresetn's missing port budget (now given; both pass in `signoff run --only sdc,clocks` at 30f07a7); slack, electrical, antenna and mutants open under their pending rows | signoff-top-thirteenth (the ECO stage's layout of top-c14-route, run top-c14-eco) | 0488bd0 |
 | rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC 0 with the kit's main rules, extra rules not run; LVS clean; IR drop 0.38% (VSS); the same DRC and LVS on top-c13f-eco; on top-c13e-eco DRC 11, LVS 21 shorts | signoff-top-thirteenth; signoff-top-twelfth; signoff-top-eleventh | 0488bd0; a9ced95; 496fa9c |
 | rdr_top setup, slow, placed | no worse than -0.42 ns | -0.197 ns (+0.044 ns at b37b381 with the timing-driven placer) | top-c2-place | 9a4aae8 |
 | Partition utilization | 54% | 54.4% at floorplan, 61.2% routed | geometry check; signoff-head-pass | 201417d |
