@@ -81,10 +81,12 @@ ci: model-test unit bench mutants early check-floorplan
 
 # Every level to GDS, then the sign-off command and the project's own checks
 # The partition's views come from its routed database before the top is built.
+# The top's flow reads the slow and fast views; its sign-off also reads the
+# typical one, at the typical corner, so it asks for every view.
 signoff-head: final-rdr_head
 	$(SIGNOFF) run signoff/rdr_head.toml -j $(SIGNOFF_CORES)
 
-signoff-top: final-rdr_top
+signoff-top: final-rdr_top abstract-rdr_head
 	$(SIGNOFF) run signoff/rdr_top.toml -j $(SIGNOFF_CORES)
 
 check-geometry: final-rdr_head final-rdr_top
