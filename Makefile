@@ -90,6 +90,7 @@ signoff-top: final-rdr_top abstract-rdr_head
 	$(SIGNOFF) run signoff/rdr_top.toml -j $(SIGNOFF_CORES)
 
 check-geometry: final-rdr_head final-rdr_top
+scan-flush: final-rdr_head final-rdr_top
 $(TIMING_SESSIONS) $(TIMING_WRITTEN_NETLISTS): | final-rdr_head final-rdr_top
 
 signoff: signoff-head signoff-top fourstate scan-flush check-floorplan check-geometry check-geometry-selftest check-timing check-timing-selftest
