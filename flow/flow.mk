@@ -12,8 +12,10 @@ CELL_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 .PHONY: ci-place FORCE
 
 # Run ORFS steps of a block in its own build folder
+# The do- targets name steps in order but not their order, so every ORFS
+# call runs them one at a time (-j1), also under make -j.
 # $(1) block, $(2) ORFS targets, $(3) setup file if not config.mk
-orfs = cd $(FLOW_HOME) && $(MAKE) --no-print-directory \
+orfs = cd $(FLOW_HOME) && $(MAKE) -j1 --no-print-directory \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/$(or $(3),config.mk) \
   WORK_HOME=$(CURDIR)/build/$(1) \
   RESULTS_DIR=$(CURDIR)/build/$(1)/results \
@@ -145,7 +147,7 @@ $(HEAD_ECO)/results/6_1_fill.odb: $(HEAD)/eco.digest
 
 $(HEAD_FINAL): $(HEAD_ECO)/results/6_1_fill.odb
 	@echo "flow: rdr_head eco final started"
-	@cd $(FLOW_HOME) && $(MAKE) --no-print-directory \
+	@cd $(FLOW_HOME) && $(MAKE) -j1 --no-print-directory \
 	  DESIGN_CONFIG=$(CURDIR)/flow/rdr_head/route.mk WORK_HOME=$(CURDIR)/$(HEAD_ECO) \
 	  RESULTS_DIR=$(CURDIR)/$(HEAD_ECO)/results LOG_DIR=$(CURDIR)/$(HEAD_ECO)/logs \
 	  REPORTS_DIR=$(CURDIR)/$(HEAD_ECO)/reports OBJECTS_DIR=$(CURDIR)/$(HEAD_ECO)/objects \
@@ -209,7 +211,7 @@ TOP_FINAL := $(TOP_ECO)/results/6_final.odb
 
 # Run an ORFS target of the top on its repair folder
 # $(1) ORFS targets and settings
-orfs_top_eco = cd $(FLOW_HOME) && $(MAKE) --no-print-directory \
+orfs_top_eco = cd $(FLOW_HOME) && $(MAKE) -j1 --no-print-directory \
   DESIGN_CONFIG=$(CURDIR)/flow/rdr_top/route.mk WORK_HOME=$(CURDIR)/$(TOP_ECO) \
   RESULTS_DIR=$(CURDIR)/$(TOP_ECO)/results LOG_DIR=$(CURDIR)/$(TOP_ECO)/logs \
   REPORTS_DIR=$(CURDIR)/$(TOP_ECO)/reports OBJECTS_DIR=$(CURDIR)/$(TOP_ECO)/objects \
