@@ -98,3 +98,7 @@ top-c13f-eco,rdr_top,eco (the ECO stage on top-c13f-route on 12 threads: 510 dio
 top-c14-grt,rdr_top,grt (from synthesis on this machine on 8 threads: the RTL with the AHB bridge released by hresetn and the slot control's status age; flow of a9ced95; 1098 seed names not in the netlist; 478 hold buffers in the clock tree repair; clk_core mean insertion 2.822 ns; setup -0.490 after the global route repair on 536 endpoints before it; hold -0.335 at u_intake1/word_data[29] after it; overflow 411 of it on Metal5),ef23ec8,-0.490,,-0.335,641,,,
 top-c14-route,rdr_top,final (detailed route on 12 threads, 5871 s with its fill stages; router violations after 8 iterations 58309 19533 17460 1848 474 174 112 77),ef23ec8,,,,641,77,,
 top-c14-eco,rdr_top,eco (the ECO stage on top-c14-route on 12 threads: 449 diodes placed and 79 removed; 12 slew and 5 capacitance misses repaired; hold +0.031 slow +0.030 fast; router 0 violations after iteration 8; its own timing of the repaired layout setup -0.663 (-0.492 before its router); sign-off figures of its layout in signoff-top-thirteenth at 0488bd0: func setup at the slow corner on 119 endpoints; hold met; one capacitance miss (312.8 fF); 26 antenna nets; routing check 0; DRC 0; LVS clean; clock pin slew met),0488bd0,-0.493,-22.06,0.030,,0,1.30414e6,
+head-c15,rdr_head,eco (make -j2 signoff from an empty build folder on 8 threads: synthesis to the repaired layout in 1251 s and the three views one corner a session; signoff-head-fourteenth SIGNOFF PASS with every recorded figure as in signoff-head-thirteenth),8d8ecc5,0.367,,0.023,,0,399892,24706
+top-c15-grt,rdr_top,grt (make -j2 signoff from an empty build folder on 8 threads; place 1452 s; CTS 475 s; global route 1214 s; overflow and repair as on top-c14-grt: 536 setup endpoints before the repair and setup -0.490 after it),8d8ecc5,-0.490,,,641,,,
+top-c15-route,rdr_top,final (detailed route on 8 threads in 3364 s with its fill stages; router violations after 8 iterations 58309 19533 17460 1848 474 174 112 77 as on top-c14-route on 12 threads),8d8ecc5,,,,641,77,,
+top-c15-eco,rdr_top,eco (the ECO stage on top-c15-route on 8 threads in 1153 s: 449 diodes placed and 79 removed; 12 slew and 5 capacitance misses repaired; hold +0.031 slow +0.030 fast; router 6450 682 617 125 90 18 12 12 0; its own timing of the repaired layout setup -0.663 (-0.492 before its router); signoff-top-fourteenth SIGNOFF OPEN with 27 checks passed and open only under the mutants antenna slack and electrical rows: func setup -0.493 at the slow corner on 119 endpoints; one capacitance miss 312.8 fF; 26 antenna nets; every recorded figure as in signoff-top-thirteenth),8d8ecc5,-0.493,-22.06,0.030,,0,1.30414e6,

@@ -18,10 +18,22 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 The partition `rdr_head` is signed off: its full `signoff run` says
 SIGNOFF PASS, every check in every mode and corner (run
-signoff-head-thirteenth at ef23ec8, on its layout rebuilt from the
-committed flow on this machine, equal in every recorded figure to the
-layout of 201417d; figures in `runs/signoff.csv`). The top `rdr_top` is
-not signed off.
+signoff-head-fourteenth at 8d8ecc5 and signoff-head-thirteenth at
+ef23ec8, each on its layout rebuilt from the committed flow, equal in
+every recorded figure to the layout of 201417d; figures in
+`runs/signoff.csv`). The top `rdr_top` is not signed off.
+
+Latest build (`runs/make-signoff-clean.rst`): `make -j2 signoff` from an
+empty build folder at 8d8ecc5 rebuilt both levels in 199 minutes (runs
+head-c15 and top-c15) and ran both sign-offs. The top's (signoff-top-fourteenth)
+says SIGNOFF OPEN, 27 checks passed, and open only under the four rows
+of `signoff/pending` (slack, electrical, antenna, mutants), with their
+figures: every check that reads the partition's typical view passes.
+Every figure recorded in `runs/signoff.csv` for either level came out
+equal, and the top's layout repeated top-c14's router counts on 8
+threads where top-c14 routed on 12. The make stops at the geometry
+check's known misses; `make check-timing` then gave the own timing
+figures of top-c14-eco.
 
 Thirteenth pass (`runs/top-thirteenth-pass.rst`): the top-level repairs
 (the AHB bridge after hresetn; the slot control's decisions on head
@@ -154,20 +166,23 @@ Closed:
   levels.
 - The partition from RTL to GDS, with its hold ECO stage and its views
   from the routed layout, one corner a session; SIGNOFF PASS
-  (signoff-head-thirteenth, rebuilt on this machine from the committed
-  flow).
+  (signoff-head-fourteenth, built by `make signoff` from an empty build
+  folder).
+- `make signoff` from an empty build folder builds every level and all
+  three partition views before the top's sign-off, and runs under
+  make -j (`runs/make-signoff-clean.rst`).
 - The top-level repairs of the thirteenth pass, each with a bench test
   that fails on the RTL before it and passes now (bench 21 of 21 in
   signoff-top-thirteenth).
 - The top from RTL to a routed layout and GDS, with full `signoff run`s in
-  every mode and corner. On the ECO stage's layout of top-c14-route
-  (signoff-top-thirteenth, the current RTL and flow) these checks find
-  no error: lock, design, size, structure, equivalence, crossings, bench,
-  placement, parasitics, power, corners, grid, gate-level simulation,
-  coverage, constraints, exceptions, IR drop (0.38%), macros, RTL,
-  levels, goals, routing, DRC (the kit's main rules) and LVS, and SDC
-  and clocks in their run again with hresetn's budget; every clock item (clock pin slew 87.6 ps at the typical corner, port register
-  skew) passes. Reset recovery and removal and hold are met there in
+  every mode and corner. On the ECO stage's layout of top-c15-route
+  (signoff-top-fourteenth, the current RTL and flow, from `make signoff`)
+  27 checks find no error: lock, design, size, structure, equivalence,
+  crossings, bench, placement, parasitics, power, corners, grid,
+  gate-level simulation, coverage, constraints, exceptions, IR drop,
+  macros, RTL, levels, goals, record, routing, DRC (the kit's main
+  rules), LVS, SDC and clocks; every clock item (clock pin slew 87.6 ps
+  at the typical corner, port register skew) passes. Reset recovery and removal and hold are met there in
   every mode and corner.
 - The top's scan chains: the scan flush passes on every chain of both
   levels on top-c14-eco (`make scan-flush`, 12 chains of the top).
@@ -183,8 +198,9 @@ Closed:
   (`signoff run --only lock,design,bench,mutants,coverage` at 507526b and
   signoff-top-thirteenth), but `make ci` itself is unverified here.
 
-Open (the top; signoff-top-thirteenth on top-c14-eco, RTL and flow of
-ef23ec8; `runs/top-thirteenth-pass.rst`):
+Open (the top; signoff-top-fourteenth on top-c15-eco at 8d8ecc5 and
+signoff-top-thirteenth on top-c14-eco, RTL of ef23ec8, with equal
+figures; `runs/make-signoff-clean.rst`, `runs/top-thirteenth-pass.rst`):
 - Slack (sign-off, by the partition's views): setup -0.493 ns at the
   slow corner (119 endpoints; the frame output's word count to bank 0's
   A_MEN worst; -0.521 ns at 190 on top-c13f-eco). The ECO stage read
@@ -195,7 +211,8 @@ ef23ec8; `runs/top-thirteenth-pass.rst`):
   hold delay cell's output, limit 300 fF), found after the ECO stage's
   router had run.
 - Antennas: 26 nets over the ratio (worst 359.81 on Metal5).
-- Flat timing (own check, `make check-timing` on top-c14-eco): setup at
+- Flat timing (own check, `make check-timing` on top-c15-eco and on
+  top-c14-eco, with equal figures): setup at
   the slow corner -0.238 ns on clk_core (40 endpoints, the slot control's
   frame registers from next_after); hold at the fast corner -0.048 ns on
   clk_core (14, C2's write data) and -0.006 ns on clk_div4 (2); in shift
@@ -232,11 +249,11 @@ ef23ec8; `runs/top-thirteenth-pass.rst`):
 | Coverage, lines and branches, rdr_head | 90% | 98.9%, 96.9% | signoff-head-twelfth | b01729d |
 | Mutants caught (all, control), rdr_top | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 (16 of 20 in signoff-top-twelfth) | signoff-top-thirteenth; signoff-top-twelfth | 0488bd0 (RTL ef23ec8); a9ced95 (RTL b01729d) |
 | Mutants caught (all, control), rdr_head | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | signoff-head-twelfth | b01729d |
-| rdr_head full sign-off | SIGNOFF PASS | SIGNOFF PASS (layout rebuilt on this machine, every recorded figure as on the layout of 201417d) | signoff-head-thirteenth; signoff-head-pass | ef23ec8; 201417d |
+| rdr_head full sign-off | SIGNOFF PASS | SIGNOFF PASS (layout rebuilt by `make signoff` from an empty build folder, every recorded figure as on the layout of 201417d) | signoff-head-fourteenth; signoff-head-thirteenth; signoff-head-pass | 8d8ecc5; ef23ec8; 201417d |
 | rdr_head setup, every mode and corner, sign-off | 0 or better | +0.367 ns (func, slow) | signoff-head-pass | 201417d |
 | rdr_head hold, every mode and corner, sign-off | 0 or better | +0.023 ns (shift and capture, fast) | signoff-head-pass | 201417d |
 | rdr_head DRC, LVS, IR drop | no error, 1.5% | 0, pass, 0.058% | signoff-head-pass | 201417d |
-| rdr_top full sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 24 passed (routing, DRC and LVS among them); clocks failed on its emptied pending row (removed) and SDC on hresetn's missing port budget (now given; both pass in `signoff run --only sdc,clocks` at 30f07a7); slack, electrical, antenna and mutants open under their pending rows | signoff-top-thirteenth (the ECO stage's layout of top-c14-route, run top-c14-eco) | 0488bd0 |
+| rdr_top full sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 27 passed (routing, DRC, LVS, SDC and clocks among them); slack, electrical, antenna and mutants open under their pending rows; signoff-top-thirteenth on top-c14-eco said SIGNOFF FAIL, 24 passed, before hresetn's port budget and with the clocks row still in | signoff-top-fourteenth (`make signoff`, run top-c15-eco); signoff-top-thirteenth (top-c14-eco) | 8d8ecc5; 0488bd0 |
 | rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC 0 with the kit's main rules, extra rules not run; LVS clean; IR drop 0.38% (VSS); the same DRC and LVS on top-c13f-eco; on top-c13e-eco DRC 11, LVS 21 shorts | signoff-top-thirteenth; signoff-top-twelfth; signoff-top-eleventh | 0488bd0; a9ced95; 496fa9c |
 | rdr_top setup, slow, placed | no worse than -0.42 ns | -0.197 ns (+0.044 ns at b37b381 with the timing-driven placer) | top-c2-place | 9a4aae8 |
 | Partition utilization | 54% | 54.4% at floorplan, 61.2% routed | geometry check; signoff-head-pass | 201417d |
@@ -273,7 +290,11 @@ tests, the unit benches, the bench of both levels, mutants and coverage,
 the partition's flow to its repaired layout and timing views (which the
 top's synthesis and early sign-off read), the early sign-off of both
 levels and the floorplan target check. `make model` runs the Murphi
-models. `make signoff` builds both levels and runs the sign-off command at
-both, the four-state check, the scan flush, and the project's own timing
-and geometry checks with their self-tests. `scripts/layout_image.py`
+models. `make signoff` builds both levels, the partition's three timing views
+(one corner a session) and runs the sign-off command at both, the
+four-state check, the scan flush, and the project's own timing and
+geometry checks with their self-tests; it may run with -j (two jobs
+took 199 minutes from an empty build folder on 15 cores). make stops at
+the first check that fails, so `make -k signoff` runs every check past
+a miss. `scripts/layout_image.py`
 draws the layout pictures in `runs/`.
