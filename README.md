@@ -185,18 +185,15 @@ Closed:
   at the typical corner, port register skew) passes. Reset recovery and removal and hold are met there in
   every mode and corner.
 - The top's scan chains: the scan flush passes on every chain of both
-  levels on top-c14-eco (`make scan-flush`, 12 chains of the top).
-- Boundary hold and TopMetal2 spacing (own checks) pass on top-c14-eco;
+  levels on top-c15-eco and top-c14-eco (`make scan-flush`, 12 chains of
+  the top).
+- Boundary hold and TopMetal2 spacing (own checks) pass on top-c15-eco
+  and top-c14-eco;
   the four-state check passes on the RTL and with the partition's
   netlist.
-- CI (`.ci/run`, empty HOME, SIGNOFF_CORES=3) last ran at 24c1e5b, to
-  its end in 2,660 s with exit status 0. It was not run on this pass's
-  commits (the top-level repairs, the new bench tests, the partition's
-  file list, the four-state check and hresetn's constraints), for want of
-  time beside the top's layout on this machine; the same bench, mutants,
-  coverage and the partition's flow ran in the sign-off runs above
-  (`signoff run --only lock,design,bench,mutants,coverage` at 507526b and
-  signoff-top-thirteenth), but `make ci` itself is unverified here.
+- CI (`.ci/run` with an empty HOME, in a clean clone of b070fbe):
+  exit status 0 in 3,563 s on 15 cores; its top mutants run reports
+  25 of 30 under the mutants row, as the full sign-off does.
 
 Open (the top; signoff-top-fourteenth on top-c15-eco at 8d8ecc5 and
 signoff-top-thirteenth on top-c14-eco, RTL of ef23ec8, with equal
@@ -257,12 +254,12 @@ figures; `runs/make-signoff-clean.rst`, `runs/top-thirteenth-pass.rst`):
 | rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC 0 with the kit's main rules, extra rules not run; LVS clean; IR drop 0.38% (VSS); the same DRC and LVS on top-c13f-eco; on top-c13e-eco DRC 11, LVS 21 shorts | signoff-top-thirteenth; signoff-top-twelfth; signoff-top-eleventh | 0488bd0; a9ced95; 496fa9c |
 | rdr_top setup, slow, placed | no worse than -0.42 ns | -0.197 ns (+0.044 ns at b37b381 with the timing-driven placer) | top-c2-place | 9a4aae8 |
 | Partition utilization | 54% | 54.4% at floorplan, 61.2% routed | geometry check; signoff-head-pass | 201417d |
-| Top utilization outside partitions | 50% | 50.29% at floorplan; 58.04% routed, over the own check's 58.0% (58.29% on top-c13f-eco, 57.82% on top-c12-eco) | geometry check on top-c14-eco | 0488bd0 (RTL ef23ec8) |
+| Top utilization outside partitions | 50% | 50.29% at floorplan; 58.04% routed, over the own check's 58.0% (58.29% on top-c13f-eco, 57.82% on top-c12-eco) | geometry check on top-c15-eco; on top-c14-eco | 8d8ecc5; 0488bd0 (RTL ef23ec8) |
 | rdr_top setup after the clock tree, flow's report | 0 or better | +0.051 ns | top-c2-cts | 3d93697 |
 | rdr_top global route overflow | 0 | 641 tracks on top-c14-grt; 456 on top-c13f-grt; 652 on top-c13e-grt; 1,474 on top-c13-grt; 892 on top-c12-grt | top-c14-grt; top-c13f-grt; top-c13e-grt; top-c13-grt; top-c12-grt | ef23ec8; a9ced95; 24c1e5b; b60d375; b01729d |
 | rdr_top detailed route violations | 0 | 0 in the routing check after the ECO stage (77 after the flow's 8 iterations, 0 after the ECO stage's 9), 26 antenna nets; 0 and 35 on top-c13f-eco; 190 and 35 on top-c13e-eco | signoff-top-thirteenth (top-c14-eco); signoff-top-twelfth (top-c13f-eco); signoff-top-eleventh | 0488bd0; a9ced95; 496fa9c |
 | Clock period, all setup and hold at both levels, extracted | 118 MHz | rdr_head met; rdr_top setup -0.493 ns (slow, 119 endpoints; typical and fast met, outputs met), recovery and removal met, hold met in every mode (sign-off); -0.521 ns on top-c13f-eco, -0.708 ns on top-c13e-eco | signoff-head-thirteenth; signoff-top-thirteenth | ef23ec8; 0488bd0 |
-| Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | clk_core top sinks 2.755 to 3.815 ns, skew 0.688 ns; clk_div2 top sinks 3.008 to 4.213 ns, skew 0.831 ns, through the hierarchy 1.213 ns; clk_div4 0.268 ns in each partition; hclk 0.754 to 1.025 ns, skew 0.159 ns (flat, func, slow); on top-c13f-eco clk_core 2.755 to 4.120 ns, skew 0.990 ns | check-timing on top-c14-eco; on top-c13f-eco | 0488bd0; a9ced95 |
+| Insertion delay and skew (3.0 / 5.1 / 0.6 / 0.8 ns) | the specification's | clk_core top sinks 2.755 to 3.815 ns, skew 0.688 ns; clk_div2 top sinks 3.008 to 4.213 ns, skew 0.831 ns, through the hierarchy 1.213 ns; clk_div4 0.268 ns in each partition; hclk 0.754 to 1.025 ns, skew 0.159 ns (flat, func, slow); on top-c13f-eco clk_core 2.755 to 4.120 ns, skew 0.990 ns | check-timing on top-c15-eco and on top-c14-eco (equal); on top-c13f-eco | 8d8ecc5; 0488bd0; a9ced95 |
 | Clock pin slew (150 ps, typical) and port register skew, sign-off | the specification's | slew 87.6 ps at worst (u_ahb_bridge's hrdata[0]), 0 of 8,918 pins over; port register skew met (clk_core 0.363 ns at the slow corner); on top-c13f-eco 717 ps at 4 of 8,984 pins | signoff-top-thirteenth; signoff-top-twelfth | 0488bd0; a9ced95 |
 
 The top's figures rest on the partition's timing views: the placement at
