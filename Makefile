@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci test model-test cases unit bench mutants early check-floorplan signoff signoff-head signoff-top clean
+.PHONY: all ci test model-test cases unit bench mutants early check-floorplan check-make-order check-make-order-selftest signoff signoff-head signoff-top clean
 
 all: ci
 
@@ -40,6 +40,14 @@ check-floorplan: ci-place
 	RDR_ODB=build/rdr_head/results/3_3_place_gp.odb \
 	RDR_MAX_LAYER=$$(sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/rdr_head/config.mk) \
 	openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Hold the order of the two levels' sign-off runs in make's rules, and show
+# that the check fails on rules without that order
+check-make-order:
+	$(PYTHON) scripts/check_make_order.py Makefile
+
+check-make-order-selftest:
+	PYTHON=$(PYTHON) bash scripts/check_make_order_selftest.sh
 
 # Protocol models (Murphi), run outside CI
 RUMUR ?= rumur
@@ -77,16 +85,39 @@ scan-flush:
 include scripts/geometry/geometry.mk
 include scripts/timing/timing.mk
 
-ci: model-test unit bench mutants early check-floorplan
+ci: model-test unit bench mutants early check-floorplan check-make-order check-make-order-selftest
 
 # Every level to GDS, then the sign-off command and the project's own checks
 # The partition's views come from its routed database before the top is built.
 # The top's flow reads the slow and fast views; its sign-off also reads the
 # typical one, at the typical corner, so it asks for every view.
-signoff-head: final-rdr_head
-	$(SIGNOFF) run signoff/rdr_head.toml -j $(SIGNOFF_CORES)
+#
+# The partition's sign-off runs again when the content of what it judges
+# changes: its layout, netlist, constraints, configuration, and the RTL,
+# bench, cases, model and specification its design description names. Its
+# stamp holds the digest of the run that ended without a failure, so a
+# failed run is made again. The top's full sign-off reads the partition's
+# run (levels, LVS and power), so it waits for that stamp, with or without
+# -j. The top's --only and --early runs in this file read none of it.
+HEAD_SIGNOFF_DIGEST := build/signoff/rdr_head.digest
+HEAD_SIGNOFF := build/signoff/rdr_head.judged
+HEAD_SIGNOFF_INPUTS := $(HEAD_FINAL) $(HEAD_ECO)/results/6_final.gds $(HEAD)/results/1_synth.v \
+  signoff/rdr_head.toml signoff/rdr_head.limits.toml designs/rdr_head.json \
+  $(sort $(wildcard constraints/rdr_head*.sdc rtl/*.sv model/*.py doc/plan.rst)) \
+  $(sort $(shell find tb tests/cases -type f))
 
-signoff-top: final-rdr_top abstract-rdr_head
+$(HEAD_ECO)/results/6_final.gds: $(HEAD_FINAL)
+
+$(HEAD_SIGNOFF_DIGEST): $(HEAD_SIGNOFF_INPUTS) FORCE
+	$(digest)
+
+$(HEAD_SIGNOFF): $(HEAD_SIGNOFF_DIGEST)
+	$(SIGNOFF) run signoff/rdr_head.toml -j $(SIGNOFF_CORES)
+	cp $< $@
+
+signoff-head: $(HEAD_SIGNOFF)
+
+signoff-top: final-rdr_top abstract-rdr_head $(HEAD_SIGNOFF)
 	$(SIGNOFF) run signoff/rdr_top.toml -j $(SIGNOFF_CORES)
 
 check-geometry: final-rdr_head final-rdr_top
