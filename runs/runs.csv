@@ -102,3 +102,5 @@ head-c15,rdr_head,eco (make -j2 signoff from an empty build folder on 8 threads:
 top-c15-grt,rdr_top,grt (make -j2 signoff from an empty build folder on 8 threads; place 1452 s; CTS 475 s; global route 1214 s; overflow and repair as on top-c14-grt: 536 setup endpoints before the repair and setup -0.490 after it),8d8ecc5,-0.490,,,641,,,
 top-c15-route,rdr_top,final (detailed route on 8 threads in 3364 s with its fill stages; router violations after 8 iterations 58309 19533 17460 1848 474 174 112 77 as on top-c14-route on 12 threads),8d8ecc5,,,,641,77,,
 top-c15-eco,rdr_top,eco (the ECO stage on top-c15-route on 8 threads in 1153 s: 449 diodes placed and 79 removed; 12 slew and 5 capacitance misses repaired; hold +0.031 slow +0.030 fast; router 6450 682 617 125 90 18 12 12 0; its own timing of the repaired layout setup -0.663 (-0.492 before its router); signoff-top-fourteenth SIGNOFF OPEN with 27 checks passed and open only under the mutants antenna slack and electrical rows: func setup -0.493 at the slow corner on 119 endpoints; one capacitance miss 312.8 fF; 26 antenna nets; every recorded figure as in signoff-top-thirteenth),8d8ecc5,-0.493,-22.06,0.030,,0,1.30414e6,
+head-c16,rdr_head,eco (make -j2 signoff-top from an empty build folder in a clean clone on 8 threads: synthesis to the repaired layout and the three views one corner a session; signoff-head-fifteenth SIGNOFF PASS with every recorded figure as in signoff-head-fourteenth),c3e2043,0.367,,0.023,,0,3.9989e5,
+top-c16-eco,rdr_top,eco (the same make: place 1684 s; CTS 508 s; global route 1086 s with overflow 641; detailed route 3272 s with router counts as on top-c15-route; ECO stage 1295 s with router 0 and its own timing -0.663; signoff-top-fifteenth after signoff-head-fifteenth: SIGNOFF OPEN with 27 checks passed and open only under the mutants antenna slack and electrical rows; levels lvs power and record pass with each rdr_head at 9.383 mW; every recorded figure as in signoff-top-fourteenth),c3e2043,-0.493,-22.06,0.030,641,0,1.30414e6,

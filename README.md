@@ -23,7 +23,17 @@ ef23ec8, each on its layout rebuilt from the committed flow, equal in
 every recorded figure to the layout of 201417d; figures in
 `runs/signoff.csv`). The top `rdr_top` is not signed off.
 
-Latest build (`runs/make-signoff-clean.rst`): `make -j2 signoff` from an
+Latest build (`runs/make-signoff-top-clean.rst`): `make -j2 signoff-top`
+from an empty build folder in a clean clone of c3e2043 rebuilt both levels
+(runs head-c16 and top-c16), ran the partition's sign-off
+(signoff-head-fifteenth, SIGNOFF PASS) and then the top's
+(signoff-top-fifteenth), in 207 minutes. The top's says SIGNOFF OPEN,
+27 checks passed, open only under the four rows of `signoff/pending`;
+levels, LVS, power (each rdr_head with the 9.383 mW of its own run) and
+record pass, and every figure recorded in `runs/signoff.csv` came out
+equal, as did the top's router counts.
+
+Build before it (`runs/make-signoff-clean.rst`): `make -j2 signoff` from an
 empty build folder at 8d8ecc5 rebuilt both levels in 199 minutes (runs
 head-c15 and top-c15) and ran both sign-offs. The top's (signoff-top-fourteenth)
 says SIGNOFF OPEN, 27 checks passed, and open only under the four rows
@@ -170,7 +180,12 @@ Closed:
   folder).
 - `make signoff` from an empty build folder builds every level and all
   three partition views before the top's sign-off, and runs under
-  make -j (`runs/make-signoff-clean.rst`).
+  make -j (`runs/make-signoff-clean.rst`). Every target that runs the
+  top's full sign-off waits for the partition's sign-off of its current
+  layout, which `make ci` holds in the make order check;
+  `make -j2 signoff-top` from an empty build folder ran the partition's
+  sign-off first and the top's then passed levels, LVS, power and record
+  (`runs/make-signoff-top-clean.rst`).
 - The top-level repairs of the thirteenth pass, each with a bench test
   that fails on the RTL before it and passes now (bench 21 of 21 in
   signoff-top-thirteenth).
@@ -246,11 +261,11 @@ figures; `runs/make-signoff-clean.rst`, `runs/top-thirteenth-pass.rst`):
 | Coverage, lines and branches, rdr_head | 90% | 98.9%, 96.9% | signoff-head-twelfth | b01729d |
 | Mutants caught (all, control), rdr_top | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 (16 of 20 in signoff-top-twelfth) | signoff-top-thirteenth; signoff-top-twelfth | 0488bd0 (RTL ef23ec8); a9ced95 (RTL b01729d) |
 | Mutants caught (all, control), rdr_head | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | signoff-head-twelfth | b01729d |
-| rdr_head full sign-off | SIGNOFF PASS | SIGNOFF PASS (layout rebuilt by `make signoff` from an empty build folder, every recorded figure as on the layout of 201417d) | signoff-head-fourteenth; signoff-head-thirteenth; signoff-head-pass | 8d8ecc5; ef23ec8; 201417d |
+| rdr_head full sign-off | SIGNOFF PASS | SIGNOFF PASS (layout rebuilt by `make signoff` from an empty build folder, every recorded figure as on the layout of 201417d) | signoff-head-fifteenth; signoff-head-fourteenth; signoff-head-thirteenth; signoff-head-pass | c3e2043; 8d8ecc5; ef23ec8; 201417d |
 | rdr_head setup, every mode and corner, sign-off | 0 or better | +0.367 ns (func, slow) | signoff-head-pass | 201417d |
 | rdr_head hold, every mode and corner, sign-off | 0 or better | +0.023 ns (shift and capture, fast) | signoff-head-pass | 201417d |
 | rdr_head DRC, LVS, IR drop | no error, 1.5% | 0, pass, 0.058% | signoff-head-pass | 201417d |
-| rdr_top full sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 27 passed (routing, DRC, LVS, SDC and clocks among them); slack, electrical, antenna and mutants open under their pending rows; signoff-top-thirteenth on top-c14-eco said SIGNOFF FAIL, 24 passed, before hresetn's port budget and with the clocks row still in | signoff-top-fourteenth (`make signoff`, run top-c15-eco); signoff-top-thirteenth (top-c14-eco) | 8d8ecc5; 0488bd0 |
+| rdr_top full sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 27 passed (routing, DRC, LVS, SDC and clocks among them); slack, electrical, antenna and mutants open under their pending rows; signoff-top-thirteenth on top-c14-eco said SIGNOFF FAIL, 24 passed, before hresetn's port budget and with the clocks row still in | signoff-top-fifteenth (`make signoff-top`, run top-c16-eco); signoff-top-fourteenth (`make signoff`, run top-c15-eco); signoff-top-thirteenth (top-c14-eco) | c3e2043; 8d8ecc5; 0488bd0 |
 | rdr_top DRC, LVS, IR drop | no error, 1.5% | DRC 0 with the kit's main rules, extra rules not run; LVS clean; IR drop 0.38% (VSS); the same DRC and LVS on top-c13f-eco; on top-c13e-eco DRC 11, LVS 21 shorts | signoff-top-thirteenth; signoff-top-twelfth; signoff-top-eleventh | 0488bd0; a9ced95; 496fa9c |
 | rdr_top setup, slow, placed | no worse than -0.42 ns | -0.197 ns (+0.044 ns at b37b381 with the timing-driven placer) | top-c2-place | 9a4aae8 |
 | Partition utilization | 54% | 54.4% at floorplan, 61.2% routed | geometry check; signoff-head-pass | 201417d |
@@ -286,12 +301,20 @@ pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 tests, the unit benches, the bench of both levels, mutants and coverage,
 the partition's flow to its repaired layout and timing views (which the
 top's synthesis and early sign-off read), the early sign-off of both
-levels and the floorplan target check. `make model` runs the Murphi
+levels, the floorplan target check, and the make order check with its
+self-test (every target that runs the top's full sign-off has the
+partition's full sign-off, on the partition's current layout, among its
+prerequisites). `make model` runs the Murphi
 models. `make signoff` builds both levels, the partition's three timing views
 (one corner a session) and runs the sign-off command at both, the
 four-state check, the scan flush, and the project's own timing and
 geometry checks with their self-tests; it may run with -j (two jobs
-took 199 minutes from an empty build folder on 15 cores). make stops at
+took 199 minutes from an empty build folder on 15 cores).
+`make signoff-top` runs the partition's sign-off first, since the top's
+levels, LVS and power checks read that run; the partition's sign-off
+(`make signoff-head`, stamp `build/signoff/rdr_head.judged`) runs again
+only when the content of what it judges has changed, and a failed run
+runs again. make stops at
 the first check that fails, so `make -k signoff` runs every check past
 a miss. `scripts/layout_image.py`
 draws the layout pictures in `runs/`.
