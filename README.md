@@ -206,9 +206,11 @@ Closed:
   and top-c14-eco;
   the four-state check passes on the RTL and with the partition's
   netlist.
-- CI (`.ci/run` with an empty HOME, in a clean clone of b070fbe):
-  exit status 0 in 3,563 s on 15 cores; its top mutants run reports
-  25 of 30 under the mutants row, as the full sign-off does.
+- CI (`.ci/run` with an empty HOME, in a clean clone of c3e2043, beside
+  the layout run of `runs/make-signoff-top-clean.rst`): exit status 0 in
+  3,711 s on 15 cores, the make order check and its self-test among its
+  steps; its top mutants run reports 25 of 30 under the mutants row, as
+  the full sign-off does.
 
 Open (the top; signoff-top-fourteenth on top-c15-eco at 8d8ecc5 and
 signoff-top-thirteenth on top-c14-eco, RTL of ef23ec8, with equal
